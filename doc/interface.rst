@@ -1,0 +1,431 @@
+Interface of the ICU
+====================
+
+This page states what the unit does at its ports and registers, fully enough to
+build a testbench and a reference model from it. The microarchitecture behind it
+is in the specification (``spec.rst``).
+
+Clocks and cycles
+-----------------
+
+``clk`` runs at 107.52 MHz (9.300 ns), 28 cycles for each chip. ``aclk`` runs at
+half that rate, and each of its rising edges coincides with a rising edge of
+``clk``. A "cycle" below is a ``clk`` cycle unless it says otherwise. Every
+input is sampled at a rising edge, and every output changes only just after one.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``clk``, ``aclk``
+     - in
+     -
+     - core clock and AXI4-Lite clock
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``aresetn``
+     - in
+     - async
+     - AXI4-Lite reset, active low
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - ``clk``
+     - west stream handshake; a word transfers at an edge where both are high
+   * - ``in_data[31:0]``
+     - in
+     - ``clk``
+     - one chip of one antenna: two half-chip samples (format below)
+   * - ``in_antenna``
+     - in
+     - ``clk``
+     - antenna of the word, 0 or 1
+   * - ``in_slot_start``
+     - in
+     - ``clk``
+     - set on the antenna-0 word of the first chip of a slot
+   * - ``out_valid``
+     - out
+     - ``clk``
+     - an east word is on ``out_data`` in this cycle; there is no ready
+   * - ``out_data[31:0]``, ``out_antenna``
+     - out
+     - ``clk``
+     - cleaned word and its antenna
+   * - ``out_slot_start``
+     - out
+     - ``clk``
+     - set on the antenna-0 word of every chip whose index is a multiple of S
+   * - ``job_valid``, ``job_ready``
+     - in, out
+     - ``clk``
+     - job stream handshake
+   * - ``job_data[63:0]``, ``job_last``
+     - in
+     - ``clk``
+     - job word, and the mark of the last word of a job
+   * - ``s_axi_*``
+     - both
+     - ``aclk``
+     - AXI4-Lite slave, 12-bit address, 32-bit data, no ``AxPROT``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - shift
+     - scan chains
+
+Sample words
+~~~~~~~~~~~~
+
+A word carries two half-chip samples of one antenna, each an 8-bit two's
+complement I and Q value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - ``[7:0]``
+     - ``[15:8]``
+     - ``[23:16]``
+     - ``[31:24]``
+   * - Field
+     - I, first half-chip
+     - Q, first half-chip
+     - I, second half-chip
+     - Q, second half-chip
+
+East words have the same format.
+
+Normal operation
+----------------
+
+The unit is enabled by writing 1 to ``CTRL.ENABLE``. It then waits for the
+first west word with ``in_antenna = 0`` and ``in_slot_start = 1``. The cycle in
+which that word is presented (the cycle before the edge that transfers it) is
+cycle T0, and that word is chip 0 of antenna 0. From then on a free-running
+chip timer expects:
+
+* the antenna-0 word of chip c in cycle T0 + 28c,
+* the antenna-1 word of chip c in cycle T0 + 28c + 1.
+
+``in_ready`` is high whenever the core is out of reset, enabled or not, so every
+word transfers in the cycle in which it is presented. A word in its expected
+cycle with the expected antenna is stored. An expected cycle with no word, or
+with a word of the other antenna, stores zero for that chip and antenna and
+counts one error in ``INPUT_ERRORS.TIMING``. A word in any other cycle is
+discarded and counts one error the same way. Words presented while the unit is disabled, or enabled
+but not yet aligned (other than the aligning word), are discarded without a
+count.
+
+``in_slot_start`` is expected exactly on the antenna-0 words of the chips whose
+index is a multiple of S (the slot length in chips). Each antenna-0 word in its
+expected cycle whose ``in_slot_start`` differs from that rule counts one
+``INPUT_ERRORS.SLOT`` error. The timer never realigns while enabled.
+
+Chip c of slot n is chip n*S + k, with k = 0 to S-1 the chip of the slot.
+
+East stream
+~~~~~~~~~~~
+
+The east word of chip r and antenna a leaves in cycle
+T0 + 28(r + 2S) + a + 7, for every r >= 0. In words: every sample leaves
+exactly 2 x S x 28 + 7 cycles after it was presented on the west port, and the
+offset of 7 cycles is the constant of the requirements. ``out_valid`` is high
+for one cycle with each east word and low in all other cycles, and it stays
+low until 2S chips have been timed since alignment. ``out_slot_start`` is 1 on
+the antenna-0 word of each chip r that is a multiple of S, and 0 otherwise.
+
+The east word of chip r is the west word of chip r (or zero, if it was
+missing), less the contributions of every user-slot whose regenerated signal
+covers chip r and whose job was processed in time (saturation and order are
+below).
+
+Disabling (writing 0 to ``CTRL.ENABLE``) stops the east stream at once,
+stops the lanes, drops every queued user-slot without counting it, and leaves
+the buffer contents as they are. Re-enabling starts a new alignment and a new
+fill of 2S chips.
+
+Jobs
+----
+
+A job carries the decisions of one user-slot: one user's decoded DPDCH and
+DPCCH bits for one slot, the gain factors, the long scrambling code state at
+the slot's first chip, and the channel taps. A job is exactly 19 words, with
+``job_last`` on the nineteenth. ``job_ready`` is high whenever the core is out
+of reset.
+
+.. list-table:: Job words
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - ``[3:0]``
+     - user number, 0 to 15
+   * - 0
+     - ``[4]``
+     - slot parity: bit 0 of the number of the slot the decisions belong to
+   * - 0
+     - ``[7:5]``
+     - spreading factor code L; the DPDCH spreading factor is 4 x 2^L (4 to 256; 7 is treated as 6)
+   * - 0
+     - ``[11:8]``
+     - beta_c, DPCCH gain, 0 to 15
+   * - 0
+     - ``[15:12]``
+     - beta_d, DPDCH gain, 0 to 15
+   * - 0
+     - ``[21:16]``
+     - delay D of the user's signal after the slot boundary, in half-chips, 0 to 63
+   * - 0
+     - ``[63:22]``
+     - unused, write 0
+   * - 1
+     - ``[24:0]``
+     - state of the scrambling sequence x at the slot's first chip i: bit b is x(i + b)
+   * - 1
+     - ``[56:32]``
+     - state of the scrambling sequence y: bit b is y(i + b)
+   * - 2
+     - ``[63:0]``
+     - DPCCH decisions: bit m is symbol m (chips 256m to 256m + 255)
+   * - 3 to 14
+     - ``[63:0]``
+     - DPDCH decisions: bit b of word 3 + w is symbol 64w + b
+   * - 15 to 18
+     - ``[63:0]``
+     - taps: word 15 holds antenna 0 taps 0 to 3, word 16 antenna 0 taps 4 to 7,
+       word 17 and 18 antenna 1; tap t of a word has I in bits ``[16t+7:16t]`` and
+       Q in bits ``[16t+15:16t+8]``, 8-bit two's complement
+
+A decision bit of 0 means +1 and a bit of 1 means -1. Unused bits are ignored.
+
+A job belongs to the most recent complete slot whose number has the job's
+parity: when the current slot n_cur has the other parity, that is slot
+n_cur - 1, otherwise slot n_cur - 2 (whose readout has already begun, so most
+of its writes are dropped). The target is fixed when the job's last word
+transfers.
+
+A job is counted in ``JOB_ERRORS.JOB`` and discarded, with no effect on the
+buffer, when:
+
+* ``job_last`` comes on a word other than the nineteenth (the words up to and
+  including that ``job_last`` form the discarded job), or
+* the unit is not aligned when the last word transfers, or its target slot lies
+  before the alignment, or
+* a job for the same user and parity is still queued or being processed (an
+  overrun); its words are not written, so the earlier job is not disturbed.
+
+A queued user-slot whose target would move at a slot boundary (its slot's
+readout has begun and a newer slot of the same parity has ended) is discarded
+and counted in ``JOB_ERRORS.DISCARDED``.
+
+Regeneration
+------------
+
+For each accepted job the unit regenerates the user's received signal for the
+target slot and subtracts it from both antennas' buffered samples. With the
+slot's chips k = 0 to S-1:
+
+Spreading. The DPDCH chip is ``dd(k) = ovsf(k) * bd(floor(k / SF))``, where
+``ovsf(k) = +1`` when bit 1 of k is 0 and -1 otherwise (the code
+C(SF, SF/4)), and ``bd(m)`` is DPDCH symbol m. The DPCCH chip is
+``cc(k) = bc(floor(k / 256))``, DPCCH symbol m (code C(256, 0)).
+
+Scrambling. x and y are the long-code sequences, with
+``x(i+25) = x(i+3) xor x(i)`` and
+``y(i+25) = y(i+3) xor y(i+2) xor y(i+1) xor y(i)``, started from the job's
+state at the slot's first chip. With bits mapped 0 to +1 and 1 to -1,
+
+* ``c1(k) = x(k) xor y(k)``,
+* ``c2(k) = x(k+4) xor x(k+7) xor x(k+18) xor y(k+4) xor y(k+6) xor y(k+17)``,
+* ``sI(k) = c1(k)`` and ``sQ(k) = c1(k) * (-1)^k * c2(2 floor(k/2))``, where k
+  counts from the slot's first chip, which is even.
+
+The scrambled unit chips are ``u(k) = dd(k) * (sI(k) + j sQ(k))`` and
+``v(k) = cc(k) * (sI(k) + j sQ(k))``, and the transmitted chip is
+``beta_d * u(k) + j * beta_c * v(k)``.
+
+Filtering. Each antenna has eight complex taps ``h(m)``, m = 0 to 7, at
+half-chip spacing. The user's signal at half-chip n after the user's first
+chip (n = 2k is the on-time sample of chip k) is
+
+* ``U(n) = sum over m of h(m) * u((n - m)/2)``, for the m with n - m even and
+  0 <= (n - m)/2 <= S-1, and ``V(n)`` likewise with v,
+* ``yI(n) = beta_d * Re U(n) - beta_c * Im V(n)``,
+* ``yQ(n) = beta_d * Im U(n) + beta_c * Re V(n)``.
+
+These are exact integers (at most 30,720 in magnitude). Each is rounded to
+``floor((y + 128) / 256)``, which lies within -120 to 120, so no saturation is
+needed.
+
+Placement. The user's first chip lies D half-chips after the start of the
+target slot's first chip. Let ``W0 = floor(D / 2)`` and ``o = D mod 2``. The
+unit issues S + 4 words for each antenna, word w = 0 to S + 3 on buffer chip
+``n_slot * S + W0 + w``. Its first half-chip field carries the rounded sample
+at ``n = 2w - o`` and its second at ``n = 2w - o + 1`` (zero for n < 0 or
+beyond the filter's span). Both antennas use the same chips with their own
+taps.
+
+Update of a buffered word. Each field of the buffered word becomes
+``sat(old - contribution)``, with sat limiting to -128 to 127.
+
+Order and saturation
+~~~~~~~~~~~~~~~~~~~~
+
+Updates from different user-slots to the same word may be applied in any
+order: it follows job arrival, lane assignment and bank arbitration. Without
+saturation of any partial result the outcome is exact: the west value less the
+sum of the contributions. When a partial result saturates, each field lies
+between the results of the two extreme orders, that is between the result of
+applying all positive contributions first and the result of applying all
+negative contributions first (contributions of zero aside).
+
+Updates of one word are never lost, however closely they follow each other.
+
+Late and dropped writes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A word for chip t is written only while the readout of chip t is at least two
+chip periods ahead: with c the chip whose west words are currently due, a word
+with ``t < c - 2S + 2`` is dropped, never written, and counted in
+``DROPPED_WORDS``. A lane also waits before a word for chip ``t > c - 2`` until
+that chip has been stored. So each word of a user-slot is either fully applied
+or dropped and counted. A user-slot with at least one dropped word counts in
+``USERSLOTS.DROPPED`` when it completes, otherwise in ``USERSLOTS.CLEAN``.
+
+Throughput
+~~~~~~~~~~
+
+Each lane processes one user-slot at a time and issues one word a cycle when
+not refused, so a user-slot takes about 2(S + 4) + 20 cycles. A job arriving
+at most half a slot after its slot ends completes in time when no more than 16
+jobs target each slot, at 3, 4 and 5 lanes.
+
+Registers
+---------
+
+Addresses are byte addresses; accesses are 32-bit. Byte strobes apply to the
+read-write fields. ``CORE`` marks registers of the core (``clk``) domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - AXI
+     - 0x49435501
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - CORE
+     - [0] ENABLE, reset 0
+   * - 0x008
+     - ``SLOT_LENGTH``
+     - RW
+     - CORE
+     - [11:0] S, reset 2560, 256 to 3064
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - CORE
+     - [0] enabled, [1] aligned, [2] filled (east words flowing), [12:8] lane busy, one bit a lane
+   * - 0x010
+     - ``INPUT_ERRORS``
+     - RO
+     - CORE
+     - [15:0] TIMING, [31:16] SLOT
+   * - 0x014
+     - ``JOB_ERRORS``
+     - RO
+     - CORE
+     - [15:0] JOB, [31:16] DISCARDED
+   * - 0x018
+     - ``USERSLOTS``
+     - RO
+     - CORE
+     - [15:0] CLEAN, [31:16] DROPPED
+   * - 0x01C
+     - ``DROPPED_WORDS``
+     - RO
+     - CORE
+     - [31:0] words dropped
+   * - 0x020
+     - ``SLOT_COUNT``
+     - RO
+     - CORE
+     - [15:0] slots begun since alignment, counting the first
+   * - 0x024
+     - ``COUNTER_CLEAR``
+     - WO
+     - CORE
+     - any write clears the counters at 0x010 to 0x01C; reads return 0
+
+Counters are 16 or 32 bits, saturate at their maximum, and are cleared by
+``rst_n`` and by ``COUNTER_CLEAR``. Enabling does not clear them.
+
+Responses. A read or write of an unmapped address gets SLVERR. A write to a
+read-only register gets SLVERR and has no effect. A write of ``SLOT_LENGTH``
+while ``CTRL.ENABLE`` is 1, or with a value outside 256 to 3064, gets SLVERR
+and has no effect. Everything else gets OKAY.
+
+AXI4-Lite behaviour
+~~~~~~~~~~~~~~~~~~~
+
+The slave takes one access at a time. A write needs both its address and its
+data, which may arrive in either order or together. When a read address and a
+complete write are both waiting in the same cycle, the read is served first.
+A write's effect is visible to any read whose address transfers after the
+write response. The slave leaves ``BVALID`` and ``RVALID`` high until they are
+taken.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are asserted asynchronously and released through two
+flip-flops in their own domains, so each domain leaves reset at its second
+rising edge after the port rises.
+
+While the core is in reset, ``in_ready``, ``job_ready`` and ``out_valid`` are
+low, and every AXI4-Lite access to a ``CORE`` register completes with SLVERR
+and no effect. ``ID`` still reads normally. After the core reset every core
+register holds its reset value, so the unit is disabled, and the first
+access after the reset ends behaves as any later one.
+
+While ``aresetn`` is asserted the AXI4-Lite port accepts nothing (all ready and
+valid outputs low). A reset of the AXI domain alone changes nothing in the
+core: the settings stay, and the sample and job streams carry on without a
+change in any east word.
+
+An access that is under way when its own domain's reset is asserted is lost.
+An access to a core register that is under way when ``rst_n`` is asserted
+completes with SLVERR.
+
+Scan
+----
+
+With ``test_mode = 1`` the reset synchronizers pass ``rst_n`` and ``aresetn``
+through, and with ``scan_en = 1`` every flip-flop shifts from ``scan_in[i]``
+to ``scan_out[i]``. The chains, their lengths and their order are in the
+integration notes. In functional operation ``scan_en`` and ``test_mode`` are
+0.

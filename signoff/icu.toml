@@ -1,0 +1,43 @@
+# Sign-off of the flat ICU level
+include = "signoff/icu.limits.toml"
+design = "design.json"
+patience = 4
+# aclk is divided from the same synthesizer as clk, edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/icu/synth/icu.v"
+def = "build/icu/final/icu.def"
+gds = "build/icu/final/icu.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icu_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous resets, released through each domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode passes the reset ports straight through the synchronizers so that scan controls them"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
