@@ -11,6 +11,8 @@
     "rtl/icu_readout.sv",
     "rtl/icu_job_rx.sv",
     "rtl/icu_scheduler.sv",
+    "rtl/icu_lane_codes.sv",
+    "rtl/icu_lane_filter.sv",
     "rtl/icu_lane.sv",
     "rtl/icu_bank_arbiter.sv",
     "rtl/icu_xbar.sv",
@@ -19,24 +21,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.3, "target_ns": 9.3},
-    {"port": "aclk", "period_ns": 18.6, "target_ns": 18.6}
+    {
+      "port": "clk",
+      "period_ns": 9.3,
+      "target_ns": 9.3
+    },
+    {
+      "port": "aclk",
+      "period_ns": 18.6,
+      "target_ns": 18.6
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low"}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low"
+    }
+  ],
   "bench": {
     "top": "icu_tb",
-    "files": ["tb/icu_tb.sv"],
+    "files": [
+      "tb/icu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=contention",
+      "+test=late",
+      "+test=slot_length",
+      "+test=s768",
+      "+test=west_gaps",
+      "+test=saturation",
+      "+test=odd_offset",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/icu_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/icu_func.sdc"]},
-  "goal": {"figure": "bench_users_per_slot", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/icu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_users_per_slot",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

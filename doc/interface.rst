@@ -226,8 +226,10 @@ buffer, when:
   including that ``job_last`` form the discarded job), or
 * the unit is not aligned when the last word transfers, or its target slot lies
   before the alignment, or
-* a job for the same user and parity is still queued or being processed (an
-  overrun); its words are not written, so the earlier job is not disturbed.
+* a job for the same user and parity is still queued or being processed when
+  its first word transfers (an overrun); none of its words is written, so the
+  earlier job is not disturbed, and it stays discarded even when the earlier
+  job finishes while its later words arrive.
 
 A queued user-slot whose target would move at a slot boundary (its slot's
 readout has begun and a newer slot of the same parity has ended) is discarded
@@ -403,8 +405,12 @@ Resets
 ------
 
 ``rst_n`` and ``aresetn`` are asserted asynchronously and released through two
-flip-flops in their own domains, so each domain leaves reset at its second
-rising edge after the port rises.
+flip-flops in their own domains. If ``rst_n`` is first sampled high at ``clk``
+edge k, the core leaves reset at edge k + 1, and ``in_ready`` and ``job_ready``
+are high from edge k + 2 on, exactly. Likewise, if ``aresetn`` is first
+sampled high at ``aclk`` edge k, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are high from ``aclk`` edge k + 2 on. This holds however the
+reset was entered, in mid-traffic too.
 
 While the core is in reset, ``in_ready``, ``job_ready`` and ``out_valid`` are
 low, and every AXI4-Lite access to a ``CORE`` register completes with SLVERR

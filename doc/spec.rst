@@ -122,9 +122,10 @@ same edge as a write to the same word gets undefined data). The bank therefore
 keeps the last three results with their rows and write flags (the result
 register and two delayed copies). At E3 the subtract takes as its operand the
 youngest of these three with the same row, and the captured read data only
-when none matches. The loop from the result register through compare,
-subtract and saturate back to the result register is the one-cycle loop of the
-design, about 14 gates.
+when none matches. The row compares are made a cycle ahead and registered as a
+one-hot operand select, so the one-cycle loop of the design runs from the
+result register through the operand select, subtract and saturate back to the
+result register, about 14 gates.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -133,6 +134,8 @@ Each bank grants one access a cycle. An ``io_valid`` access that names the bank
 (for its write, its read, or both) wins, and every lane requesting that bank is
 refused in that cycle. Otherwise the lowest-numbered requesting lane wins. The
 grant returns to the lane in the same cycle and only pops its output buffer.
+Each lane's grant is decoded from its own bank number against that bank's
+decision, so it does not wait for an OR of twelve bank grants.
 
 A lane's request (bank 0 to 11, with antenna a in bank 6a to 6a + 5, and the row)
 stands at the head of a two-entry output buffer. When granted at E0, the lane

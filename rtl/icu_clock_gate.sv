@@ -1,0 +1,18 @@
+// Clock gate, transparent in scan shift
+module icu_clock_gate
+  import icu_pkg::*;
+(
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
