@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it
+and had only the requirements and the plan. Each finding below came with a
+failing case, was checked against the kit's views or worked through again, and
+the plan was fixed before the RTL was written. The last column names the test
+or run in this repository that shows the fix holds. Runs named ``test=...`` are
+runs of the top-level testbench (``tb/icu_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Readout triggered by the acceptance of chip c + 2S: a 5-cycle gap in the
+       west stream made chip c leave 5 cycles late, and after a reset the first
+       2S reads sent chips that never entered.
+     - high
+     - A free-running chip timer, aligned by the first slot mark after enable,
+       issues the reads. Off-grid or missing words are counted. East words are
+       valid only once 2S chips have been timed.
+     - ``test=west_gaps``; every run checks that ``out_valid`` stays low for the
+       first 2S chips
+   * - DR-2
+     - Saturation makes updates from different users order-dependent: a field
+       at -100 with +60 then -50 gives -78, the other order -110.
+     - medium
+     - The interface states that the order is free and bounds the result
+       between the two extreme orders. The model checks that bound.
+     - ``test=saturation``; the model's self-test holds the example
+   * - DR-3
+     - With 2S a multiple of 6 (S = 768) input and readout hit the same bank
+       every chip, and readout-first arbitration refused every input write.
+     - medium
+     - Readout (port A at E1) and input (port B at E4) are granted together.
+       Only lanes are refused.
+     - ``test=s768``
+   * - DR-4
+     - Clocking the SRAMs 0.3 ns early took 0.3 ns from the lane-to-address
+       path, which is checked against the SRAM's own clock pin.
+     - medium
+     - SRAM clock pins stay on the nominal tree; each bank's own registers sit
+       on a leaf delayed by 0.5 to 1.0 ns.
+     - post-tree timing record in ``runs/`` (not yet run)
+   * - DR-5
+     - ``aresetn`` alone in mid-traffic cleared the slot length and enable
+       between ``clk`` edges, so the core read a mix of old and new bits.
+     - high
+     - Core settings are ``clk`` registers cleared only by ``rst_n`` and written
+       by a one-cycle strobe. Crossing and port registers clear at an edge.
+     - ``test=reset_axi``
+   * - DR-6
+     - ``rst_n`` alone: the AXI slave still accepted reads of core status in
+       reset, and the stream handshakes fell between edges.
+     - medium
+     - The AXI slave sees the core reset and answers SLVERR with no effect.
+       Port registers clear at an edge.
+     - ``test=reset_core``
+   * - DR-7
+     - Writing S from 2,560 to 1,280 while running skipped 2,560 chips an
+       antenna, and writing it back sent 5,120 words twice.
+     - medium
+     - S is writable only while disabled (SLVERR otherwise), enabling starts a
+       new fill, S is at most 3,064, and a slot mark spacing other than S is
+       counted.
+     - ``test=slot_length``
+   * - DR-8
+     - The SRAM address pins were budgeted 1.0 ns of setup, but the slow
+       Liberty gives up to 1.38 ns of hold, and about 720 input pins failed hold
+       by up to 0.74 ns.
+     - medium
+     - Budgets from the Liberty tables. The bank clock offset covers the bank
+       write pins, the job SRAM inputs get delay cells, and hold is repaired at
+       both corners.
+     - post-tree and sign-off hold at both corners (not yet run)
+   * - DR-9
+     - A lane issued S + 3 words an antenna. At an odd half-chip alignment an
+       8-tap filter spans S + 4 words, so the last tap's product was lost.
+     - high
+     - Lanes issue S + 4 words an antenna, and the interface states the count.
+       The model convolves fully.
+     - ``test=odd_offset``
+   * - DR-10
+     - The cell estimate left out 3,714 tied SRAM pins, about 200 flops a bank
+       and the hold cells, so four lanes place 35,000 to 38,000 cells and the
+       size rule may choose three lanes, where the cycle budget is tightest.
+     - medium
+     - Estimate corrected. LANES is set from the first synthesis count, and the
+       sustained run must pass at 3, 4 and 5 lanes.
+     - ``runs/synth-01.rst``; ``make sustained`` at LANES = 3, 4 and 5
+   * - DR-11
+     - Lanes at the spine centre are up to 3.2 mm from the far banks' address
+       pins, so the same-cycle refusal makes a 6.4 mm round trip.
+     - medium
+     - Budgets at 3.2 mm. Each lane has a two-entry output buffer, so the grant
+       only pops it and the datapath stalls from a registered flag.
+     - ``runs/place-01.rst`` (placed timing of the grant and address paths)
+
+The review also worked through, and found sound, the 4-cycle bank update and
+its three-deep forwarding, one access per port per cycle, buffer capacity and
+wrap, tap and decision SRAM capacity, the lane cycle budgets at 3, 4 and 5
+lanes, the 5-cycle readout bound, macro sizes and pin sides, about 213 north
+pins in the 100 um gap, the port budgets, the subtract loop at about 4 ns, and
+SRAM power against the 2% drop limit.

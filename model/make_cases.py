@@ -1,0 +1,769 @@
+"""Writes the testbench's vectors, one folder a run, into tests/cases."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model.icu_model import (  # noqa: E402
+    CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, INPUT_ERRORS, JOB_ERRORS, SLOT_COUNT, SLOT_LENGTH,
+    LATE_START, SLVERR, STATUS, USERSLOTS, Access, Icu, Job, JobWord, WestWord, contribution_words, pack_fields,
+    saturate)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+HEADER = "// made by model/make_cases.py"
+
+# Operation kinds, as the bench decodes them
+OP_WRITE = 1
+OP_READ = 2
+OP_RACE = 3
+OP_PROBE = 4
+OP_WAIT_CORE = 5
+OP_WAIT_AXI = 6
+OP_RECORD = 7
+OP_LATE = 8
+OP_RESET_READ = 9
+
+# Parameter words
+PARAMS = ["slot_length", "west", "jobs", "east", "alt", "ops", "userslots", "end", "release", "monitor",
+          "core_reset", "core_release", "axi_reset", "axi_release", "figures", "slots",
+          "late_definite", "late_doomed", "late_words", "late_clean", "late_dropped", "late_job_errors"]
+
+RELEASE = 10
+NO_WEST = 0xFFFF
+
+
+class Case:
+    def __init__(self, name, seed, slot_length):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.S = slot_length
+        self.icu = Icu()
+        self.ops = []
+        self.param = dict.fromkeys(PARAMS, 0)
+        self.param.update(slot_length=slot_length, release=RELEASE, monitor=RELEASE + 6)
+        self.signal = {}
+        self.job_free = 0
+        self.records = []
+
+    # Register accesses
+
+    def write(self, cycle, addr, data, strobe=0xF, order=0, delay=0):
+        access = Access(cycle=cycle, write=True, addr=addr, data=data, strobe=strobe, order=order, delay=delay)
+        self.icu.accesses.append(access)
+        self.ops.append(access)
+        return access
+
+    def read(self, cycle, addr, mask=0xFFFFFFFF, delay=0, kind="access"):
+        access = Access(cycle=cycle, write=False, addr=addr, mask=mask, delay=delay, kind=kind)
+        self.icu.accesses.append(access)
+        self.ops.append(access)
+        return access
+
+    def race(self, cycle, read_addr, write_addr, data):
+        access = Access(cycle=cycle, write=False, addr=read_addr, write_addr=write_addr, data=data, kind="race")
+        self.icu.accesses.append(access)
+        self.ops.append(access)
+        return access
+
+    def special(self, cycle, kind):
+        self.ops.append(dict(cycle=cycle, kind=kind))
+
+    def start(self, align=300):
+        self.write(40, SLOT_LENGTH, self.S)
+        self.write(120, CTRL, 1)
+        return align
+
+    # West stream
+
+    def noise(self, sigma):
+        return [round(self.rng.gauss(0, sigma)) for _ in range(4)]
+
+    def embed(self, job, slot, S, key=0):
+        """Adds a user's regenerated signal to the samples that the stream will carry."""
+        words = contribution_words(job, S)
+        base = slot * S + job.first_word
+        for antenna in range(2):
+            for w, fields in enumerate(words[antenna]):
+                total = self.signal.setdefault((key, base + w, antenna), [0, 0, 0, 0])
+                for index in range(4):
+                    total[index] += fields[index]
+
+    def sample(self, chip, antenna, sigma, key=0):
+        total = self.signal.get((key, chip, antenna), [0, 0, 0, 0])
+        return pack_fields([saturate(t + n) for t, n in zip(total, self.noise(sigma))])
+
+    def stream(self, align, S, chips, value, skip=(), moved=None, slot_marks=None):
+        """Words of chips 0 to chips - 1 in their due cycles, less skip, with moved ones shifted."""
+        moved = moved or {}
+        for chip in range(chips):
+            for antenna in range(2):
+                if (chip, antenna) in skip:
+                    continue
+                cycle = align + CYCLES_PER_CHIP * chip + antenna + moved.get((chip, antenna), 0)
+                mark = int(antenna == 0 and chip % S == 0)
+                if slot_marks is not None:
+                    mark = slot_marks.get((chip, antenna), mark)
+                self.icu.west.append(WestWord(cycle, value(chip, antenna), antenna, mark))
+
+    # Job stream
+
+    def job_cycle(self, align, chip, phase=12):
+        return align + CYCLES_PER_CHIP * chip + phase
+
+    def send(self, job, last_cycle, gaps=0, words=None):
+        """Sends a job so that its last word is presented in last_cycle; gaps idle cycles go inside it."""
+        words = words if words is not None else job.words()
+        count = len(words)
+        slots = list(range(count + gaps))
+        idle = set(self.rng.sample(range(1, count + gaps - 1), gaps)) if gaps else set()
+        cycles = [c for c in slots if c not in idle]
+        first = last_cycle - cycles[-1]
+        if first <= self.job_free:
+            raise ValueError(f"{self.name}: job at {last_cycle} overlaps the one before")
+        for index, word in enumerate(words):
+            self.icu.job_words.append(JobWord(first + cycles[index], word, int(index == count - 1)))
+        self.job_free = last_cycle
+        return last_cycle
+
+    def send_spread(self, job, first_cycle, last_cycle):
+        """Sends a job's words evenly spaced from first_cycle to last_cycle, with job_valid low between them."""
+        words = job.words()
+        if first_cycle <= self.job_free:
+            raise ValueError(f"{self.name}: job from {first_cycle} overlaps the one before")
+        step = (last_cycle - first_cycle) / (len(words) - 1)
+        for index, word in enumerate(words):
+            self.icu.job_words.append(JobWord(first_cycle + round(index * step), word, int(index == len(words) - 1)))
+        self.job_free = last_cycle
+        return last_cycle
+
+    def job_times(self, align, first_chip, last_chip, count):
+        """count last-word cycles spread over the chips, none in the first or last cycles of a chip."""
+        span = (last_chip - first_chip) * CYCLES_PER_CHIP
+        spacing = span / max(1, count - 1)
+        result = []
+        for index in range(count):
+            cycle = align + CYCLES_PER_CHIP * first_chip + round(index * spacing) + self.rng.randint(-6, 6)
+            if result:
+                cycle = max(cycle, result[-1] + 24)
+            phase = (cycle - align) % CYCLES_PER_CHIP
+            if phase < 4:
+                cycle += 4 - phase
+            elif phase > 24:
+                cycle += CYCLES_PER_CHIP + 4 - phase
+            result.append(cycle)
+        return result
+
+    # Output
+
+    def solve(self, end):
+        self.param["end"] = end
+        self.icu.west = [w for w in self.icu.west if w.cycle < end]
+        self.icu.solve(end)
+        self.east = self.icu.east()
+
+    def write_files(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        icu = self.icu
+
+        west_index = {}
+        lines = []
+        seen = set()
+        for index, word in enumerate(icu.west):
+            if word.cycle in seen:
+                raise ValueError(f"{self.name}: two west words in cycle {word.cycle}")
+            seen.add(word.cycle)
+            west_index[word.cycle, word.antenna] = index
+            lines.append(f"{word.cycle:08x}{word.slot_start << 1 | word.antenna:01x}{word.data:08x}")
+        self._file(folder / "west.hex", lines)
+        self.param["west"] = len(lines)
+
+        lines = [f"{w.cycle:08x}{w.last:01x}{w.data:016x}" for w in icu.job_words]
+        self._file(folder / "job.hex", lines)
+        self.param["jobs"] = len(lines)
+
+        lines, alts = [], []
+        for entry in self.east:
+            index = west_index.get((entry["west_cycle"], entry["antenna"]), NO_WEST)
+            flags = entry["antenna"] | entry["slot_start"] << 1 | (entry["alt"] is not None) << 2
+            flags |= entry["optional"] << 3
+            lines.append(f"{entry['cycle']:08x}{index:04x}{entry['chip'] & 0xFFFF:04x}{flags:02x}"
+                         f"{entry['low']:08x}{entry['high']:08x}")
+            if entry["alt"] is not None:
+                alts.append(f"{entry['alt'][0]:08x}{entry['alt'][1]:08x}")
+        self._file(folder / "east.hex", lines)
+        self._file(folder / "alt.hex", alts)
+        self.param["east"] = len(lines)
+        self.param["alt"] = len(alts)
+
+        lines = []
+        for op in sorted(self.ops, key=lambda o: o.cycle if isinstance(o, Access) else o["cycle"]):
+            lines.append(self._op(op))
+        self._file(folder / "ops.hex", lines)
+        self.param["ops"] = len(lines)
+
+        lines = [f"{slot:04x}{first:08x}{last:08x}" for slot, first, last in self.records]
+        self._file(folder / "usl.hex", lines)
+        self.param["userslots"] = len(lines)
+
+        self._file(folder / "param.hex", [f"{self.param[name]:08x}" for name in PARAMS])
+
+    def _op(self, op):
+        if isinstance(op, Access):
+            flags = op.response | op.order << 2 | op.delay << 4
+            if op.kind == "race":
+                return self._op_line(op.cycle, OP_RACE, flags, op.addr, op.data, op.write_addr, op.low,
+                                     op.write_response)
+            if op.kind == "probe":
+                return self._op_line(op.cycle, OP_PROBE, 0, op.addr, op.data, 0, 0, 0)
+            if op.kind in ("record", "reset_read", "late"):
+                kind = dict(record=OP_RECORD, reset_read=OP_RESET_READ, late=OP_LATE)[op.kind]
+                return self._op_line(op.cycle, kind, flags, op.addr, op.data, op.mask, op.low, op.high)
+            if op.write:
+                return self._op_line(op.cycle, OP_WRITE, flags, op.addr, op.data, op.strobe, 0, 0)
+            return self._op_line(op.cycle, OP_READ, flags, op.addr, 0, op.mask, op.low, op.high)
+        return self._op_line(op["cycle"], op["kind"], 0, 0, 0, 0, 0, 0)
+
+    @staticmethod
+    def _op_line(cycle, kind, flags, addr, data, mask, low, high):
+        return f"{cycle:08x}{kind:02x}{flags:02x}{addr:04x}{data:08x}{mask:08x}{low:08x}{high:08x}"
+
+    @staticmethod
+    def _file(path, lines):
+        path.write_text("\n".join([HEADER] + lines) + "\n")
+
+    def summary(self):
+        exact = sum(e["low"] == e["high"] and e["alt"] is None for e in self.east)
+        touched = sum(bool(e["users"]) for e in self.east)
+        return (f"{self.name}: S {self.S}, {self.param['end']} cycles, {len(self.icu.west)} west, "
+                f"{len(self.icu.job_words)} job words, {len(self.east)} east ({touched} cancelled, "
+                f"{len(self.east) - exact} bounded, {self.param['alt']} either), {len(self.ops)} operations")
+
+
+# Random users
+
+def random_job(rng, user, parity, scale=1.0, delay=None):
+    sigma = 110 * scale
+    taps = []
+    for antenna in range(2):
+        decay = rng.uniform(0.6, 0.95)
+        row = []
+        for m in range(8):
+            amplitude = sigma * decay ** m
+            row.append(tuple(max(-128, min(127, round(rng.gauss(0, amplitude)))) for _ in range(2)))
+        taps.append(row)
+    return Job(user=user, parity=parity,
+               sf_code=rng.randrange(8),
+               beta_c=rng.randint(3, 10), beta_d=rng.randint(8, 15),
+               delay=rng.randrange(64) if delay is None else delay,
+               x_state=rng.getrandbits(25), y_state=rng.getrandbits(25) | 1,
+               dpcch=rng.getrandbits(64), dpdch=[rng.getrandbits(64) for _ in range(12)], taps=taps)
+
+
+def uniform_word(rng):
+    return rng.getrandbits(32)
+
+
+# Runs
+
+def workload():
+    """Sixteen users in every slot, jobs in the first half of the next slot."""
+    S = 256
+    case = Case("workload", 101, S)
+    align = case.start()
+    checked = 5
+    slots = checked + 1
+    users = {}
+    for slot in range(slots):
+        for user in range(16):
+            job = random_job(case.rng, user, slot % 2, scale=0.8)
+            users[slot, user] = job
+            case.embed(job, slot, S)
+    # a dense burst keeps every lane busy; the last job comes half a slot after its slot
+    for slot in range(slots):
+        burst = case.rng.randrange(3, 40)
+        times = case.job_times(align, (slot + 1) * S + burst, (slot + 1) * S + burst + 56, 15)
+        times += case.job_times(align, (slot + 1) * S + S // 2 - 2, (slot + 1) * S + S // 2 - 2, 1)
+        order = list(range(16))
+        case.rng.shuffle(order)
+        for index, user in enumerate(order):
+            case.send(users[slot, user], times[index], gaps=case.rng.choice([0, 0, 0, 1, 2]))
+    last_chip = (checked - 1) * S + 31 + S + 3
+    end = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 2)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+
+    # USERSLOTS before each slot's jobs arrive: the slot before must be done by then
+    records = []
+    for slot in range(checked):
+        cycle = case.job_cycle(align, (slot + 2) * S - 8, 4)
+        access = case.read(cycle, USERSLOTS, kind="record")
+        access.data = slot
+        records.append((access, 16 * (slot + 1)))
+    for slot in range(checked):
+        for user in range(16):
+            first = slot * S + users[slot, user].first_word
+            case.records.append((slot, first, first + S + 3))
+    case.read(end - 400, INPUT_ERRORS)
+    case.read(end - 300, JOB_ERRORS)
+    case.read(end - 200, SLOT_COUNT)
+    case.read(end - 100, DROPPED_WORDS)
+    case.param.update(figures=1, slots=checked)
+    case.solve(end)
+    for access, count in records:
+        access.low = access.high = count
+    return case
+
+
+def reset_core():
+    """Core reset alone, in mid-traffic."""
+    S = 256
+    case = Case("reset_core", 202, S)
+    align = case.start()
+    users = [random_job(case.rng, user, 0, scale=1.0, delay=case.rng.randrange(40)) for user in range(4)]
+    for job in users:
+        case.embed(job, 0, S)
+    times = case.job_times(align, S + 38, S + 50, len(users))
+    for job, cycle in zip(users, times):
+        case.send(job, cycle)
+
+    # the reset starts with the handshake of a core read, so that read is under way
+    reset_chip = 2 * S + 64
+    reset_cycle = case.job_cycle(align, reset_chip, 12)
+    release = reset_cycle + 200
+    skip = {(300, 0), (301, 1)}
+    case.read(case.job_cycle(align, 2 * S + 40, 4), INPUT_ERRORS)
+    case.read(case.job_cycle(align, 2 * S + 50, 4), USERSLOTS)
+    access = case.read(reset_cycle - 2, CTRL, kind="reset_read")
+    case.icu.core_resets.append((reset_cycle, release))
+    case.param.update(core_reset=reset_cycle, core_release=release)
+    case.read(reset_cycle + 20, ID)
+    case.read(reset_cycle + 60, CTRL)
+    case.write(reset_cycle + 100, CTRL, 1)
+    case.read(reset_cycle + 140, INPUT_ERRORS)
+
+    # first access once in_ready rises, then a new alignment
+    case.special(release + 1, OP_WAIT_CORE)
+    case.read(release + 4, SLOT_LENGTH)
+    case.read(release + 60, INPUT_ERRORS)
+    case.read(release + 120, USERSLOTS)
+    case.write(release + 180, SLOT_LENGTH, S)
+    case.write(release + 240, CTRL, 1)
+    old_chips = (release + 340 - align) // CYCLES_PER_CHIP
+    case.stream(align, S, old_chips, lambda c, a: case.sample(c, a, 6), skip=skip)
+    align2 = align + CYCLES_PER_CHIP * (old_chips + 3) + 5
+
+    # a job before the new alignment is an error
+    stray = random_job(case.rng, 7, 1)
+    case.send(stray, release + 330)
+
+    users2 = [random_job(case.rng, user, 0, scale=1.0) for user in (2, 3, 9, 12)]
+    for job in users2:
+        case.embed(job, 0, S, key=1)
+    times = case.job_times(align2, S + 60, S + 100, len(users2))
+    for job, cycle in zip(users2, times):
+        case.send(job, cycle)
+    end = align2 + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align2, S, (end - align2) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=1))
+    case.read(case.job_cycle(align2, 2 * S + 10, 4), JOB_ERRORS)
+    case.read(end - 200, USERSLOTS)
+    case.read(end - 100, INPUT_ERRORS)
+    case.solve(end)
+    access.response = SLVERR
+    return case
+
+
+def reset_axi():
+    """AXI4-Lite reset alone, in mid-traffic."""
+    S = 256
+    case = Case("reset_axi", 303, S)
+    align = case.start()
+    slot0 = [random_job(case.rng, user, 0, scale=0.9) for user in range(6)]
+    slot1 = [random_job(case.rng, user, 1, scale=0.9) for user in range(6)]
+    for job in slot0:
+        case.embed(job, 0, S)
+    for job in slot1:
+        case.embed(job, 1, S)
+    for job, cycle in zip(slot0, case.job_times(align, S + 10, S + 100, 6)):
+        case.send(job, cycle)
+    reset_chip = 2 * S + 40
+    reset_cycle = case.job_cycle(align, reset_chip, 10)
+    reset_cycle += reset_cycle % 2
+    release = reset_cycle + 60
+    # slot-1 jobs keep arriving through the reset
+    for job, cycle in zip(slot1, case.job_times(align, reset_chip - 2, reset_chip + 20, 6)):
+        case.send(job, cycle)
+    case.param.update(axi_reset=reset_cycle, axi_release=release)
+    case.read(reset_cycle - 80, CTRL)
+    probe = case.read(reset_cycle + 6, CTRL, kind="probe")
+    probe.data = 40
+    case.special(release + 2, OP_WAIT_AXI)
+    case.read(release + 8, CTRL)
+    case.read(release + 60, SLOT_LENGTH)
+    case.write(release + 120, SLOT_LENGTH, 300)
+    case.read(release + 180, SLOT_LENGTH)
+    case.read(release + 240, INPUT_ERRORS)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    case.read(end - 100, USERSLOTS, mask=0xFFFF)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.solve(end)
+    return case
+
+
+def contention():
+    """Users with one timing, so lanes update the same words in consecutive cycles."""
+    S = 256
+    case = Case("contention", 404, S)
+    align = case.start()
+    plan = {0: [(user, 62) for user in range(8)],
+            1: [(user, user % 2) for user in range(16)],
+            2: [(user, case.rng.randrange(64)) for user in range(16)]}
+    jobs = {}
+    for slot, entries in plan.items():
+        for user, delay in entries:
+            job = random_job(case.rng, user, slot % 2, scale=0.8, delay=delay)
+            jobs[slot, user] = job
+            case.embed(job, slot, S)
+    # early in the next slot, so the lanes wait for the input together
+    for slot in (0, 1):
+        count = len(plan[slot])
+        for (user, _), cycle in zip(plan[slot], case.job_times(align, (slot + 1) * S + 1, (slot + 1) * S + 12,
+                                                                  count)):
+            case.send(jobs[slot, user], cycle)
+    for (user, _), cycle in zip(plan[2], case.job_times(align, 3 * S + 4, 3 * S + S // 2 - 2, 16)):
+        case.send(jobs[2, user], cycle)
+    end = align + CYCLES_PER_CHIP * (4 * S + 38)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 5))
+    case.read(case.job_cycle(align, 3 * S + 2, 4), USERSLOTS)
+    case.read(end - 100, JOB_ERRORS)
+    case.solve(end)
+    return case
+
+
+def late():
+    """A late job with dropped words, and jobs discarded at a slot boundary."""
+    S = 256
+    case = Case("late", 505, S)
+    align = case.start()
+    clean0 = [random_job(case.rng, user, 0, scale=0.9) for user in range(5)]
+    clean1 = [random_job(case.rng, user, 1, scale=0.9, delay=case.rng.randrange(30)) for user in range(4)]
+    late_job = random_job(case.rng, 10, 0, scale=1.2, delay=20)
+    for job in clean0:
+        case.embed(job, 0, S)
+    for job in clean1:
+        case.embed(job, 1, S)
+    case.embed(late_job, 0, S)
+    for job, cycle in zip(clean0, case.job_times(align, S + 20, S + 80, 5)):
+        case.send(job, cycle)
+    for job, cycle in zip(clean1, case.job_times(align, 2 * S + 3, 2 * S + 12, 4)):
+        case.send(job, cycle)
+    late_cycle = case.send(late_job, case.job_cycle(align, 2 * S + 80, 14))
+
+    # sixteen jobs for slot 1 at the end of slot 3: the lanes take the first ones, the rest are
+    # still queued when slot 3 ends
+    doomed = [random_job(case.rng, user, 1, scale=0.9, delay=case.rng.randrange(8)) for user in range(16)]
+    boundary = align + CYCLES_PER_CHIP * 4 * S
+    cycle = boundary - 40 - 19 * 15
+    for job in doomed:
+        case.send(job, cycle)
+        cycle += 19
+    end = boundary + 2400
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.read(late_cycle - 200, USERSLOTS)
+    case.read(boundary - 600, DROPPED_WORDS)
+    final = case.read(end - 100, USERSLOTS, kind="late")
+    case.solve(end)
+    userslots = case.icu.userslots
+    late_slots = [u for u in userslots if u.state == "late"]
+    doomed_slots = [u for u in userslots if u.state == "doomed"]
+    clean = [u for u in userslots if u.state == "clean"]
+    assert len(late_slots) == 1 and len(doomed_slots) == 16, (len(late_slots), len(doomed_slots))
+    case.param.update(late_definite=late_slots[0].definite_drops, late_doomed=len(doomed_slots),
+                      late_words=2 * (S + 4), late_clean=len(clean), late_dropped=len(late_slots),
+                      late_job_errors=len(case.icu.job_errors))
+    final.low = final.high = 0
+    return case
+
+
+def slot_length():
+    """SLOT_LENGTH while enabled, then disabled with lanes busy, changed and enabled again."""
+    S, S2 = 256, 260
+    case = Case("slot_length", 606, S)
+    align = case.start()
+    users = [random_job(case.rng, user, 0, scale=0.9, delay=case.rng.randrange(30)) for user in range(4)]
+    for job in users:
+        case.embed(job, 0, S)
+    for job, cycle in zip(users, case.job_times(align, S + 40, S + 60, 4)):
+        case.send(job, cycle)
+    case.write(case.job_cycle(align, 2 * S + 20, 10), SLOT_LENGTH, S2)
+    case.read(case.job_cycle(align, 2 * S + 24, 10), SLOT_LENGTH)
+    case.read(case.job_cycle(align, 2 * S + 28, 10), STATUS, mask=0x7)
+
+    # eight jobs for slot 1 just before the disable: some run, the rest wait
+    stopped = [random_job(case.rng, user, 1, scale=0.9) for user in range(8)]
+    for job, cycle in zip(stopped, case.job_times(align, 2 * S + 44, 2 * S + 52, 8)):
+        case.send(job, cycle)
+    disable = case.job_cycle(align, 2 * S + 60, 12)
+    case.write(disable, CTRL, 0)
+    case.read(disable + 80, STATUS, mask=0x7)
+    case.write(disable + 160, SLOT_LENGTH, S2)
+    case.read(disable + 240, SLOT_LENGTH)
+    case.write(disable + 320, SLOT_LENGTH, 255)
+    case.write(disable + 400, SLOT_LENGTH, 3065)
+    case.read(disable + 480, SLOT_LENGTH)
+    enable = disable + 560
+    case.write(enable, CTRL, 1)
+    case.read(enable + 80, JOB_ERRORS)
+    old_chips = (enable + 200 - align) // CYCLES_PER_CHIP
+    case.stream(align, S, old_chips, lambda c, a: case.sample(c, a, 6))
+
+    # the same users and parity again after the new alignment: no overrun may remain
+    align2 = align + CYCLES_PER_CHIP * (old_chips + 2) + 9
+    users2 = [random_job(case.rng, user, 0, scale=0.9) for user in (1, 4, 6, 11)]
+    again = [random_job(case.rng, user, 1, scale=0.9, delay=case.rng.randrange(12)) for user in range(4)]
+    for job in users2:
+        case.embed(job, 0, S2, key=1)
+    for job in again:
+        case.embed(job, 1, S2, key=1)
+    for job, cycle in zip(users2, case.job_times(align2, S2 + 20, S2 + 100, 4)):
+        case.send(job, cycle)
+    for job, cycle in zip(again, case.job_times(align2, 2 * S2 + 8, 2 * S2 + 20, 4)):
+        case.send(job, cycle)
+    end = align2 + CYCLES_PER_CHIP * (3 * S2 + 38)
+    case.stream(align2, S2, (end - align2) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=1))
+    case.read(case.job_cycle(align2, 2 * S2 + 40, 4), SLOT_COUNT)
+    case.read(case.job_cycle(align2, 2 * S2 + 44, 4), STATUS, mask=0x7)
+    case.read(end - 300, JOB_ERRORS)
+    case.read(end - 200, INPUT_ERRORS)
+    case.read(end - 100, USERSLOTS)
+    case.solve(end)
+    return case
+
+
+def s768():
+    """S = 768: the input write and the readout read share a bank every chip."""
+    S = 768
+    case = Case("s768", 707, S)
+    align = case.start()
+    jobs = {}
+    for slot in (0, 1):
+        for user in range(16):
+            job = random_job(case.rng, user, slot % 2, scale=0.8)
+            jobs[slot, user] = job
+            case.embed(job, slot, S)
+    for slot in (0, 1):
+        for user, cycle in zip(range(16), case.job_times(align, (slot + 1) * S + 3, (slot + 1) * S + S // 2 - 2, 16)):
+            case.send(jobs[slot, user], cycle)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.read(end - 200, USERSLOTS, mask=0xFFFF0000)
+    case.read(end - 100, INPUT_ERRORS)
+    case.solve(end)
+    return case
+
+
+def west_gaps():
+    """Missing, misplaced and mislabelled west words."""
+    S = 256
+    case = Case("west_gaps", 808, S)
+    align = case.start()
+    users = [random_job(case.rng, user, 0, scale=1.0, delay=case.rng.randrange(50)) for user in range(6)]
+    for job in users:
+        case.embed(job, 0, S)
+    for job, cycle in zip(users, case.job_times(align, S + 30, S + 90, 6)):
+        case.send(job, cycle)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    chips = (end - align) // CYCLES_PER_CHIP + 2
+    value = lambda c, a: case.sample(c, a, 6)  # noqa: E731
+    skip = {(40, 0), (41, 1), (90, 0), (90, 1)} | {(c, a) for c in range(120, 124) for a in range(2)}
+    moved = {(60, 0): 5, (70, 1): 1, (80, 1): 13}
+    marks = {(S + 0, 0): 0, (100, 0): 1, (150, 1): 1}
+    case.stream(align, S, chips, value, skip=skip, moved=moved, slot_marks=marks)
+    # an antenna-1 word in the antenna-0 cycle of chip 200, whose own word is then missing
+    case.icu.west = [w for w in case.icu.west if w.cycle != align + CYCLES_PER_CHIP * 200]
+    case.icu.west.append(WestWord(align + CYCLES_PER_CHIP * 200, value(200, 1), 1, 0))
+    # a spare word between the due cycles of chip 210
+    case.icu.west.append(WestWord(align + CYCLES_PER_CHIP * 210 + 17, uniform_word(case.rng), 0, 0))
+    # words before the alignment count nothing, nor does a slot mark on antenna 1
+    for offset in (-90, -61, -30, -3):
+        case.icu.west.append(WestWord(align + offset, uniform_word(case.rng), (offset // 3) % 2, 0))
+    case.icu.west.append(WestWord(align - 20, uniform_word(case.rng), 1, 1))
+    for chip in (30, 95, 130, 205, 230, S + 20):
+        case.read(case.job_cycle(align, chip, 4), INPUT_ERRORS)
+    case.read(end - 100, INPUT_ERRORS)
+    case.solve(end)
+    return case
+
+
+def saturation():
+    """Users meeting on words where partial results saturate."""
+    S = 256
+    case = Case("saturation", 909, S)
+    align = case.start()
+
+    def strong(user, parity, delay):
+        job = random_job(case.rng, user, parity, delay=delay)
+        job.beta_c, job.beta_d = 15, 15
+        job.taps = [[(case.rng.choice([-1, 1]) * case.rng.randint(90, 127), case.rng.choice([-1, 1]) *
+                      case.rng.randint(90, 127)) if m < 3 else (0, 0) for m in range(8)] for _ in range(2)]
+        return job
+
+    slot0 = [strong(3, 0, 20), strong(8, 0, 20), strong(12, 0, 21)]
+    slot1 = [strong(1, 1, 5), strong(2, 1, 9)]
+    for job, cycle in zip(slot0, case.job_times(align, S + 30, S + 60, 3)):
+        case.send(job, cycle)
+    for job, cycle in zip(slot1, case.job_times(align, 2 * S + 40, 2 * S + 41, 2)):
+        case.send(job, cycle)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: uniform_word(case.rng))
+    case.solve(end)
+    return case
+
+
+def odd_offset():
+    """Odd half-chip offsets with a strong last tap."""
+    S = 256
+    case = Case("odd_offset", 1010, S)
+    align = case.start()
+    jobs = []
+    for user, delay in ((0, 1), (1, 63), (2, 33), (3, 62), (4, 17)):
+        job = random_job(case.rng, user, 0, scale=0.9, delay=delay)
+        job.taps = [row[:7] + [(case.rng.choice([-1, 1]) * case.rng.randint(60, 120),
+                                case.rng.choice([-1, 1]) * case.rng.randint(60, 120))] for row in job.taps]
+        jobs.append(job)
+    # one user with the last tap alone
+    only = random_job(case.rng, 5, 0, delay=7)
+    only.taps = [[(0, 0)] * 7 + [(110, -90)], [(0, 0)] * 7 + [(-127, 127)]]
+    only.beta_c, only.beta_d = 15, 15
+    jobs.append(only)
+    for job in jobs:
+        case.embed(job, 0, S)
+    for job, cycle in zip(jobs, case.job_times(align, S + 40, S + 100, len(jobs))):
+        case.send(job, cycle)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 4))
+    case.solve(end)
+    return case
+
+
+def registers():
+    """Register map, reset values, error responses, job errors and counter clear."""
+    S = 256
+    case = Case("registers", 1111, S)
+    cycle = 20
+
+    def step(gap=60):
+        nonlocal cycle
+        cycle += gap
+        return cycle
+
+    # reset values, in the three write orders and with slow ready
+    for addr in (ID, CTRL, SLOT_LENGTH, STATUS, INPUT_ERRORS, JOB_ERRORS, USERSLOTS, DROPPED_WORDS, SLOT_COUNT,
+                 COUNTER_CLEAR):
+        case.read(step(), addr, delay=3 if addr == STATUS else 0)
+    for addr in (0x028, 0x02C, 0x100, 0x800, 0xFFC):
+        case.read(step(), addr)
+        case.write(step(), addr, 0xFFFFFFFF)
+    for addr in (ID, STATUS, INPUT_ERRORS, JOB_ERRORS, USERSLOTS, DROPPED_WORDS, SLOT_COUNT):
+        case.write(step(), addr, 0x12345678, order=case.rng.randrange(3))
+        case.read(step(), addr)
+    case.write(step(), SLOT_LENGTH, 0x123, strobe=0x1, order=1)
+    case.read(step(), SLOT_LENGTH)
+    case.write(step(), SLOT_LENGTH, 0x100, strobe=0x2, order=2, delay=4)
+    case.read(step(), SLOT_LENGTH, delay=5)
+    case.write(step(), SLOT_LENGTH, 0x000, strobe=0x2)
+    case.write(step(), SLOT_LENGTH, 255)
+    case.write(step(), SLOT_LENGTH, 3065)
+    case.write(step(), SLOT_LENGTH, 4095)
+    case.read(step(), SLOT_LENGTH)
+    case.write(step(), SLOT_LENGTH, 3064)
+    case.read(step(), SLOT_LENGTH)
+    case.race(step(), SLOT_LENGTH, SLOT_LENGTH, S)
+    case.read(step(), SLOT_LENGTH)
+    case.write(step(), CTRL, 0xFFFFFFFF, strobe=0xE)
+    case.read(step(), CTRL)
+    case.write(step(), COUNTER_CLEAR, 0)
+    case.read(step(), COUNTER_CLEAR)
+
+    # a job before the alignment, then enable
+    case.send(random_job(case.rng, 4, 0), step(40))
+    case.write(step(), CTRL, 1, order=2)
+    case.read(step(), STATUS)
+    case.read(step(), SLOT_COUNT)
+    align = step(200)
+    case.read(align + 100, STATUS)
+    case.read(align + 200, SLOT_COUNT)
+
+    # job errors: short, long, before the alignment's first slot, and an overrun
+    first = random_job(case.rng, 3, 0, scale=1.0)
+    second = random_job(case.rng, 3, 0, scale=1.0)
+    other = random_job(case.rng, 6, 1, scale=1.0)
+    case.embed(first, 0, S)
+    case.send(random_job(case.rng, 5, 0), case.job_cycle(align, 30))
+    case.send(random_job(case.rng, 5, 1), case.job_cycle(align, 40))
+    case.send(other, case.job_cycle(align, 50), words=other.words()[:10])
+    words = random_job(case.rng, 8, 1).words()
+    case.send(None, case.job_cycle(align, 60), words=words + words[:6])
+    case.read(case.job_cycle(align, 70, 4), JOB_ERRORS)
+    overrun_first = case.send(first, case.job_cycle(align, S + 100, 10))
+    case.send(second, overrun_first + 19 + 3)
+    case.read(overrun_first + 90, STATUS)
+    case.read(case.job_cycle(align, S + 140, 4), STATUS)
+    case.read(case.job_cycle(align, S + 142, 4), JOB_ERRORS)
+    case.read(case.job_cycle(align, S + 144, 4), SLOT_COUNT)
+    case.read(case.job_cycle(align, 2 * S + 10, 4), STATUS, delay=2)
+
+    # an overrun sent slowly, so that the earlier job completes between its words
+    earlier = random_job(case.rng, 11, 1, scale=1.0, delay=6)
+    slow = random_job(case.rng, 11, 1, scale=1.0)
+    case.embed(earlier, 1, S)
+    earlier_last = case.send(earlier, case.job_cycle(align, 2 * S + 16, 12))
+    # an idle lane has surely finished by then, all its chips being stored
+    done = earlier_last + LATE_START + 2 * (S + 4) * 15 // 14 + 2
+    slow_last = case.send_spread(slow, earlier_last + 8, done + 1000)
+    case.read(slow_last + 60, JOB_ERRORS)
+
+    # input errors, then a counter clear
+    skip = {(150, 0), (151, 1), (S + 40, 0)}
+    end = align + CYCLES_PER_CHIP * (4 * S + 64)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6), skip=skip,
+                slot_marks={(S + 60, 0): 0})
+    case.read(case.job_cycle(align, S + 70, 4), INPUT_ERRORS)
+    case.read(case.job_cycle(align, 4 * S + 36, 4), USERSLOTS)
+    case.read(case.job_cycle(align, 4 * S + 38, 4), INPUT_ERRORS)
+    case.write(case.job_cycle(align, 4 * S + 40, 4), COUNTER_CLEAR, 1, order=1)
+    for offset, addr in enumerate((INPUT_ERRORS, JOB_ERRORS, USERSLOTS, DROPPED_WORDS, SLOT_COUNT, CTRL)):
+        case.read(case.job_cycle(align, 4 * S + 44 + 3 * offset, 4), addr)
+    case.solve(end)
+    overruns = [cycle for cycle in case.icu.job_errors if cycle in (slow_last, overrun_first + 22)]
+    userslots = [(u.job.user, u.job.parity) for u in case.icu.userslots]
+    assert len(overruns) == 2 and sorted(userslots) == [(3, 0), (11, 1)], (overruns, userslots)
+    return case
+
+
+RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
+        registers]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="names of the runs to write (default: all)")
+    args = parser.parse_args(argv)
+    for make in RUNS:
+        if args.runs and make.__name__ not in args.runs:
+            continue
+        case = make()
+        case.write_files()
+        print(case.summary())
+    (CASES / "README").write_text("Every file in these folders is written by model/make_cases.py, whose seeds are "
+                                  "fixed.\nRun python3 model/make_cases.py from the repository's root to write them "
+                                  "again.\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
