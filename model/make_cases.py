@@ -1,4 +1,4 @@
-"""Writes the testbench's vectors, one folder a run, into tests/cases."""
+"""Writes the testbench's vectors, one folder a run, into tests/cases, and the sustained run into build/."""
 
 import argparse
 import random
@@ -10,11 +10,12 @@ if __package__ in (None, ""):
 
 from model.icu_model import (  # noqa: E402
     CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, INPUT_ERRORS, JOB_ERRORS, SLOT_COUNT, SLOT_LENGTH,
-    LATE_START, SLVERR, STATUS, USERSLOTS, Access, Icu, Job, JobWord, WestWord, contribution_words, pack_fields,
-    saturate)
+    LATE_START, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access, Icu, Job, JobWord, WestWord,
+    contribution_words, pack_fields, saturate)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
+SUSTAINED_CASES = ROOT / "build" / "icu" / "cases"
 HEADER = "// made by model/make_cases.py"
 
 # Operation kinds, as the bench decodes them
@@ -27,6 +28,7 @@ OP_WAIT_AXI = 6
 OP_RECORD = 7
 OP_LATE = 8
 OP_RESET_READ = 9
+OP_LANES = 10
 
 # Parameter words
 PARAMS = ["slot_length", "west", "jobs", "east", "alt", "ops", "userslots", "end", "release", "monitor",
@@ -35,6 +37,9 @@ PARAMS = ["slot_length", "west", "jobs", "east", "alt", "ops", "userslots", "end
 
 RELEASE = 10
 NO_WEST = 0xFFFF
+
+# Slots whose USERSLOTS the bench can record
+SLOT_MAX = 16
 
 
 class Case:
@@ -166,10 +171,12 @@ class Case:
         self.icu.solve(end)
         self.east = self.icu.east()
 
-    def write_files(self):
-        folder = CASES / self.name
-        folder.mkdir(parents=True, exist_ok=True)
+    def write_files(self, root=None):
         icu = self.icu
+        if len(icu.west) >= NO_WEST:
+            raise ValueError(f"{self.name}: {len(icu.west)} west words, more than the bench indexes")
+        folder = Path(root or CASES) / self.name
+        folder.mkdir(parents=True, exist_ok=True)
 
         west_index = {}
         lines = []
@@ -221,8 +228,8 @@ class Case:
                                      op.write_response)
             if op.kind == "probe":
                 return self._op_line(op.cycle, OP_PROBE, 0, op.addr, op.data, 0, 0, 0)
-            if op.kind in ("record", "reset_read", "late"):
-                kind = dict(record=OP_RECORD, reset_read=OP_RESET_READ, late=OP_LATE)[op.kind]
+            if op.kind in ("record", "reset_read", "late", "lanes"):
+                kind = dict(record=OP_RECORD, reset_read=OP_RESET_READ, late=OP_LATE, lanes=OP_LANES)[op.kind]
                 return self._op_line(op.cycle, kind, flags, op.addr, op.data, op.mask, op.low, op.high)
             if op.write:
                 return self._op_line(op.cycle, OP_WRITE, flags, op.addr, op.data, op.strobe, 0, 0)
@@ -745,14 +752,97 @@ def registers():
     return case
 
 
+def sustained(S=2560, checked=3):
+    """Sixteen users in every slot, each slot's jobs as late as the interface allows."""
+    if not SLOT_LENGTH_MIN <= S <= SLOT_LENGTH_MAX:
+        raise ValueError(f"sustained: S = {S} outside {SLOT_LENGTH_MIN} to {SLOT_LENGTH_MAX}")
+    if not 3 <= checked <= SLOT_MAX:
+        raise ValueError(f"sustained: {checked} checked slots, expected 3 to {SLOT_MAX}")
+    case = Case("sustained", 1212, S)
+    align = case.start()
+    slots = checked + 1
+    users = {}
+    for slot in range(slots):
+        for user in range(16):
+            job = random_job(case.rng, user, slot % 2, scale=0.8)
+            users[slot, user] = job
+            case.embed(job, slot, S)
+
+    # The sixteen jobs of slot n end in the last fifteen chips before chip (n + 1)S + S/2, the latest
+    # that the throughput rule covers, so all lanes start together and stay busy to the end.
+    starts = []
+    for slot in range(slots):
+        limit = (slot + 1) * S + S // 2
+        times = case.job_times(align, limit - 15, limit - 1, 16)
+        latest = (times[-1] - align) // CYCLES_PER_CHIP
+        if not limit - 2 <= latest <= limit:
+            raise ValueError(f"sustained: last job of slot {slot} in chip {latest}, limit {limit}")
+        order = list(range(16))
+        case.rng.shuffle(order)
+        for index, user in enumerate(order):
+            case.send(users[slot, user], times[index], gaps=case.rng.choice([0, 0, 0, 1, 2]))
+        starts.append(times[0])
+    last_chip = (checked - 1) * S + 31 + S + 3
+    end = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 2)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+
+    # USERSLOTS eight chips before the slot's readout, and STATUS about eight times a user-slot
+    # from the first job of the slot until then, for the lane use
+    records = []
+    interval = (2 * (S + 4) + 20) // 8
+    for slot in range(checked):
+        record = case.job_cycle(align, (slot + 2) * S - 8, 4)
+        access = case.read(record, USERSLOTS, kind="record")
+        access.data = slot
+        records.append((access, 16 * (slot + 1)))
+        for cycle in range(starts[slot], record - 4 * CYCLES_PER_CHIP, interval):
+            poll = case.read(cycle, STATUS, mask=0x7, kind="lanes")
+            poll.data = slot
+    for slot in range(checked):
+        for user in range(16):
+            first = slot * S + users[slot, user].first_word
+            case.records.append((slot, first, first + S + 3))
+    case.read(end - 400, INPUT_ERRORS)
+    case.read(end - 300, JOB_ERRORS)
+    case.read(end - 200, SLOT_COUNT)
+    case.read(end - 100, DROPPED_WORDS)
+    case.param.update(figures=1, slots=checked)
+    case.solve(end)
+    for access, count in records:
+        access.low = access.high = count
+    return case
+
+
 RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
         registers]
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="*", help="names of the runs to write (default: all)")
+    parser.add_argument("runs", nargs="*",
+                        help="names of the runs to write (default: all committed runs); sustained is written only "
+                             "when named")
+    parser.add_argument("--slot-length", type=int, default=2560, help="S of the sustained run (default: 2560)")
+    parser.add_argument("--slots", type=int, default=3, help="checked slots of the sustained run (default: 3)")
+    parser.add_argument("--out", type=Path, default=SUSTAINED_CASES,
+                        help="folder of the sustained run's vectors (default: build/icu/cases)")
     args = parser.parse_args(argv)
+    known = [make.__name__ for make in RUNS] + ["sustained"]
+    unknown = [name for name in args.runs if name not in known]
+    if unknown:
+        parser.error(f"unknown runs: {' '.join(unknown)}")
+
+    if "sustained" in args.runs:
+        # the committed vectors are the default runs' alone
+        out = args.out.resolve()
+        if out == CASES.resolve() or CASES.resolve() in out.parents:
+            parser.error(f"the sustained run is not written into {CASES}")
+        case = sustained(args.slot_length, args.slots)
+        case.write_files(args.out)
+        print(case.summary())
+        if args.runs == ["sustained"]:
+            return 0
+
     for make in RUNS:
         if args.runs and make.__name__ not in args.runs:
             continue
