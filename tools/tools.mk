@@ -74,3 +74,8 @@ eqcheck: $(EQ_DIR)/pass
 
 # Layout runs the stock flow on laypnr
 export OPENROAD_EXE := $(shell which laypnr)
+
+# The placed, stitched netlist against the RTL
+.PHONY: equiv-place
+equiv-place: place
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/place/icu.v
