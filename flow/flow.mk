@@ -1,0 +1,115 @@
+# Layout of the icu block, through global placement
+
+LAYOUT_DIR ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(BUILD)/synth/icu.v
+LAYOUT_SDC ?= $(BUILD)/synth/icu.sdc
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/icu/base
+LAYOUT_PLAN := $(LAYOUT_DIR)/floorplan
+PLACED := $(BUILD)/place
+
+LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+
+# Each step keeps its database and a DEF of it
+define layout_step
+	@echo "layout: $(1) started $$(date +%T)"
+	$(ORFS) do-$(1)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=$(1)_def ICU_STEP=$(1)
+endef
+
+# Inputs of each step, by content
+$(eval $(call digest_rule,layout-synth,$(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/config.mk))
+$(eval $(call digest_rule,layout-plan,$(LAYOUT_NETLIST) flow/floorplan.py))
+$(eval $(call digest_rule,layout-outline,$(LAYOUT_PLAN)/floorplan.mk $(LAYOUT_PLAN)/floorplan.tcl \
+  flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl))
+$(eval $(call digest_rule,layout-macros,flow/macros.tcl))
+$(eval $(call digest_rule,layout-rows,flow/rows.tcl))
+$(eval $(call digest_rule,layout-grid,flow/pdn.tcl flow/checks.tcl flow/check_floorplan.tcl))
+$(eval $(call digest_rule,layout-stitch,flow/place_skip_io.tcl flow/scan_stitch.tcl flow/ties.tcl flow/write_sdc.tcl))
+$(eval $(call digest_rule,layout-detail,flow/repair_place.tcl flow/checks.tcl flow/check_place.tcl))
+$(call content,layout-synth): $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(call content,layout-plan): $(LAYOUT_NETLIST)
+$(call content,layout-outline): $(LAYOUT_PLAN)/floorplan.mk
+
+$(LAYOUT_PLAN)/floorplan.mk: $(call content,layout-plan)
+	python3 flow/floorplan.py --netlist $(LAYOUT_NETLIST) --out $(LAYOUT_PLAN) \
+	  $(addprefix --lef ,$(filter-out %_tech.lef,$(LAYOUT_LEFS)))
+
+# Synthesis netlist and constraints handed to the flow as its synthesis output
+$(LAYOUT_RESULTS)/1_synth.odb: $(call content,layout-synth)
+	mkdir -p $(LAYOUT_RESULTS)
+	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# The scan swap takes the constraints on flop pins with the old cells. The
+# synthesis SDC names the same pins, so it is carried over.
+$(LAYOUT_RESULTS)/2_1_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(call content,layout-outline)
+	$(call layout_step,2_1_floorplan)
+	cp $(LAYOUT_RESULTS)/1_synth.sdc $(LAYOUT_RESULTS)/2_1_floorplan.sdc
+
+$(LAYOUT_RESULTS)/2_2_floorplan_macro.odb: $(LAYOUT_RESULTS)/2_1_floorplan.odb $(call content,layout-macros)
+	$(call layout_step,2_2_floorplan_macro)
+
+$(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb: $(LAYOUT_RESULTS)/2_2_floorplan_macro.odb $(call content,layout-rows)
+	$(call layout_step,2_3_floorplan_tapcell)
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/2_3_floorplan_tapcell.odb $(call content,layout-grid)
+	$(call layout_step,2_4_floorplan_pdn)
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+	cp $(LAYOUT_RESULTS)/2_4_floorplan_pdn.def $(LAYOUT_RESULTS)/2_floorplan.def
+
+# The SDC constrains the scan ports only once the chains exist, so it is read
+# again after stitching, and the later steps, which all load the floorplan's
+# SDC, get that one
+$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(call content,layout-stitch)
+	$(call layout_step,3_1_place_gp_skip_io)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_sdc.tcl) RUN_LOG_NAME_STEM=3_1_sdc ICU_STEP=3_1_place_gp_skip_io
+	cp $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.sdc $(LAYOUT_RESULTS)/2_floorplan.sdc
+	$(ORFS) do-3_2_place_iop
+
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb
+	$(call layout_step,3_3_place_gp)
+
+$(LAYOUT_RESULTS)/3_4_place_resized.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(call layout_step,3_4_place_resized)
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_4_place_resized.odb $(call content,layout-detail)
+	$(call layout_step,3_5_place_dp)
+	$(ORFS) do-3_place do-3_place.sdc
+	cp $(LAYOUT_RESULTS)/3_5_place_dp.def $(LAYOUT_RESULTS)/3_place.def
+	mkdir -p $(PLACED)
+	cp $(LAYOUT_RESULTS)/3_place.def $(PLACED)/icu.def
+	cp $(LAYOUT_RESULTS)/3_5_place_dp.v $(PLACED)/icu.v
+
+.PHONY: floorplan place place-check place-report picture
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(LAYOUT_RESULTS)/3_place.odb
+
+# Placed design against the floorplan and scan targets. A bank turned over
+# on purpose must be caught too.
+LAYOUT_CHECK = python3 scripts/check_floorplan.py --plan $(LAYOUT_PLAN)/floorplan.json \
+  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def \
+  --config flow/config.mk --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS))
+
+place-check: place
+	$(LAYOUT_CHECK)
+	! $(LAYOUT_CHECK) --flip-bank 0 > $(LAYOUT_DIR)/flipped.log
+	grep "FAIL: .*orientation" $(LAYOUT_DIR)/flipped.log
+
+# Timing of the worst paths and congestion of a first global route
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report
+
+# Picture of the placed block, drawn by OpenROAD and cut to a small palette
+picture: $(LAYOUT_RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen ICU_DEF=$(LAYOUT_RESULTS)/3_place.def ICU_LEFS="$(LAYOUT_LEFS)" \
+	  ICU_IMAGE=$(LAYOUT_DIR)/layout.png openroad -no_splash -exit flow/picture.tcl
+	python3 flow/png_palette.py $(LAYOUT_DIR)/layout.png doc/layout.png
