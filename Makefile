@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := icu
 BUILD := build/$(TOP)
 THREADS ?= 4
-LANES ?= 4
+LANES ?= 3
 
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,\
@@ -30,3 +30,8 @@ all: test
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+
+# The README's test command, also run by .ci/run
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -2,7 +2,7 @@
 module icu
   import icu_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // Clocks and resets
   input  logic                   clk,

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+synth-01,2026-12-19,ac98efa-dirty,synth,-1.948,-193.587,,,,4132834.3,40844,LANES=4 slow corner; ideal clocks before repair; synthesis estimate of the layout meets 9.30 ns by 0.07 ns
+sustained-01-lanes3,2026-12-19,0db5323-dirty,sim,,,,,,,,LANES=3; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 88.9%; sustained run 2.5 s
+sustained-01-lanes4,2026-12-19,0db5323-dirty,sim,,,,,,,,LANES=4; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 100.0%; sustained run 2.8 s
+sustained-01-lanes5,2026-12-19,0db5323-dirty,sim,,,,,,,,LANES=5; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 80.0%; sustained run 3.1 s
+place-01,2026-12-19,3657fb3-dirty,place,0.000,0.000,-0.60,14,,4308355,50624,slow corner after detailed placement; worst setup slack +0.90 ns on the SRAM read; hold at the fast corner with ideal clocks before CTS; overflow in tracks at a trial global route; 57 s on 4 threads
+synth-02,2026-12-19,e84519c,synth,,,,,,4022759,32894,LANES=3; synthesis estimate meets 9.30 ns with 0.11 ns to spare
+place-02,2026-12-19,e84519c,place,0.754,0.000,-0.69,489,,4183895,42189,LANES=3; shared tie cells; slow corner after detailed placement; hold at the fast corner with ideal clocks; overflow at a trial global route (all with free tracks)
