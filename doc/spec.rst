@@ -57,7 +57,16 @@ Units
      -
      - clock gate and reset synchronizer wrappers
 
-LANES is a parameter of ``icu``, 4 by default, and 3 to 5 are supported.
+LANES is a parameter of ``icu``, 3 to 5 are supported, and the default is 3.
+The first synthesis gave 32,894 cells at three lanes and 40,844 at four, and
+three lanes come nearest the planned 32,000 placed cells (``runs/synth-01.rst``,
+``runs/place-02.rst``). A lane is about 5,900 cells, most of them in the
+filter's eight four-term sums and their weighting, which run every cycle.
+
+At three lanes sixteen user-slots take six rounds on the busiest lane, about
+6 x (2 x 2,564 + 20) = 30,900 cycles at S = 2,560, against the 35,840 cycles
+of half a slot, so arbitration stalls must stay under about 15%. The sustained
+runs at 3, 4 and 5 lanes measure this (``runs/sustained-01.rst``).
 
 Chip timer and buffer
 ---------------------
@@ -194,7 +203,13 @@ The data is captured beside the SRAM at the next edge and driven on the shared
 
 A user-slot is queued only after its job's last word is written, and an
 overrun job writes nothing, so a lane never reads a word that a job is
-changing.
+changing. The three SRAMs share one read bus to the lanes, so one lane read is
+granted a cycle in all.
+
+A lane fetches the next DPDCH word ahead of need and does not wait for it: it
+must arrive within the 64 x SF chips (at least 512 cycles) that the current
+word lasts. Job writes win the port, but a job is at most 19 words, so a lane
+read waits at most a few tens of cycles.
 
 Scheduler
 ---------
@@ -208,6 +223,56 @@ a record of the starts of the current and the two previous slots, which
 bits of the parity that now maps to a newer slot are cleared and counted as
 discarded. The busy mask (pending or running) goes to ``icu_job_rx`` for the
 overrun check.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2:1, long side east-west, with samples
+entering on the west edge and leaving on the east edge. The twelve banks
+(685.49 x 385.37 um each) stand in two rows of six: antenna 0 along the north
+edge in orientation R0, pins facing south, and antenna 1 along the south edge
+in orientation MX, pins facing north. Bank index runs west to east in both
+rows. Between the rows is the spine, where every unit's logic is placed. Each
+bank's read-modify-write unit sits along its pin edge, and the lanes, the
+crossbar and the job receiver are in the middle around the stack of the three
+256 x 64 SRAMs, which hangs below the gap in the north row.
+
+The row of banks sets the width: six banks and five gaps (about 40 um, and
+100 um between the third and the fourth bank, where the north pins come down
+into the core) make a core 4,372.3 um wide, and the die adds about 10 um on
+each side. The height follows from the 46% starting utilization:
+``flow/floorplan.py`` takes the cell area of the synthesized netlist, with
+each flip-flop at its scan twin's size and one tie cell for each eight tied
+pins, adds the fifteen macros, and divides by 0.46 and by the core width. At
+three lanes that gives 676,913 um2 of cells and 3,449,549 um2 of macros, a
+core 2,052.5 um high, a die of 4,392.5 x 2,075.2 um (2.12:1), and a spine of
+1,281.6 um between the rows.
+
+The job SRAM stack is placed about 140 um below the north row with channels of
+about 120 um between its macros, so that their pins, which all lie on one
+edge, can be reached. Every macro has a 10 um halo with no rows. Pins are by
+interface: the west stream centred on the west edge and the east stream on
+the east edge, on Metal3, and all other pins over the north gap on Metal2 and
+Metal4. No pin is on the south edge. ``flow/pins.tcl`` gives the order.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS. Standard cells take their supply
+from Metal1 rails, which vias join to vertical TopMetal1 straps, 4 um wide at
+a pitch of 200 um for each net. Those straps are the block's supply pins, and
+TopMetal1 joins each SRAM through horizontal Metal5 straps, 4 um wide, that
+cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``):
+three of each net over a bank at a pitch of 120 um, two over a job SRAM.
+TopMetal2 is left to the chip top. Signals use Metal1 to Metal5, and over the
+banks the Metal5 straps take about 6% of the tracks.
+
+The first sizes come from an estimate of 200 mW at 1.2 V (167 mA) against 24 mV
+(2%) on each net. A Metal1 rail fed every 200 um drops about 1.3 mV midway
+with the current of the spine at four times its mean density, each feed stack
+about 1.5 mV, and a TopMetal1 strap fed only at its ends 10.7 mV, about 14 mV
+(1.1%) in all. The static drop analysis at the workload's power sets the
+final sizes.
 
 Registers and the two clocks
 ----------------------------

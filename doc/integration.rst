@@ -1,0 +1,67 @@
+Integration notes
+=================
+
+The ICU is delivered as one hardened block, ``icu``, with its GDS, LEF, Liberty
+views at the slow, typical and fast corners, the final netlist, SPEF and the
+SDC of each mode. This page lists what the chip top must provide and what it
+can rely on.
+
+Clocks
+------
+
+``clk`` (107.52 MHz) and ``aclk`` (53.76 MHz) come from the receiver's
+synthesizer. The block's constraints time every path between them as
+synchronous, with each rising edge of ``aclk`` on a rising edge of ``clk``. The
+top must therefore deliver both clocks to the block's ports with matched
+insertion delay: the rising edge of ``aclk`` must arrive within 100 ps of the
+``clk`` edge that it coincides with, at every corner. The AXI4-Lite
+port's own timing counts from ``aclk`` at the port.
+
+Port budgets count from the mean arrival of the clock at the block's port
+registers, as the limits state: 3.7 ns for the west and east sample streams,
+4.7 ns for the job stream and 10.2 ns for AXI4-Lite, both ways. Each port has
+its register next to its pin, and the insertion delay of the block's tree is
+in its Liberty views.
+
+In scan shift both clock ports are driven by the tester at 25 MHz. ``clk`` and
+``aclk`` flip-flops are on separate chains, so the two may be pulsed together.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` are asynchronous, active low, and may be asserted at
+any time. Each is released through a two-flop synchronizer inside the block.
+The top may reset either domain alone. A reset of the AXI4-Lite domain never
+disturbs the sample streams, and a reset of the core answers AXI4-Lite accesses
+to core registers with SLVERR until it ends (see the interface page).
+
+Streams
+-------
+
+The front end must present one word per antenna in every 28-cycle chip period,
+on the grid that the first slot mark after enabling fixes: antenna 0 in the
+cycle of the chip, antenna 1 in the next. ``in_ready`` is high whenever the
+core is out of reset, so the front end needs no back-pressure. The rake must
+take every east word in the cycle in which ``out_valid`` is high, because the
+east stream has no ready.
+
+Pins and power
+--------------
+
+The west sample pins are centred on the west edge and the east sample pins on
+the east edge, on Metal3. All other pins are over the gap in the middle of the
+north bank row, on Metal2 and Metal4. No pin is on the south edge. The pin
+order is written by the floorplan script in ``flow/``.
+
+The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
+``VSS``). TopMetal2 over the block is free for the top, which joins the block
+from TopMetal2 with vias onto those straps. The block's own static drop budget
+is half of the 2% allowed for each rail, leaving the other half to the top's
+grid.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects
+shift and ``test_mode`` bypasses the reset synchronizers. The chain lengths
+are listed with the hand-off views.

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Steps of the continuous integration run; each must pass
+set -u
+cd "$(dirname "$0")/.."
+THREADS="${THREADS:-4}"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+step "model self-test" python3 -m pytest -q tests/test_model.py
+step "function sign-off (lock, design, bench, mutants)" \
+  signoff run signoff/icu.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function
+step "flow through global placement" make place THREADS="$THREADS"
+step "equivalence of the placed netlist" make equiv-place THREADS="$THREADS"
+step "early sign-off of the placed design" \
+  signoff run signoff/icu.toml --early build/icu/place/icu.def -j "$THREADS" --out build/signoff/ci-early
+step "floorplan and scan targets" make place-check
+
+if ((failed)); then
+  printf 'failed: %s\n' "${failures[@]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
