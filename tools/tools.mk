@@ -36,12 +36,12 @@ $(SYNTH_SDC): $(SYNTH_NETLIST)
 
 # Cell counts by unit, and at the other lane counts
 $(eval $(call synth_run,$(BUILD)/synth-hier,$(LANES),HIER))
-$(foreach lanes,3 5,$(eval $(call value_rule,lanes-$(lanes),LANES=$(lanes))))
-$(foreach lanes,3 5,$(eval $(call synth_run,$(BUILD)/synth-lanes$(lanes),$(lanes),FLAT)))
+$(foreach lanes,$(filter-out $(LANES),3 4 5),$(eval $(call value_rule,lanes-$(lanes),LANES=$(lanes))))
+$(foreach lanes,$(filter-out $(LANES),3 4 5),$(eval $(call synth_run,$(BUILD)/synth-lanes$(lanes),$(lanes),FLAT)))
 
 .PHONY: synth synth-counts
 synth: $(SYNTH_NETLIST)
-synth-counts: $(BUILD)/synth-hier/icu.v $(BUILD)/synth-lanes3/icu.v $(BUILD)/synth-lanes5/icu.v
+synth-counts: $(BUILD)/synth-hier/icu.v $(foreach lanes,$(filter-out $(LANES),3 4 5),$(BUILD)/synth-lanes$(lanes)/icu.v)
 
 # Equivalence of a netlist with the RTL, by default the synthesized one.
 # EQ_NETLIST names another, such as the placed netlist after scan stitching,
