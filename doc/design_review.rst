@@ -100,7 +100,7 @@ runs of the top-level testbench (``tb/icu_tb.sv``).
      - medium
      - Budgets at 3.2 mm. Each lane has a two-entry output buffer, so the grant
        only pops it and the datapath stalls from a registered flag.
-     - ``runs/place-01.rst`` (placed timing of the grant and address paths)
+     - ``runs/place-02.rst`` (placed timing of the grant and address paths)
 
 The review also worked through, and found sound, the 4-cycle bank update and
 its three-deep forwarding, one access per port per cycle, buffer capacity and

@@ -317,6 +317,39 @@ not refused, so a user-slot takes about 2(S + 4) + 20 cycles. A job arriving
 at most half a slot after its slot ends completes in time when no more than 16
 jobs target each slot, at 3, 4 and 5 lanes.
 
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Lanes on one bank in one cycle
+     - The lowest-numbered lane is served; the others wait. The order of
+       updates from different user-slots is free (see above); no update is
+       lost.
+   * - Input write and readout read on one bank
+     - Both are served in the same cycle, on the two ports, and lanes wait.
+       The read returns the word before the write.
+   * - Updates of one word in consecutive cycles
+     - Each sees the result of every earlier one; none is lost.
+   * - Lane update and readout of one word
+     - Cannot meet: a word within two chip periods of its readout is dropped
+       and counted instead.
+   * - Lane update and input write of one word
+     - Cannot meet: a lane waits until a chip is stored.
+   * - Job writes and lane reads of one job SRAM
+     - The write is served first; a lane never reads a job's words before the
+       job has been accepted, and an overrun job writes nothing.
+   * - AXI4-Lite read and write waiting together
+     - The read is served first.
+   * - AXI4-Lite access to a core register in core reset
+     - SLVERR, no effect (see Resets).
+   * - AXI4-Lite access in AXI reset
+     - Not accepted.
+
 Registers
 ---------
 
