@@ -64,7 +64,8 @@
       "+test=west_gaps",
       "+test=saturation",
       "+test=odd_offset",
-      "+test=registers"
+      "+test=registers",
+      "+test=long_slot"
     ]
   },
   "spec": "doc/spec.rst",

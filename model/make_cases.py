@@ -752,6 +752,37 @@ def registers():
     return case
 
 
+def long_slot():
+    """The longest slot, with SF = 4 users on every lane, checked from DPCCH symbol 8 to the slot's end."""
+    S = SLOT_LENGTH_MAX
+    case = Case("long_slot", 1313, S)
+    align = case.start()
+    jobs = [random_job(case.rng, user, 0, scale=0.8) for user in range(8)]
+    for job, sf_code in zip(jobs, (0, 0, 0, 0, 0, 0, 1, 2)):
+        job.sf_code = sf_code
+    for job in jobs:
+        case.embed(job, 0, S)
+
+    # The SF = 4 jobs come first and 24 cycles or more apart, so each takes the lowest idle lane and the
+    # first five fill five lanes. With fewer lanes the rest wait and the lowest users go next.
+    for job, cycle in zip(jobs, case.job_times(align, S + 20, S + 30, len(jobs))):
+        case.send(job, cycle)
+
+    # West words and east checks only from chip 2048 of the slot on, where DPCCH symbol 8 and the later
+    # DPDCH words begin. Earlier chips read as zero and count as input errors.
+    first_chip = 8 * 256
+    last_chip = S + max(job.first_word for job in jobs) + 3
+    done = align + CYCLES_PER_CHIP * (last_chip + 2 * S)
+    end = done + 3 * CYCLES_PER_CHIP
+    case.stream(align, S, last_chip + 1, lambda c, a: case.sample(c, a, 6))
+    case.icu.west = [w for w in case.icu.west if w.cycle == align or w.cycle >= case.job_cycle(align, first_chip, 0)]
+    case.read(done + 4, USERSLOTS)
+    case.param["monitor"] = align + CYCLES_PER_CHIP * (first_chip + 2 * S) - 8
+    case.solve(end)
+    case.east = [entry for entry in case.east if entry["chip"] >= first_chip]
+    return case
+
+
 def sustained(S=2560, checked=3):
     """Sixteen users in every slot, each slot's jobs as late as the interface allows."""
     if not SLOT_LENGTH_MIN <= S <= SLOT_LENGTH_MAX:
@@ -814,7 +845,7 @@ def sustained(S=2560, checked=3):
 
 
 RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
-        registers]
+        registers, long_slot]
 
 
 def main(argv=None):
