@@ -23,8 +23,8 @@ step() {
 }
 
 step "model self-test" python3 -m pytest -q tests/test_model.py
-step "function sign-off (lock, design, bench, mutants)" \
-  signoff run signoff/icu.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci-function
+step "function sign-off (lock, design, bench, coverage, mutants)" \
+  signoff run signoff/icu.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 step "flow through global placement" make place THREADS="$THREADS"
 step "equivalence of the placed netlist" make equiv-place THREADS="$THREADS"
 step "early sign-off of the placed design" \
