@@ -79,3 +79,10 @@ export OPENROAD_EXE := $(shell which laypnr)
 .PHONY: equiv-place
 equiv-place: place
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/place/icu.v
+
+# The tree builder spends skew on setup unless it is bounded, which would
+# move the SRAM clock pins off the nominal tree
+export CTS_TOOL_ARGS = -max_skew 0.1
+
+# Simulator runs of the own checks
+-include tools/sim.mk
