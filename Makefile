@@ -35,3 +35,4 @@ all: test
 .PHONY: ci
 ci:
 	scripts/ci.sh
+-include tests/checks.mk

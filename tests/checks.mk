@@ -60,11 +60,13 @@ ifneq ($(RESET_NETLIST),)
 	  $(call judge,$(RESET_NETLIST_DIR)/sim.log,RESET,judged|mismatch)
 endif
 
-# Latencies on runs of the testbench. The update and readout bounds are in
-# cycles. Back-to-back updates of one word must occur in the runs named.
+# Latencies on runs of the testbench, in cycles. The east latency is exactly
+# 2 x S x 28 plus the offset, and the other two are bounds. Back-to-back
+# updates of one word must occur in the runs named.
 LATENCY_RTL ?= $(RTL)
-LATENCY_RUNS ?= workload contention s768 saturation
+LATENCY_RUNS ?= workload contention s768 saturation west_gaps long_slot
 LATENCY_BACK_TO_BACK ?= workload contention
+LATENCY_EAST_OFFSET ?= 7
 LATENCY_UPDATE_MAX ?= 4
 LATENCY_READOUT_MAX ?= 5
 LATENCY_DIR ?= $(CHECKS)/latency
@@ -74,7 +76,8 @@ latency:
 	@printf '%s\n' $(BENCH_MODELS) $(LATENCY_RTL) $(BENCH_FILES) tests/latency/latency_tb.sv > $(LATENCY_DIR)/files.f
 	@failed=0; \
 	for run in $(LATENCY_RUNS); do \
-	  more="+test=$$run +period_ns=$(PERIOD_NS) +update_max=$(LATENCY_UPDATE_MAX) +readout_max=$(LATENCY_READOUT_MAX)"; \
+	  more="+test=$$run +period_ns=$(PERIOD_NS) +east_offset=$(LATENCY_EAST_OFFSET) \
+	    +update_max=$(LATENCY_UPDATE_MAX) +readout_max=$(LATENCY_READOUT_MAX)"; \
 	  if [[ " $(LATENCY_BACK_TO_BACK) " == *" $$run "* ]]; then more="$$more +need_back_to_back"; fi; \
 	  echo "latency, run $$run"; \
 	  $(call check_sim,latency_tb,$(LATENCY_DIR)/files.f,$(LATENCY_DIR)/$$run.log,$$more); status=$$?; \
@@ -85,19 +88,21 @@ latency:
 	[[ $$failed -eq 0 ]]
 
 # Layout figures. Until the final layout exists they are taken on the placed
-# one, whose clocks have no tree and stay ideal. FIGURES_SPEF names extracted
-# parasitics, and without it they are estimated from the placement. The
-# utilization must lie within one point of the floorplan's 46%, and the skew
-# among the port registers of each clock within the 100 ps that the tree
-# builder is given as its skew limit.
+# one, whose clocks have no tree and stay ideal, with parasitics estimated
+# from the placement. The final one is extracted. FIGURES_PARASITICS may also
+# name a SPEF file. The
+# utilization must lie within one point of the floorplan's 46%. The mean clock
+# arrival at the aclk port registers must lie within 100 ps of that at the clk
+# ones, the same allowance that the chip top has for the two clock ports. The
+# skew at the port registers is shown, and sign-off judges it.
 FIGURES_DEF ?= $(firstword $(wildcard $(FINAL)/icu.def) $(LAYOUT_RESULTS)/3_place.def)
 FIGURES_CLOCKS ?= $(if $(wildcard $(FINAL)/icu.def),propagated,ideal)
-FIGURES_SPEF ?=
+FIGURES_PARASITICS ?= $(if $(wildcard $(FINAL)/icu.def),extract,estimate)
 FIGURES_FLOORPLAN_DEF ?= $(LAYOUT_RESULTS)/2_floorplan.def
 FIGURES_SDC ?= constraints/icu_func.sdc
 FIGURES_UTILIZATION ?= 46
 FIGURES_UTILIZATION_TOLERANCE ?= 1.0
-FIGURES_SKEW_MAX_PS ?= 100
+FIGURES_ALIGN_MAX_PS ?= 100
 FIGURES_DIR ?= $(CHECKS)/figures
 
 FIGURES_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -111,8 +116,8 @@ FIGURES_LIBS_fast := $(FIGURES_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 
 FIGURES_ENV = FIGURES_LEFS="$(LAYOUT_LEFS)" FIGURES_FLOORPLAN_DEF=$(FIGURES_FLOORPLAN_DEF) \
   FIGURES_UTILIZATION=$(FIGURES_UTILIZATION) FIGURES_UTILIZATION_TOLERANCE=$(FIGURES_UTILIZATION_TOLERANCE) \
-  FIGURES_DEF=$(FIGURES_DEF) FIGURES_SDC=$(FIGURES_SDC) FIGURES_SPEF=$(FIGURES_SPEF) \
-  FIGURES_RC=$(FIGURES_PLATFORM)/setRC.tcl FIGURES_CLOCKS=$(FIGURES_CLOCKS) FIGURES_SKEW_MAX_PS=$(FIGURES_SKEW_MAX_PS)
+  FIGURES_DEF=$(FIGURES_DEF) FIGURES_SDC=$(FIGURES_SDC) FIGURES_PARASITICS=$(FIGURES_PARASITICS) \
+  FIGURES_RC=$(FIGURES_PLATFORM)/setRC.tcl FIGURES_RCX=$(FIGURES_PLATFORM)/rcx_patterns.rules FIGURES_WORK=$(FIGURES_DIR) FIGURES_CLOCKS=$(FIGURES_CLOCKS) FIGURES_ALIGN_MAX_PS=$(FIGURES_ALIGN_MAX_PS)
 
 layout-figures:
 	$(call need_file,$(FIGURES_FLOORPLAN_DEF),make floorplan writes it)

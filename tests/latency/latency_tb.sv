@@ -7,18 +7,19 @@ module latency_tb;
   localparam int BANKS_PER_ANTENNA = 6;
   localparam int MAX_LANES = 8;
   localparam int CYCLES_PER_CHIP = 28;
-  localparam int EAST_OFFSET = 7;
   localparam int SHOWN = 8;
 
   // The testbench drives and checks the run as usual, and is watched from here
   icu_tb bench ();
 
   // Bounds, in cycles
+  int east_offset = 7;
   int update_max = 4;
   int readout_max = 5;
   bit need_back_to_back = 1'b0;
 
   initial begin
+    void'($value$plusargs("east_offset=%d", east_offset));
     void'($value$plusargs("update_max=%d", update_max));
     void'($value$plusargs("readout_max=%d", readout_max));
     need_back_to_back = $test$plusargs("need_back_to_back");
@@ -64,19 +65,16 @@ module latency_tb;
   int now = 0;
   always @(posedge bench.clk) now <= now + 1;
 
-  // East stream, from the ports
-  typedef struct {
-    int   at;
-    logic antenna;
-    logic slot_start;
-  } west_t;
-
-  west_t west_queue [$];
-  bit    east_open = 1'b0;
-  int    east_words = 0;
-  int    east_min = 0;
-  int    east_max = 0;
-  int    east_expected = 0;
+  // East stream, from the ports. West words are keyed by their place on the
+  // chip grid, and the n-th east word is word n of that grid.
+  int west_at [int];
+  int grid_start = -1;
+  int east_index = 0;
+  int east_words = 0;
+  int east_unpaired = 0;
+  int east_min = 0;
+  int east_max = 0;
+  int east_expected = 0;
 
   // Bank writes at port B, request at E0 and write at E4
   typedef struct {
@@ -121,7 +119,7 @@ module latency_tb;
     int latency;
     access_t entry;
     read_t read;
-    west_t west;
+    int word;
 
     slot_length = bench.dut.u_regs.slot_length;
     lanes = $bits(bench.dut.lane_req_valid);
@@ -241,32 +239,35 @@ module latency_tb;
       void'(readout_queue.pop_front());
     end
 
-    // West to east, port to port. The pairing opens with the aligning word.
-    if (bench.in_valid === 1'b1 && bench.in_ready === 1'b1) begin
-      if (!east_open && bench.dut.u_regs.enable === 1'b1 && bench.in_antenna === 1'b0 &&
-          bench.in_slot_start === 1'b1)
-        east_open = 1'b1;
-      if (east_open) begin
-        west.at = now;
-        west.antenna = bench.in_antenna;
-        west.slot_start = bench.in_slot_start;
-        west_queue.push_back(west);
-      end
+    // West to east, port to port. The grid starts with the aligning word and
+    // ends with a disable.
+    if (bench.dut.u_regs.enable !== 1'b1) begin
+      grid_start = -1;
+      east_index = 0;
+      west_at.delete();
+    end else if (bench.in_valid === 1'b1 && bench.in_ready === 1'b1) begin
+      if (grid_start < 0 && bench.in_antenna === 1'b0 && bench.in_slot_start === 1'b1) grid_start = now;
+      if (grid_start >= 0 && (now - grid_start) % CYCLES_PER_CHIP == bench.in_antenna)
+        west_at[2 * ((now - grid_start) / CYCLES_PER_CHIP) + bench.in_antenna] = now;
     end
     if (bench.out_valid === 1'b1) begin
-      east_expected = 2 * slot_length * CYCLES_PER_CHIP + EAST_OFFSET;
-      if (west_queue.size() == 0) begin
-        fail($sformatf("cycle %0d: east word with no west word", now));
+      east_expected = 2 * slot_length * CYCLES_PER_CHIP + east_offset;
+      word = east_index;
+      east_index++;
+      if (bench.out_antenna !== word[0] || bench.out_slot_start !== (word[0] == 0 && (word / 2) % slot_length == 0))
+        fail($sformatf("cycle %0d: east word %0d with antenna %b and slot start %b", now, word, bench.out_antenna,
+                       bench.out_slot_start));
+      if (!west_at.exists(word)) begin
+        east_unpaired++;
       end else begin
-        west = west_queue.pop_front();
-        latency = now - west.at;
+        latency = now - west_at[word];
         if (east_words == 0 || latency < east_min) east_min = latency;
         if (east_words == 0 || latency > east_max) east_max = latency;
         east_words++;
-        if (latency != east_expected || bench.out_antenna !== west.antenna || bench.out_slot_start !== west.slot_start)
-          fail($sformatf("cycle %0d: east word after %0d cycles (antenna %b, slot start %b), west word of cycle %0d (antenna %b, slot start %b), expected %0d",
-                         now, latency, bench.out_antenna, bench.out_slot_start, west.at, west.antenna,
-                         west.slot_start, east_expected));
+        if (latency != east_expected)
+          fail($sformatf("cycle %0d: east word %0d after %0d cycles, expected %0d", now, word, latency,
+                         east_expected));
+        west_at.delete(word);
       end
     end
   end
@@ -276,8 +277,8 @@ module latency_tb;
       fail($sformatf("%0d east words, %0d updates checked, %0d readouts: nothing to measure", east_words,
                      updates_checked, readouts));
     if (need_back_to_back && back_to_back == 0) fail("no back-to-back updates of one word in this run");
-    $display("LATENCY east: %0d words, %0d to %0d cycles, expected %0d (2 x S x 28 + %0d)", east_words, east_min,
-             east_max, east_expected, EAST_OFFSET);
+    $display("LATENCY east: %0d words, %0d to %0d cycles, expected %0d (2 x S x 28 + %0d), %0d more without a west word",
+             east_words, east_min, east_max, east_expected, east_offset, east_unpaired);
     $display("LATENCY update: %0d lane updates (%0d back to back on one word, %0d checked against the word before), %0d input writes, %0d to %0d cycles to the port-B write edge, bound %0d",
              updates, back_to_back, updates_checked, input_writes, update_latency_min, update_latency_max,
              update_max);

@@ -93,7 +93,7 @@ module scan_tb;
   int edges = 0;
 
   always @(negedge clk) begin
-    if (edges > 0) for (int chain = 0; chain < CHAINS; chain++) seen[chain][edges] = scan_out[chain];
+    if (edges > 0 && edges <= EDGES) for (int chain = 0; chain < CHAINS; chain++) seen[chain][edges] = scan_out[chain];
     if (edges < EDGES) for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] <= stream[chain][edges];
   end
 
