@@ -47,7 +47,8 @@ runs of the top-level testbench (``tb/icu_tb.sv``).
      - medium
      - SRAM clock pins stay on the nominal tree; each bank's own registers sit
        on a leaf delayed by 0.5 to 1.0 ns.
-     - post-tree timing record in ``runs/`` (not yet run)
+     - ``runs/cts-01.rst`` (post-tree SRAM read +1.41 ns, address path
+       +2.47 ns, slow corner; offset 0.81 ns slow, 0.36 ns fast)
    * - DR-5
      - ``aresetn`` alone in mid-traffic cleared the slot length and enable
        between ``clk`` edges, so the core read a mix of old and new bits.
@@ -78,7 +79,8 @@ runs of the top-level testbench (``tb/icu_tb.sv``).
      - Budgets from the Liberty tables. The bank clock offset covers the bank
        write pins, the job SRAM inputs get delay cells, and hold is repaired at
        both corners.
-     - post-tree and sign-off hold at both corners (not yet run)
+     - ``runs/cts-01.rst`` (write-pin hold after the tree) and
+       ``runs/route-01.rst`` (sign-off hold +0.067 ns at both corners and modes)
    * - DR-9
      - A lane issued S + 3 words an antenna. At an odd half-chip alignment an
        8-tap filter spans S + 4 words, so the last tap's product was lost.

@@ -154,3 +154,29 @@ proc icu_check_sdc {sdc} {
   }
   icu_fail "SDC names" $::icu_sdc_faults
 }
+
+# No net drives more than the library's fanout limit of 8, clock nets
+# included. Antenna diodes are no load.
+proc icu_check_fanout {} {
+  set faults {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      lappend faults "[$net getName] drives $loads loads"
+    }
+  }
+  icu_fail fanout $faults
+}

@@ -12,6 +12,7 @@ LAYOUT_SDC ?= $(ICU_ROOT)/build/icu/synth/icu.sdc
 export SYNTH_NETLIST_FILES = $(LAYOUT_NETLIST)
 export SDC_FILE = $(LAYOUT_SDC)
 export ICU_SDC = $(LAYOUT_SDC)
+export ICU_SHIFT_SDC = $(ICU_ROOT)/constraints/icu_shift.sdc
 
 # Thread count is pinned so that runs compare
 export NUM_CORES ?= 4
@@ -60,8 +61,27 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ICU_FLOW)/place_skip_io.tcl
 export POST_DETAIL_PLACE_TCL = $(ICU_FLOW)/repair_place.tcl
 export PLACE_DENSITY = 0.50
 
-# Later stages
-export HOLD_SLACK_MARGIN = 0.1
+# Every repair of slew and load keeps a tenth of the limit in hand, since
+# sign-off extracts the slow corner with maximum RC
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
+# Clock tree, with fanout 8 at the leaves and buffers along the long wires from
+# the north pins. The tool's own options for the tree come from tools/.
+export PRE_CTS_TCL = $(ICU_FLOW)/bank_clock.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+
+# Bank offset and aclk alignment behind the tree, then the port budgets and
+# repair at both corners. The SRAM inputs need the hold margin.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(ICU_FLOW)/post_cts.tcl
+export ICU_BANK_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_PIN_SWAP = 1
+
+# Routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,4 +1,4 @@
-# Layout of the icu block, through global placement
+# Layout of the icu block, from the synthesized netlist to GDS
 
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(BUILD)/synth/icu.v
@@ -6,6 +6,7 @@ LAYOUT_SDC ?= $(BUILD)/synth/icu.sdc
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/icu/base
 LAYOUT_PLAN := $(LAYOUT_DIR)/floorplan
 PLACED := $(BUILD)/place
+FINAL := $(BUILD)/final
 
 LAYOUT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -89,9 +90,49 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_4_place_resized.odb $(call co
 	cp $(LAYOUT_RESULTS)/3_place.def $(PLACED)/icu.def
 	cp $(LAYOUT_RESULTS)/3_5_place_dp.v $(PLACED)/icu.v
 
-.PHONY: floorplan place place-check place-report picture
+# Clock tree, with the bank offset and the aclk alignment behind it, then
+# hold of the scan shift paths
+$(eval $(call digest_rule,layout-clock,flow/bank_clock.tcl flow/post_cts.tcl flow/clock_latency.tcl \
+  flow/checks.tcl flow/shift_hold.tcl constraints/icu_shift.sdc))
+$(eval $(call value_rule,layout-tree,$(CTS_TOOL_ARGS)))
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,layout-clock) \
+    $(call content,layout-tree)
+	$(call layout_step,4_1_cts)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/write_def.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold_def \
+	  ICU_STEP=4_2_shift_hold
+	cp $(LAYOUT_RESULTS)/4_2_shift_hold.odb $(LAYOUT_RESULTS)/4_cts.odb
+	cp $(LAYOUT_RESULTS)/4_2_shift_hold.def $(LAYOUT_RESULTS)/4_cts.def
+
+# Global route with the repairs on its wires, then fill cells, detailed route
+# and antenna repair
+$(eval $(call digest_rule,layout-route,flow/fill_cells.tcl))
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(call layout_step,5_1_grt)
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(call content,layout-route)
+	$(call layout_step,5_2_route)
+	$(call layout_step,5_3_fillcell)
+	$(ORFS) do-5_route do-5_route.sdc
+	cp $(LAYOUT_RESULTS)/5_3_fillcell.def $(LAYOUT_RESULTS)/5_route.def
+
+# Final database, DEF, netlist and parasitics, and the GDS merged with the
+# cells' and the SRAMs' layouts
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	mkdir -p $(FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL)/icu.def
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL)/icu.v
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL)/icu.gds
+
+.PHONY: floorplan place place-check place-report cts cts-report route route-report picture signoff
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+route: $(LAYOUT_RESULTS)/6_final.gds
 
 # Placed design against the floorplan and scan targets. A bank turned over
 # on purpose must be caught too.
@@ -108,8 +149,20 @@ place-check: place
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report
 
-# Picture of the placed block, drawn by OpenROAD and cut to a small palette
-picture: $(LAYOUT_RESULTS)/3_place.odb
-	QT_QPA_PLATFORM=offscreen ICU_DEF=$(LAYOUT_RESULTS)/3_place.def ICU_LEFS="$(LAYOUT_LEFS)" \
+# Bank offset, SRAM read, lane to address and SRAM input hold at both corners,
+# on estimated wires after the tree and on extracted ones after routing
+cts-report: cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=4_paths ICU_STEP=4_cts
+
+route-report: route
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=6_paths ICU_STEP=6_final
+
+# Picture of the routed block, drawn by OpenROAD and cut to a small palette
+picture: $(LAYOUT_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen ICU_DEF=$(FINAL)/icu.def ICU_LEFS="$(LAYOUT_LEFS)" \
 	  ICU_IMAGE=$(LAYOUT_DIR)/layout.png openroad -no_splash -exit flow/picture.tcl
 	python3 flow/png_palette.py $(LAYOUT_DIR)/layout.png doc/layout.png
+
+# Every check from a clean checkout
+signoff: route
+	signoff run signoff/icu.toml -j $(THREADS)

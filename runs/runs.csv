@@ -6,3 +6,5 @@ sustained-01-lanes5,2026-12-19,0db5323-dirty,sim,,,,,,,,LANES=5; S=256 workload 
 place-01,2026-12-19,3657fb3-dirty,place,0.000,0.000,-0.60,14,,4308355,50624,slow corner after detailed placement; worst setup slack +0.90 ns on the SRAM read; hold at the fast corner with ideal clocks before CTS; overflow in tracks at a trial global route; 57 s on 4 threads
 synth-02,2026-12-19,e84519c,synth,,,,,,4022759,32894,LANES=3; synthesis estimate meets 9.30 ns with 0.11 ns to spare
 place-02,2026-12-19,e84519c,place,0.754,0.000,-0.69,489,,4183895,42189,LANES=3; shared tie cells; slow corner after detailed placement; hold at the fast corner with ideal clocks; overflow at a trial global route (all with free tracks)
+cts-01,2026-12-20,ce5bd14-dirty,cts,1.41,0.000,0.10,,,4209343,44709,slow and fast corners on estimated wires; bank offset 0.81 ns slow and 0.36 ns fast; 1984 clk and 25 aclk tree buffers; 993 functional hold cells; 18 delay and 51 hold cells on shift paths; 24 s for the step on 8 threads
+route-01,2026-12-20,ce5bd14-dirty,route,1.07,0.000,0.067,0,0,4233671,45903,sign-off slack and hold (worst mode and corner) of the fourth routed layout; no edge over real capacity (685 edges over the adjusted one by 944 tracks); 0 router violations; 1246251 fill cells not counted; tree to GDS under 3 min on 8 threads

@@ -1,0 +1,61 @@
+# Clock arrival at groups of clock pins, for the offsets and their reports
+
+# The SRAMs, by their masters
+proc icu_macros {{pattern *}} {
+  get_cells -filter "ref_name =~ RM_IHPSG13_*" $pattern
+}
+
+# Clock pins of the flops on one clock whose names match one pattern and not the other
+proc icu_register_clock_pins {clock {match *} {skip ""}} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set name [get_full_name $cell]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]] ||
+        ![string match $match $name] || [string match $skip $name]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Rising clock arrival at each pin, midway between early and late, in one scene
+proc icu_latencies {pins scene} {
+  set values {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend values [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $values
+}
+
+proc icu_mean_latency {pins scene} {
+  set values [icu_latencies $pins $scene]
+  if {[llength $values] == 0} {
+    error "clock latency: no arrival at [llength $pins] pins in $scene"
+  }
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc icu_report_latencies {} {
+  set groups [list \
+    "bank flops" [icu_register_clock_pins clk g_bank*.u_bank.*] \
+    "other clk flops" [icu_register_clock_pins clk * g_bank*.u_bank.*] \
+    "aclk flops" [icu_register_clock_pins aclk] \
+    "SRAM clock pins" [get_pins -of_objects [icu_macros] -filter "is_clock"]]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    foreach {group pins} $groups {
+      set values [lsort -real [icu_latencies $pins $name]]
+      if {[llength $values] == 0} {
+        continue
+      }
+      puts [format "latency: %-5s %-16s %5d pins  min %6.3f  mean %6.3f  max %6.3f ns" $name $group \
+        [llength $values] [lindex $values 0] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+    }
+  }
+}

@@ -1,0 +1,89 @@
+# Clock offsets behind the built tree, then the constraints again and repair
+source $::env(ICU_FLOW)/clock_latency.tcl
+
+# Bank offset
+#
+# Each bank's flops capture the SRAM read late and launch the port B write
+# late, which the SRAM's long hold on its inputs needs. The delay cells go in
+# front of the bank's own clock buffer from flow/bank_clock.tcl.
+set delay_cells {}
+foreach root [get_cells bank*_clock_root*] {
+  regexp {^bank(\d+)_clock_root} [get_full_name $root] -> bank
+  set input [get_pins -of_objects $root -filter "direction == input"]
+  unset_dont_touch $root
+  foreach cell $::env(ICU_BANK_CLOCK_DELAY) {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $input \
+      -buffer_name bank${bank}_clock_delay -net_name bank${bank}_clock_delayed]
+    set input [get_pins -of_objects $delay -filter "direction == input"]
+    lappend delay_cells $delay
+  }
+  lappend delay_cells $root
+}
+if {[llength $delay_cells] == 0} {
+  error "post cts: no bank clock buffers"
+}
+
+# aclk beside clk
+#
+# Every path between the two clocks is timed as synchronous, but aclk has a
+# small tree near the north pins and clk one across the whole die. Delay
+# cells behind the aclk port's own buffer bring its registers to the mean
+# arrival of the clk registers outside the banks, at the slow corner. Each
+# kind of cell goes in while the gap is over the value beside it, the longest
+# delay first.
+set core_pins [icu_register_clock_pins clk * g_bank*.u_bank.*]
+set axi_pins [icu_register_clock_pins aclk]
+set net [get_nets -of_objects [get_ports aclk]]
+set loads [get_pins -of_objects $net -filter "direction == input"]
+if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
+  set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
+}
+set aclk_root [get_full_name $net]
+estimate_parasitics -placement
+foreach {cell above} $::env(ICU_ALIGN_CELLS) {
+  while {[icu_mean_latency $core_pins slow] - [icu_mean_latency $axi_pins slow] > $above} {
+    lappend delay_cells [insert_buffer -buffer_cell $cell -net [get_nets $aclk_root] \
+      -buffer_name aclk_align -net_name aclk_aligned]
+    estimate_parasitics -placement
+  }
+}
+
+# The repairs must keep these cells
+foreach cell $delay_cells {
+  set_dont_touch $cell
+}
+detailed_placement
+estimate_parasitics -placement
+icu_report_latencies
+
+# Scan enable and test mode buffered for slew
+#
+# Their case analysis keeps both nets out of every repair, and the scan
+# enable's tree from placement has leaves that span a bank row. The case
+# analysis is lifted for one repair, and the constraints read below set it
+# again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design_helper
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ICU_SDC)
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup and hold at both corners
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+icu_report_latencies
+
+source $::env(ICU_FLOW)/checks.tcl
+global_connect
+check_placement -verbose
+icu_check_supply
+icu_check_constrained
+icu_check_fanout
