@@ -163,6 +163,8 @@ picture: $(LAYOUT_RESULTS)/6_final.gds
 	  ICU_IMAGE=$(LAYOUT_DIR)/layout.png openroad -no_splash -exit flow/picture.tcl
 	python3 flow/png_palette.py $(LAYOUT_DIR)/layout.png doc/layout.png
 
-# Every check from a clean checkout
+# Every check from a clean checkout: the layout to GDS, the project's own
+# checks on it, then the sign-off command
 signoff: route
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS)
 	signoff run signoff/icu.toml -j $(THREADS)
