@@ -19,9 +19,11 @@ and the other pins at the top.
 ## Status
 
 The design is **not signed off**. It is complete at full size from RTL to a
-routed GDS, and a whole sign-off run on that GDS is the open work; its
-misses, once read, stand in `signoff/pending`. The RTL is frozen (below).
-Figures come from commit `a1492fd` and the runs named.
+routed GDS. A first whole sign-off run on that GDS was started but had not
+finished at this commit: the kit's extra DRC rules were still running after
+three hours, so no verdict of drc, lvs, power or the project checks was read
+(`runs/signoff-01.rst`). The open items stand in `signoff/pending`. The RTL
+is frozen (below). Figures come from commit `a1492fd` and the runs named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,8 +36,9 @@ Figures come from commit `a1492fd` and the runs named.
 | Placed cells | about 32,000 | 45,903 routed, 3 lanes, fill aside | `route-01`, off the estimate |
 | Outline | about 2:1 at 46% utilization | die 4,392.5 x 2,075.2 um, 2.12:1, 45.88% | `place-02`, `checks-01` |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, nothing above Metal5 | `route-01` |
-| Static IR drop | 2% per rail | 0.62% VDD, 0.72% VSS by the flow's own estimate | `route-01`; sign-off figure open |
-| DRC, LVS, antennas | clean | open | whole sign-off run |
+| Static IR drop | 2% per rail | 0.12% VDD, 0.15% VSS, fed over every TopMetal1 strap (tool log, verdict not read) | `signoff-01` |
+| Antennas | none | 0 net and 0 pin violations (tool log, verdict not read) | `signoff-01` |
+| DRC, LVS | clean | open: the run had not finished | `signoff-01` |
 
 LANES is 3. The first synthesis gave 32,894 cells at three lanes and 40,844
 at four, and three lanes come nearest the planned 32,000 placed cells; even
