@@ -75,7 +75,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
 
 # Bank offset and aclk alignment behind the tree, then the port budgets and
-# repair at both corners. The SRAM inputs need the hold margin.
+# repair at both corners. The SRAM inputs need the hold margin, and the
+# repairs swap no pins, so that the equivalence checks pair the logic.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICU_FLOW)/post_cts.tcl
 export ICU_BANK_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
@@ -83,5 +84,5 @@ export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_PIN_SWAP = 1
 
-# Routing
+# Fill cells alone after routing, since decap cells break the deck's rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -105,14 +105,12 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,layout
 	cp $(LAYOUT_RESULTS)/4_2_shift_hold.odb $(LAYOUT_RESULTS)/4_cts.odb
 	cp $(LAYOUT_RESULTS)/4_2_shift_hold.def $(LAYOUT_RESULTS)/4_cts.def
 
-# Global route with the repairs on its wires, then fill cells, detailed route
-# and antenna repair
-$(eval $(call digest_rule,layout-route,flow/fill_cells.tcl))
-
+# Global route with the repairs on its wires, then detailed route with
+# antenna repair, and fill cells
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 	$(call layout_step,5_1_grt)
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(call content,layout-route)
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(call layout_step,5_2_route)
 	$(call layout_step,5_3_fillcell)
 	$(ORFS) do-5_route do-5_route.sdc
