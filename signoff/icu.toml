@@ -46,3 +46,9 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+# The kit's extra rules (wells from NW.a on, latch-up) had not ended after
+# 5 h 28 min on this 9.1 mm2 die; a release run of a block over 10,000 cells
+# leaves them out too. They run once on their own (runs/signoff-02.rst).
+[decks]
+extra_rules = false
