@@ -84,5 +84,11 @@ equiv-place: place
 # move the SRAM clock pins off the nominal tree
 export CTS_TOOL_ARGS = -max_skew 0.1
 
+# Hold on extracted wires once the router has finished, with its own repair.
+# The margin covers the gap between the flow's extraction and sign-off's.
+ROUTE_TOOL_TCL := tools/routed_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(abspath $(ROUTE_TOOL_TCL))
+export ROUTED_HOLD_MARGIN = 0.05
+
 # Simulator runs of the own checks
 -include tools/sim.mk
