@@ -9,3 +9,4 @@ place-02,2026-12-19,e84519c,place,0.754,0.000,-0.69,489,,4183895,42189,LANES=3; 
 cts-01,2026-12-20,ce5bd14-dirty,cts,1.41,0.000,0.10,,,4209343,44709,slow and fast corners on estimated wires; bank offset 0.81 ns slow and 0.36 ns fast; 1984 clk and 25 aclk tree buffers; 993 functional hold cells; 18 delay and 51 hold cells on shift paths; 24 s for the step on 8 threads
 route-01,2026-12-20,ce5bd14-dirty,route,1.07,0.000,0.067,0,0,4233671,45903,sign-off slack and hold (worst mode and corner) of the fourth routed layout; no edge over real capacity (685 edges over the adjusted one by 944 tracks); 0 router violations; 1246251 fill cells not counted; tree to GDS under 3 min on 8 threads
 signoff-01,2026-12-20,a1492fd,signoff,1.072,0.000,0.067,0,,4233671,45903,whole run on the routed GDS; every check but drc and the project checks after it passed as printed (lvs and routing included); drc not finished after 5 h 28 min (two tiles of the kit's extra rules; no marker elsewhere); IR 0.12% VDD and 0.15% VSS
+signoff-02,2026-12-20,3ca3b58,signoff,1.072,0.000,0.067,0,0,4233671,45903,whole run on the rebuilt base layout without the kit's extra DRC rules; every check passed but the two stale pending rows; 590 DRC rules no marker; LVS 11/11; power 50.7 mW; IR 0.118% VDD 0.152% VSS; 32 min on 8 threads
