@@ -10,6 +10,14 @@ create_clock -name aclk -period 18.600 -waveform {0 9.300} [get_ports aclk]
 set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clk and aclk enter on separate ports, and the top may deliver their edges
+# up to 0.3 ns apart (integration notes). Paths between the two clocks carry
+# that skew on top of the uncertainty above, both ways.
+set_clock_uncertainty -from clk -to aclk -setup 0.58
+set_clock_uncertainty -from aclk -to clk -setup 0.58
+set_clock_uncertainty -from clk -to aclk -hold 0.35
+set_clock_uncertainty -from aclk -to clk -hold 0.35
+
 # Functional operation holds scan shift and the reset bypass of the
 # synchronizers off, so the scan and test muxes pass functional data only.
 set_case_analysis 0 [get_ports scan_en]
@@ -56,16 +64,16 @@ set_output_delay {*}$axi -max 10.2 $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # Resets
-# rst_n is asserted asynchronously and released through the core reset
-# synchronizer, so its path to the synchronizer is bounded to one core
-# period instead of being timed against a clock, and has no hold check.
+# rst_n may change at any time and is sampled only by the first stage of the
+# core reset synchronizer, so its path there is bounded to one core period
+# instead of being timed against a clock, and has no hold check.
 set_max_delay -ignore_clock_latency 9.300 -from [get_ports rst_n]
 # The bound above replaces the hold check of the asynchronous core reset
 set_false_path -hold -from [get_ports rst_n]
 
-# aresetn is asserted asynchronously and released through the AXI reset
-# synchronizer, so its path to the synchronizer is bounded to one core
-# period instead of being timed against a clock, and has no hold check.
+# aresetn may change at any time and is sampled only by the first stage of
+# the AXI reset synchronizer, so its path there is bounded to one core period
+# instead of being timed against a clock, and has no hold check.
 set_max_delay -ignore_clock_latency 9.300 -from [get_ports aresetn]
 # The bound above replaces the hold check of the asynchronous AXI reset
 set_false_path -hold -from [get_ports aresetn]

@@ -8,6 +8,14 @@ create_clock -name aclk -period $shift_period [get_ports aclk]
 set_clock_uncertainty -setup 0.28 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# clk and aclk enter on separate ports, and the top may deliver their edges
+# up to 0.3 ns apart (integration notes). Paths between the two clocks carry
+# that skew on top of the uncertainty above, both ways.
+set_clock_uncertainty -from clk -to aclk -setup 0.58
+set_clock_uncertainty -from aclk -to clk -setup 0.58
+set_clock_uncertainty -from clk -to aclk -hold 0.35
+set_clock_uncertainty -from aclk -to clk -hold 0.35
+
 # The tester holds shift on and the reset synchronizers bypassed for the
 # whole of this mode, so every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]

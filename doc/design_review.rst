@@ -110,3 +110,70 @@ wrap, tap and decision SRAM capacity, the lane cycle budgets at 3, 4 and 5
 lanes, the 5-cycle readout bound, macro sizes and pin sides, about 213 north
 pins in the 100 um gap, the port budgets, the subtract loop at about 4 ns, and
 SRAM power against the 2% drop limit.
+
+A second review of the plan, again by reading only, brought five more cases.
+Three of them were already settled by the specification and are kept here
+with the tests that now show them. The runs named are those of the testbench
+after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - ``rst_n`` falls just before a ``clk`` edge. The synchronizer asserted
+       its output at once, so every synchronous clear in the domain saw its D
+       input change inside the setup window, next to logic that kept running.
+       A word could also transfer at an edge at which the logic behind the
+       port was already in reset.
+     - high
+     - Both edges of each reset are sampled by two flip-flops. Port registers
+       enter reset one cycle before the logic behind them, and both leave it
+       at the same edge. The interface gives the exact edges.
+     - ``test=reset_core``, ``test=reset_axi``; four-state reset run;
+       sign-off ``crossings``
+   * - DR-13
+     - ``clk`` and ``aclk`` meet only outside the block. With 2 ns of insertion
+       delay a branch and 5% variation, the ports can see 0.2 ns of skew, and
+       crossings repaired to 0.05 ns of hold would fail in the chip.
+     - high
+     - The top may deliver the two edges up to 0.3 ns apart (integration
+       notes). The constraints add 0.3 ns to the setup and hold uncertainty of
+       every path between the clocks, in both modes.
+     - ``runs/route-02.rst`` (sign-off slack with the added uncertainty)
+   * - DR-14
+     - A late update that passed the drop check could wait in arbitration
+       behind other lanes and be written on or after the edge on which the
+       readout reads the same word.
+     - medium
+     - Already in the specification: the drop rule is applied in every cycle
+       in which a word waits, two chip periods ahead of the readout, so a
+       granted update is written more than 20 cycles before the read.
+       Assertions in the bank and the lane now check both halves.
+     - ``test=late`` (words refused until the limit moves); the assertions in
+       every run
+   * - DR-15
+     - After a disable and enable, or after ``rst_n``, lanes and queued jobs of
+       the old fill, and jobs the decoder still sends for old slots, were
+       applied to the new fill's samples. After ``rst_n`` the parser took the
+       rest of a job for a header.
+     - high
+     - Already in the specification: disabling stops the lanes and drops
+       every queued user-slot, and a job whose target slot lies before the
+       alignment is discarded and counted. The rest of a job cut by a reset
+       ends with an early ``job_last``, and is discarded and counted.
+     - ``test=slot_length``, ``test=reset_core``
+   * - DR-16
+     - Enabling between the two words of a slot's first chip, with both words
+       marked, aligned the timer on the antenna-1 word and left antenna 0 one
+       chip off until the next enable.
+     - medium
+     - Already in the specification: only an antenna-0 word aligns the timer,
+       antenna 1 follows one cycle later, and ``in_slot_start`` on antenna-1
+       words is ignored.
+     - ``test=west_gaps``

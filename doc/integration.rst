@@ -13,9 +13,12 @@ Clocks
 synthesizer. The block's constraints time every path between them as
 synchronous, with each rising edge of ``aclk`` on a rising edge of ``clk``. The
 top must therefore deliver both clocks to the block's ports with matched
-insertion delay: the rising edge of ``aclk`` must arrive within 100 ps of the
-``clk`` edge that it coincides with, at every corner. The AXI4-Lite
-port's own timing counts from ``aclk`` at the port.
+insertion delay: the rising edge of ``aclk`` must arrive within 300 ps of the
+``clk`` edge that it coincides with, at every corner and in both modes. The
+block's constraints add these 300 ps to the uncertainty of every path between
+the two clocks, for setup and for hold, so the block's own figures already
+hold at that skew. The AXI4-Lite port's own timing counts from ``aclk`` at the
+port.
 
 Port budgets count from the mean arrival of the clock at the block's port
 registers, as the limits state: 3.7 ns for the west and east sample streams,
@@ -29,8 +32,11 @@ In scan shift both clock ports are driven by the tester at 25 MHz. ``clk`` and
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are asynchronous, active low, and may be asserted at
-any time. Each is released through a two-flop synchronizer inside the block.
+``rst_n`` and ``aresetn`` are asynchronous, active low, and may change at any
+time. Each is sampled by a two-flop synchronizer inside the block, for
+assertion as well as release, so a reset takes effect only while its clock
+runs: hold it for at least four cycles of its clock. The port registers enter
+reset one cycle before the rest of the domain (see the interface page).
 The top may reset either domain alone. A reset of the AXI4-Lite domain never
 disturbs the sample streams, and a reset of the core answers AXI4-Lite accesses
 to core registers with SLVERR until it ends (see the interface page).

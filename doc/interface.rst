@@ -51,7 +51,8 @@ Ports
    * - ``in_slot_start``
      - in
      - ``clk``
-     - set on the antenna-0 word of the first chip of a slot
+     - set on the antenna-0 word of the first chip of a slot; ignored on
+       antenna-1 words
    * - ``out_valid``
      - out
      - ``clk``
@@ -128,8 +129,14 @@ discarded and counts one error the same way. Words presented while the unit is d
 but not yet aligned (other than the aligning word), are discarded without a
 count.
 
+Only an antenna-0 word aligns the timer. So when enabling takes effect between
+the two words of a slot's first chip, the antenna-1 word is discarded even if
+its ``in_slot_start`` is set, and the timer aligns on the next slot's first
+chip. Words before the aligning word are discarded.
+
 ``in_slot_start`` is expected exactly on the antenna-0 words of the chips whose
-index is a multiple of S (the slot length in chips). Each antenna-0 word in its
+index is a multiple of S (the slot length in chips). On antenna-1 words it is
+ignored and never counted. Each antenna-0 word in its
 expected cycle whose ``in_slot_start`` differs from that rule counts one
 ``INPUT_ERRORS.SLOT`` error. The timer never realigns while enabled.
 
@@ -304,7 +311,9 @@ Late and dropped writes
 A word for chip t is written only while the readout of chip t is at least two
 chip periods ahead: with c the chip whose west words are currently due, a word
 with ``t < c - 2S + 2`` is dropped, never written, and counted in
-``DROPPED_WORDS``. A lane also waits before a word for chip ``t > c - 2`` until
+``DROPPED_WORDS``. The rule is applied again in every cycle in which a word
+waits for its bank, so a word refused by other lanes is dropped once it
+reaches that limit. A lane also waits before a word for chip ``t > c - 2`` until
 that chip has been stored. So each word of a user-slot is either fully applied
 or dropped and counted. A user-slot with at least one dropped word counts in
 ``USERSLOTS.DROPPED`` when it completes, otherwise in ``USERSLOTS.CLEAN``.
@@ -337,7 +346,8 @@ Where requests meet
      - Each sees the result of every earlier one; none is lost.
    * - Lane update and readout of one word
      - Cannot meet: a word within two chip periods of its readout is dropped
-       and counted instead.
+       and counted instead, also while it waits for its bank. A granted
+       update is written more than 20 cycles before the readout reads it.
    * - Lane update and input write of one word
      - Cannot meet: a lane waits until a chip is stored.
    * - Job writes and lane reads of one job SRAM
@@ -437,13 +447,34 @@ taken.
 Resets
 ------
 
-``rst_n`` and ``aresetn`` are asserted asynchronously and released through two
-flip-flops in their own domains. If ``rst_n`` is first sampled high at ``clk``
-edge k, the core leaves reset at edge k + 1, and ``in_ready`` and ``job_ready``
-are high from edge k + 2 on, exactly. Likewise, if ``aresetn`` is first
-sampled high at ``aclk`` edge k, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are high from ``aclk`` edge k + 2 on. This holds however the
-reset was entered, in mid-traffic too.
+``rst_n`` and ``aresetn`` may change at any time. Each is sampled by two
+flip-flops in its own domain, for assertion as well as release, and the domain
+goes into reset in two steps: its port registers first, then one cycle later
+the logic behind them. So a word that a port accepts is always taken by logic
+that is not in reset, and it is then lost with the rest of that logic's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - Effect
+   * - ``rst_n`` first sampled low at ``clk`` edge j
+     - ``in_ready``, ``job_ready`` and ``out_valid`` are low from edge j + 2
+       on. A word can still transfer at edge j + 2. The rest of the core is in
+       reset from edge j + 3 on.
+   * - ``rst_n`` first sampled high at ``clk`` edge k
+     - The core leaves reset at edge k + 1, and ``in_ready`` and
+       ``job_ready`` are high from edge k + 2 on, exactly.
+   * - ``aresetn`` first sampled low at ``aclk`` edge j
+     - Every AXI4-Lite ready and valid output is low from ``aclk`` edge j + 2
+       on. The rest of the AXI domain is in reset from edge j + 3 on.
+   * - ``aresetn`` first sampled high at ``aclk`` edge k
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high from
+       ``aclk`` edge k + 2 on, exactly.
+
+This holds however the reset was entered, in mid-traffic too. A reset pulse
+that no edge samples has no effect.
 
 While the core is in reset, ``in_ready``, ``job_ready`` and ``out_valid`` are
 low, and every AXI4-Lite access to a ``CORE`` register completes with SLVERR
@@ -451,14 +482,32 @@ and no effect. ``ID`` still reads normally. After the core reset every core
 register holds its reset value, so the unit is disabled, and the first
 access after the reset ends behaves as any later one.
 
-While ``aresetn`` is asserted the AXI4-Lite port accepts nothing (all ready and
-valid outputs low). A reset of the AXI domain alone changes nothing in the
+While ``aresetn`` is asserted (from edge j + 2 above) the AXI4-Lite port
+accepts nothing (all ready and valid outputs low). A reset of the AXI domain alone changes nothing in the
 core: the settings stay, and the sample and job streams carry on without a
 change in any east word.
 
-An access that is under way when its own domain's reset is asserted is lost.
-An access to a core register that is under way when ``rst_n`` is asserted
-completes with SLVERR.
+An access to a core register is handed to the core, which performs it three
+``clk`` cycles after the ``aclk`` edge at which its request is complete (the
+read address, or the later of the write address and data, has transferred),
+when the slave is idle then. With ``rst_n`` first sampled low at ``clk`` edge
+j, an access that the core performs at edge j + 2 or earlier (its request
+complete at edge j - 1 or earlier) completes with OKAY and its normal effect,
+and one that it performs later completes with SLVERR and no effect.
+
+With ``aresetn`` first sampled low at ``aclk`` edge j, an access whose
+response has not transferred by edge j + 2 is lost and gets no response. A
+write to a core register whose request is complete at ``aclk`` edge j + 1 or
+earlier (slave idle) still takes effect in the core, and one complete at edge
+j + 2 has no effect.
+
+A job that is under way when ``rst_n`` is asserted is not resumed. The job
+decoder may go on with the rest of its words after the reset, and the unit
+takes them as a job whose ``job_last`` comes early: it is counted in
+``JOB_ERRORS.JOB`` and discarded. The unit is disabled after a reset, and jobs
+for slots before the next alignment are discarded (see Jobs), so no job of an
+earlier fill reaches the buffer, after a reset or after disabling and enabling
+again.
 
 Scan
 ----

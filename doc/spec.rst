@@ -304,11 +304,26 @@ Clocks and resets
      - 40.0 ns
      - scan shift on both clock ports
 
-Each domain has a two-flop reset synchronizer (``icu_reset_sync``) with
-asynchronous assertion. In ``test_mode`` its output follows the port. Port
-output registers, and registers read by the other domain, clear synchronously
-from the synchronized reset, so no output or crossing path changes between
-edges.
+Each domain has a reset synchronizer (``icu_reset_sync``) that samples the
+reset port on both edges with two flip-flops. If the reset only released
+through the synchronizer and asserted straight through, the synchronous clears
+of the whole domain would change their D inputs between edges when the port
+falls, and a live neighbour or the other domain could sample a metastable
+register. Every clear is therefore an ordinary timed path. A third flip-flop
+delays the reset of the logic by one cycle against the port registers
+(``port_rst_n``: ``in_ready``, ``job_ready``, the east port and the AXI4-Lite
+ready, valid and response registers). A transfer that a port accepts at the
+edge on which its ready falls is then still taken by live logic. Both resets
+are released at the same edge, and the readies rise one cycle later, so no
+port accepts a word while the logic behind it is in reset. In ``test_mode``
+both outputs follow the port.
+
+``clk`` and ``aclk`` come from one synthesizer but enter on separate ports, so
+the top may deliver their edges apart. With about 2 ns of insertion delay on
+each branch, 5% variation in opposite directions gives 0.2 ns, and we allow
+0.3 ns in all. The constraints add it to the uncertainty of every path
+between the clocks (0.58 ns for setup, 0.35 ns for hold), so hold repair
+leaves at least that margin on the crossings.
 
 Scan
 ----

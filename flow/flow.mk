@@ -106,11 +106,15 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,layout
 	cp $(LAYOUT_RESULTS)/4_2_shift_hold.def $(LAYOUT_RESULTS)/4_cts.def
 
 # Global route with the repairs on its wires, then detailed route with
-# antenna repair, and fill cells
+# antenna repair and the last hold repair on extracted wires, and fill cells
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 	$(call layout_step,5_1_grt)
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+$(eval $(call digest_rule,layout-route,$(ROUTE_TOOL_TCL)))
+$(eval $(call value_rule,layout-route-margin,$(ROUTED_HOLD_MARGIN)))
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(call content,layout-route) \
+    $(call content,layout-route-margin)
 	$(call layout_step,5_2_route)
 	$(call layout_step,5_3_fillcell)
 	$(ORFS) do-5_route do-5_route.sdc

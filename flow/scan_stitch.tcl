@@ -56,12 +56,19 @@ proc clock_port_of {inst} {
   error "scan: no clock port found for [$inst getName]"
 }
 
-proc is_constant {net} {
-  if {$net eq "NULL"} {
-    return 1
+# Port behind a net, through buffers
+proc port_behind {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  set driver [driver_of $net]
-  return [expr {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]}]
+  return ""
 }
 
 proc centre_of {inst} {
@@ -107,7 +114,9 @@ proc sweep_dead {net} {
   }
 }
 
-# Scan flops by clock domain, each synchronizer's first stage together with its second
+# Scan flops by clock domain, each synchronizer's first stage together with its second.
+# A first stage samples a reset port.
+set reset_ports {rst_n aresetn}
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -117,7 +126,7 @@ foreach inst [$block getInsts] {
 set first_stage [dict create]
 foreach inst $flops {
   set q [[$inst findITerm Q] getNet]
-  if {$q eq "NULL" || ![is_constant [[$inst findITerm D] getNet]]} {
+  if {$q eq "NULL" || [port_behind [[$inst findITerm D] getNet]] ni $reset_ports} {
     continue
   }
   foreach iterm [$q getITerms] {

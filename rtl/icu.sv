@@ -58,22 +58,26 @@ module icu
   // Chains are stitched in the layout
   assign scan_out = '0;
 
-  // Resets
+  // Resets, port registers first
+  logic core_port_rst_n;
   logic core_rst_n;
+  logic axi_port_rst_n;
   logic axi_rst_n;
 
   icu_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .port_rst_n (core_port_rst_n),
+    .rst_n_out  (core_rst_n)
   );
 
   icu_reset_sync u_axi_reset (
-    .clk       (aclk),
-    .rst_n     (aresetn),
-    .test_mode (test_mode),
-    .rst_n_out (axi_rst_n)
+    .clk        (aclk),
+    .rst_n      (aresetn),
+    .test_mode  (test_mode),
+    .port_rst_n (axi_port_rst_n),
+    .rst_n_out  (axi_rst_n)
   );
 
   // Settings and status
@@ -98,6 +102,7 @@ module icu
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
     .aclk                (aclk),
+    .axi_port_rst_n      (axi_port_rst_n),
     .axi_rst_n           (axi_rst_n),
     .s_axi_awvalid       (s_axi_awvalid),
     .s_axi_awready       (s_axi_awready),
@@ -153,6 +158,7 @@ module icu
   icu_input u_input (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .port_rst_n         (core_port_rst_n),
     .enable             (enable),
     .slot_length        (slot_length),
     .counter_clear      (counter_clear),
@@ -201,6 +207,7 @@ module icu
   ) u_job_rx (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .counter_clear (counter_clear),
     .aligned       (aligned),
     .slot_count    (slot_count),
@@ -357,6 +364,7 @@ module icu
   icu_readout u_readout (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .port_rst_n         (core_port_rst_n),
     .enable             (enable),
     .io_valid           (io_valid),
     .io_antenna         (io_antenna),

@@ -149,4 +149,15 @@ module icu_bank
     delayed_twice_data <= delayed_data;
   end
 
+  // A readout read (port A without an update) must not meet a write of the
+  // same row that is still in the pipeline, or the word would leave without
+  // that write, or with undefined data when both ports meet on one edge.
+  always_ff @(posedge clk) begin
+    if (rst_n && read && !update) begin
+      assert (!((e1_write || e1_update) && e1_row == read_row));
+      assert (!((e2_write || e2_update) && e2_row == read_row));
+      assert (!(result_write && result_row == read_row));
+    end
+  end
+
 endmodule

@@ -9,6 +9,7 @@ module icu_input
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 enable,
   input  logic [SLOT_BITS-1:0] slot_length,
   input  logic                 counter_clear,
@@ -58,11 +59,17 @@ module icu_input
   logic                 in_slot_start_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       in_ready <= 1'b0;
-      in_valid_q <= 1'b0;
     end else begin
       in_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
       in_valid_q <= in_valid && in_ready;
     end
   end

@@ -10,6 +10,7 @@ module icu_job_rx
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  port_rst_n,
   input  logic                                  counter_clear,
   input  logic                                  aligned,
   input  logic [15:0]                           slot_count,
@@ -47,11 +48,17 @@ module icu_job_rx
   logic                     job_last_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       job_ready <= 1'b0;
-      job_valid_q <= 1'b0;
     end else begin
       job_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_valid_q <= 1'b0;
+    end else begin
       job_valid_q <= job_valid && job_ready;
     end
   end

@@ -493,6 +493,15 @@ module icu_lane
     end
   end
 
+  // A granted word is at most one chip past the drop limit, in the cycle after
+  // the limit moves, because the check is registered. Its readout is then
+  // still at least one chip period away.
+  always_ff @(posedge clk) begin
+    if (rst_n && enable && pop_grant) begin
+      assert ($signed(head.chip - drop_limit) >= -1);
+    end
+  end
+
   // Finished when the last word has left the buffer
   assign drained = running && !sequencing && !stage1_valid && !stage2_valid && count == 2'd0;
 

@@ -4,6 +4,7 @@ module icu_readout
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             port_rst_n,
   input  logic                             enable,
 
   // Readout read at E0
@@ -98,7 +99,7 @@ module icu_readout
   assign send = enable && valid_e4;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       out_valid <= 1'b0;
       out_data <= '0;
       out_antenna <= 1'b0;

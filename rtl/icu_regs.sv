@@ -11,6 +11,7 @@ module icu_regs
   input  logic                 clk,
   input  logic                 core_rst_n,
   input  logic                 aclk,
+  input  logic                 axi_port_rst_n,
   input  logic                 axi_rst_n,
 
   // AXI4-Lite slave
@@ -130,17 +131,23 @@ module icu_regs
   assign write_data_held_next = (write_data_held && !write_taken) || write_data_fire;
 
   always_ff @(posedge aclk) begin
-    if (!axi_rst_n) begin
+    if (!axi_port_rst_n) begin
       s_axi_arready <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
-      read_held <= 1'b0;
-      write_addr_held <= 1'b0;
-      write_data_held <= 1'b0;
     end else begin
       s_axi_arready <= !read_held_next;
       s_axi_awready <= !write_addr_held_next;
       s_axi_wready <= !write_data_held_next;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!axi_rst_n) begin
+      read_held <= 1'b0;
+      write_addr_held <= 1'b0;
+      write_data_held <= 1'b0;
+    end else begin
       read_held <= read_held_next;
       write_addr_held <= write_addr_held_next;
       write_data_held <= write_data_held_next;
@@ -168,51 +175,70 @@ module icu_regs
     if (!axi_rst_n) begin
       state <= IDLE;
       operation_write <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-      s_axi_rdata <= '0;
-      read_error <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      write_error <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start_read || start_write) begin
             operation_write <= start_write;
-            if (access_core) begin
-              state <= CORE;
-            end else if (start_read) begin
-              state <= RESPOND;
-              s_axi_rvalid <= 1'b1;
-              s_axi_rdata <= access_id ? ID_VALUE : '0;
-              read_error <= !access_id;
-            end else begin
-              state <= RESPOND;
-              s_axi_bvalid <= 1'b1;
-              write_error <= 1'b1;
-            end
+            state <= access_core ? CORE : RESPOND;
           end
         end
         CORE: begin
           if (core_answered) begin
             state <= RESPOND;
-            if (operation_write) begin
-              s_axi_bvalid <= 1'b1;
-              write_error <= core_error;
-            end else begin
-              s_axi_rvalid <= 1'b1;
-              s_axi_rdata <= core_rdata;
-              read_error <= core_error;
-            end
           end
         end
         default: begin
           if (read_taken || write_taken) begin
             state <= IDLE;
-            s_axi_rvalid <= 1'b0;
-            s_axi_bvalid <= 1'b0;
           end
         end
       endcase
+    end
+  end
+
+  // Response registers, on the port reset. The slave answers an ID or
+  // unmapped access at once and a core access once the clk side has.
+  logic local_read;
+  logic local_write;
+  logic core_read;
+  logic core_write;
+
+  assign local_read = start_read && !access_core;
+  assign local_write = start_write && !access_core;
+  assign core_read = core_answered && !operation_write;
+  assign core_write = core_answered && operation_write;
+
+  always_ff @(posedge aclk) begin
+    if (!axi_port_rst_n) begin
+      s_axi_rvalid <= 1'b0;
+      s_axi_rdata <= '0;
+      read_error <= 1'b0;
+    end else if (local_read) begin
+      s_axi_rvalid <= 1'b1;
+      s_axi_rdata <= access_id ? ID_VALUE : '0;
+      read_error <= !access_id;
+    end else if (core_read) begin
+      s_axi_rvalid <= 1'b1;
+      s_axi_rdata <= core_rdata;
+      read_error <= core_error;
+    end else if (read_taken) begin
+      s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (!axi_port_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      write_error <= 1'b0;
+    end else if (local_write) begin
+      s_axi_bvalid <= 1'b1;
+      write_error <= 1'b1;
+    end else if (core_write) begin
+      s_axi_bvalid <= 1'b1;
+      write_error <= core_error;
+    end else if (write_taken) begin
+      s_axi_bvalid <= 1'b0;
     end
   end
 

@@ -17,6 +17,8 @@ CHAIN_BALANCE = 0.05
 BANK_MASTER = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 JOB_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 CLOCK_GATE = "sg13g2_slgcp_1"
+# Each reset port is sampled by the first stage of its domain's synchronizer
+RESET_PORTS = ("rst_n", "aresetn")
 
 
 def plain(name):
@@ -289,9 +291,17 @@ def check_scan(check, layout, masters, floorplan_layout):
             net = net_of.get((inst, follow))
         return None
 
-    def is_tied(net):
-        inst = driver(net)
-        return inst is None or components[inst]["master"].startswith("sg13g2_tie")
+    # Port behind a net, through buffers
+    def port_behind(net):
+        for _ in range(16):
+            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0]
+            inst = driver(net)
+            if inst is None or not buffer_output(inst):
+                return None
+            net = net_of.get((inst, "A"))
+        return None
 
     plain_flops = [n for n, c in components.items() if re.match(r"sg13g2_df", c["master"])]
     check.require(not plain_flops, f"{len(plain_flops)} flops without scan, such as {plain_flops[:3]}")
@@ -304,9 +314,11 @@ def check_scan(check, layout, masters, floorplan_layout):
     first_stages = set()
     for name in flops:
         loads, _ = reach(net_of.get((name, "Q")))
-        if is_tied(net_of.get((name, "D"))) and any(pin == "D" and inst in flops for inst, pin in loads):
+        if port_behind(net_of.get((name, "D"))) in RESET_PORTS and any(pin == "D" and inst in flops for inst, pin in loads):
             first_stages.add(name)
     check.note(f"{len(flops)} scan flops, {len(first_stages)} synchronizer first stages")
+    check.require(len(first_stages) == len(RESET_PORTS),
+                  f"{len(first_stages)} synchronizer first stages found, one for each of {RESET_PORTS} expected")
 
     chains = sorted(int(m.group(1)) for m in (re.match(r"scan_in\[(\d+)\]$", p) for p in layout["pins"]) if m)
     seen = set()

@@ -28,13 +28,13 @@ sdc = ["constraints/icu_shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "asynchronous resets, released through each domain's two-flop synchronizer"
+reason = "asynchronous resets, sampled on both edges by each domain's two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "aresetn"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode passes the reset ports straight through the synchronizers so that scan controls them"
+reason = "test_mode passes rst_n straight through the core synchronizer to the asynchronous clears of the crossbar, bank and lane flops, so that scan controls them; the AXI domain has no asynchronous clear"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

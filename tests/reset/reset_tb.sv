@@ -77,7 +77,7 @@ module reset_tb;
     if (failures <= SHOWN) $display("mismatch: %s", text);
   endfunction
 
-  // Outputs are judged from the second edge of their clock under the first
+  // Outputs are judged from the third edge of their clock under the first
   // reset on, and in every cycle after that. Inputs change at falling edges.
   bit core_judged = 1'b0;
   bit axi_judged = 1'b0;
@@ -87,8 +87,8 @@ module reset_tb;
   int read_responses = 0;
   int write_responses = 0;
 
-  always @(posedge clk) if (cycle >= 1) core_judged <= 1'b1;
-  always @(posedge aclk) if (aclk_edges >= 1) axi_judged <= 1'b1;
+  always @(posedge clk) if (cycle >= 2) core_judged <= 1'b1;
+  always @(posedge aclk) if (aclk_edges >= 2) axi_judged <= 1'b1;
 
   always @(negedge clk) begin
     if (core_judged) begin
