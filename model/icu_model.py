@@ -41,6 +41,9 @@ AXI_WINDOW = 48
 # lane loads in about 20 cycles, and the bench allows for far more.
 LATE_START = 120
 
+# Cycles from a late lane's last word to its count in USERSLOTS
+LATE_END = 8
+
 
 def signed8(value):
     value &= 0xFF
@@ -250,6 +253,55 @@ class JobWord:
     cycle: int
     data: int
     last: int
+    taken: int = None
+
+
+# The core performs an access to a core register at the third clk edge after the aclk edge at which its request
+# is complete, when the slave is idle.
+CORE_ACCESS_DELAY = 3
+
+
+@dataclass
+class CoreReset:
+    """rst_n falls in cycle fall and rises in cycle rise, each time between two clk edges, so it is first sampled
+    low at edge j = fall + 1 and first sampled high at edge k = rise + 1."""
+    fall: int
+    rise: int
+
+    @property
+    def first_low(self):
+        return self.fall + 1
+
+    def ports_low(self, cycle):
+        """True if the port readies are low in cycle: from edge j + 2 up to edge k + 2, where they rise."""
+        return self.fall + 3 <= cycle <= self.rise + 2
+
+    def refuses(self, edge):
+        """True if an access that the core performs at this clk edge gets SLVERR and has no effect. One performed at
+        edge j + 2 or earlier is served as usual, and the core leaves reset at edge k + 1."""
+        return self.first_low + 2 < edge <= self.rise + 2
+
+
+@dataclass
+class AxiReset:
+    """aresetn falls in cycle fall and rises in cycle rise, each time between two clk edges. aclk rises at the even
+    clk edges, so aresetn is first sampled low at the next even edge, aclk edge j."""
+    fall: int
+    rise: int
+
+    @property
+    def first_low(self):
+        return self.fall + 2 - self.fall % 2
+
+    def holds(self, complete):
+        """True if an access whose request is complete at this clk edge is taken at this reset's fall, from aclk
+        edge j to edge j + 2, the last one that takes anything."""
+        return self.first_low <= complete <= self.first_low + 4
+
+    def passes(self, complete):
+        """True if a core write whose request is complete at this clk edge still takes effect: at aclk edge j + 1
+        (clk edge j + 2) or earlier."""
+        return complete <= self.first_low + 2
 
 
 @dataclass
@@ -265,6 +317,8 @@ class Access:
     order: int = 0
     delay: int = 0
     write_addr: int = 0
+    effect: int = None
+    complete: int = None
     response: int = OKAY
     write_response: int = OKAY
     low: int = 0
@@ -352,8 +406,12 @@ class UserSlot:
 
     @property
     def latest_done(self):
-        # every word is written or dropped before the readout of its chip
-        return self.epoch.due_cycle(self.last_chip + 2 * self.epoch.slot_length)
+        # every word is written or dropped before the readout of its chip, and a late lane, idle when its job
+        # came, has issued its last word by the slow bound of word_class
+        readout = self.epoch.due_cycle(self.last_chip + 2 * self.epoch.slot_length)
+        if self.state != "late":
+            return readout
+        return min(readout, self.arrival + LATE_START + (2 * self.epoch.slot_length + 7) * 15 // 14 + 2 + LATE_END)
 
     @property
     def likely_done(self):
@@ -375,6 +433,7 @@ class Icu:
         self.job_words = []
         self.accesses = []
         self.core_resets = []
+        self.axi_resets = []
 
     def solve(self, end_cycle):
         self.end_cycle = end_cycle
@@ -387,9 +446,36 @@ class Icu:
         self._jobs()
         self._reads()
 
-    def in_core_reset(self, cycle):
-        # the core leaves reset at the second edge after rst_n rises
-        return any(start <= cycle <= stop + 3 for start, stop in self.core_resets)
+    def performed(self, access):
+        """First and last clk edge at which the core may perform an access: exactly where the run fixes the edge
+        that completes its request, otherwise anywhere in the bench's window."""
+        if access.complete is not None:
+            edge = access.complete + CORE_ACCESS_DELAY
+            return edge, edge
+        return access.cycle + CORE_ACCESS_DELAY, access.cycle + AXI_WINDOW
+
+    def core_refuses(self, access):
+        """True if a core reset refuses the access, False if the core serves it."""
+        first, last = self.performed(access)
+        outcomes = {any(r.refuses(edge) for r in self.core_resets) for edge in range(first, last + 1)}
+        if len(outcomes) > 1:
+            raise Ambiguous(f"access presented at {access.cycle} performed next to a core reset")
+        return outcomes.pop()
+
+    def reaches_core(self, access):
+        """True if a write whose response an AXI reset cuts off still takes effect."""
+        resets = [r for r in self.axi_resets if access.complete is not None and r.holds(access.complete)]
+        if len(resets) != 1:
+            raise ValueError(f"write at {access.cycle} is not placed at an AXI reset")
+        return resets[0].passes(access.complete)
+
+    def registers_cycle(self, edge):
+        """The model resets the core registers at the fall of rst_n, which the core does only at edge j + 3, so an
+        access performed at edge j + 2 or earlier sees them as they were then."""
+        for r in self.core_resets:
+            if r.fall < edge <= r.first_low + 2:
+                return r.fall
+        return edge
 
     # Register writes
 
@@ -398,7 +484,7 @@ class Icu:
         self.controls = []
         self.clears = []
         self.state = dict(enabled=0, slot_length=SLOT_LENGTH_RESET)
-        events = [(start, 0, (start, stop)) for start, stop in self.core_resets]
+        events = [(r.fall, 0, r) for r in self.core_resets]
         events += [(a.cycle, 1, a) for a in self.accesses]
         for cycle, kind, item in sorted(events, key=lambda e: e[:2]):
             if kind == 0:
@@ -407,20 +493,28 @@ class Icu:
                 self.state = dict(enabled=0, slot_length=SLOT_LENGTH_RESET)
                 self.clears.append((cycle, cycle))
             elif item.kind == "race":
-                item.write_response = self._write(item.write_addr, item.data, item.strobe, cycle)
+                item.write_response = self._write(item.write_addr, item.data, item.strobe, item)
+            elif item.write and item.kind == "lost":
+                # the response is lost with the AXI domain's state
+                if self.reaches_core(item):
+                    self._write(item.addr, item.data, item.strobe, item)
+                item.response = None
             elif item.write:
-                item.response = self._write(item.addr, item.data, item.strobe, cycle)
+                item.response = self._write(item.addr, item.data, item.strobe, item)
             self.settings.append((cycle, self.state["enabled"], self.state["slot_length"]))
 
-    def _write(self, addr, data, strobe, cycle):
-        if addr not in MAPPED or addr in READ_ONLY or self.in_core_reset(cycle):
+    def _write(self, addr, data, strobe, access):
+        if addr not in MAPPED or addr in READ_ONLY or self.core_refuses(access):
             return SLVERR
+        cycle, effect = access.cycle, access.effect
         span = (cycle, cycle + AXI_WINDOW)
         enabled = self.state["enabled"]
         if addr == CTRL:
             if strobe & 1:
                 value = data & 1
                 if value and not enabled:
+                    if effect is not None:
+                        span = (effect, effect)
                     self.controls.append(span + ("enable", self.state["slot_length"]))
                 elif enabled and not value:
                     self.controls.append(span + ("disable", "write"))
@@ -451,7 +545,7 @@ class Icu:
                 for word in self.west:
                     if word.antenna or not word.slot_start or word.cycle < start:
                         continue
-                    if word.cycle <= stop:
+                    if word.cycle <= stop and start != stop:
                         raise Ambiguous(f"aligning word at {word.cycle} within the enable's window")
                     current.align = word.cycle
                     break
@@ -507,17 +601,29 @@ class Icu:
 
     # Job stream
 
+    def _job_transfers(self):
+        """The bench holds a job word until job_ready is high, and presents the next one no earlier than the
+        cycle after it."""
+        previous = -1
+        for entry in self.job_words:
+            cycle = max(entry.cycle, previous + 1)
+            for r in self.core_resets:
+                if r.ports_low(cycle):
+                    cycle = r.rise + 3
+            entry.taken = cycle
+            previous = cycle
+
     def _jobs(self):
         self.job_errors = []
         self.userslots = []
+        self._job_transfers()
         words = []
         previous = -1
         for entry in self.job_words:
-            if self.in_core_reset(entry.cycle):
-                raise Ambiguous(f"job word at {entry.cycle} during a core reset")
-            if any(previous < start < entry.cycle for start, _ in self.core_resets):
+            # words up to the one taken at the edge on which job_ready falls are lost with the reset
+            if any(previous <= r.fall + 2 < entry.taken for r in self.core_resets):
                 words = []
-            previous = entry.cycle
+            previous = entry.taken
             words.append(entry)
             if entry.last:
                 self._job(words)
@@ -527,7 +633,7 @@ class Icu:
                 u.words = contribution_words(u.job, u.epoch.slot_length)
 
     def _job(self, words):
-        cycle = words[-1].cycle
+        cycle = words[-1].taken
         if len(words) != JOB_WORDS:
             self.job_errors.append(cycle)
             return
@@ -549,7 +655,7 @@ class Icu:
             self.job_errors.append(cycle)
             return
         # an overrun is decided when the first word transfers, however long the job takes after it
-        first = words[0].cycle
+        first = words[0].taken
         for other in self.userslots:
             if other.job.user != job.user or other.job.parity != job.parity or other.epoch is not epoch:
                 continue
@@ -582,13 +688,18 @@ class Icu:
             while True:
                 cycles = [epoch.east_cycle(chip, antenna) for antenna in range(2)]
                 if epoch.end_kind == "reset":
-                    if any(epoch.end - 1 <= c <= epoch.end + 1 for c in cycles):
+                    # out_valid is low from the second edge after the one that first samples rst_n low
+                    if any(epoch.end + 2 < c <= epoch.end_stop + 2 for c in cycles):
                         raise Ambiguous(f"east word next to the core reset at {epoch.end}")
-                    if cycles[1] > epoch.end:
+                    if cycles[0] > epoch.end + 2:
                         break
-                if cycles[1] > epoch.end_stop or cycles[1] >= self.end_cycle or (chip, 1) not in epoch.buffer:
+                elif cycles[1] > epoch.end_stop:
+                    break
+                if cycles[1] >= self.end_cycle or (chip, 1) not in epoch.buffer:
                     break
                 for antenna in range(2):
+                    if epoch.end_kind == "reset" and cycles[antenna] > epoch.end + 2:
+                        break
                     optional = epoch.end_kind == "write" and cycles[antenna] >= epoch.end
                     result.append(self._east_word(epoch, chip, antenna, covering.get(chip, []), optional))
                 chip += 1
@@ -635,7 +746,9 @@ class Icu:
         for u in self.userslots:
             if u.arrival >= cycle:
                 continue
-            if clear is not None and u.arrival < clear[1]:
+            # a user-slot that is sure to complete after the clear is counted as usual
+            if clear is not None and u.arrival < clear[1] and (
+                    u.state not in ("clean", "late") or u.earliest_done <= clear[1] + 2):
                 if u.likely_done > clear[0] - 2:
                     raise Ambiguous(f"user-slot at {u.arrival} in flight during a counter clear")
                 continue
@@ -722,16 +835,18 @@ class Icu:
         for a in self.accesses:
             if a.write and a.kind != "race":
                 continue
-            if a.addr not in MAPPED or a.addr != ID and self.in_core_reset(a.cycle):
+            if a.addr not in MAPPED or a.addr != ID and self.core_refuses(a):
                 a.response = SLVERR
                 a.low = a.high = 0
                 a.mask = 0
                 continue
             a.response = OKAY
-            if a.kind in ("probe", "late"):
+            if a.kind in ("probe", "late", "lost"):
                 continue
             if a.kind == "race":
                 value = self.register_value(a.addr, a.cycle)
+            elif a.complete is not None:
+                value = self.register_value(a.addr, self.registers_cycle(self.performed(a)[0]))
             else:
                 value = self.value_range(a.addr, a.cycle)
             a.low, a.high = value[0] & a.mask, value[1] & a.mask

@@ -10,8 +10,8 @@ if __package__ in (None, ""):
 
 from model.icu_model import (  # noqa: E402
     CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, INPUT_ERRORS, JOB_ERRORS, SLOT_COUNT, SLOT_LENGTH,
-    LATE_START, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access, Icu, Job, JobWord, WestWord,
-    contribution_words, pack_fields, saturate)
+    LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access, AxiReset, CoreReset, Icu,
+    Job, JobWord, WestWord, contribution_words, pack_fields, saturate, unpack_fields)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -29,17 +29,35 @@ OP_RECORD = 7
 OP_LATE = 8
 OP_RESET_READ = 9
 OP_LANES = 10
+OP_LOST_READ = 11
+OP_LOST_WRITE = 12
 
 # Parameter words
 PARAMS = ["slot_length", "west", "jobs", "east", "alt", "ops", "userslots", "end", "release", "monitor",
           "core_reset", "core_release", "axi_reset", "axi_release", "figures", "slots",
-          "late_definite", "late_doomed", "late_words", "late_clean", "late_dropped", "late_job_errors"]
+          "late_definite", "late_doomed", "late_words", "late_clean", "late_dropped", "late_job_errors",
+          "core_fall", "core_rise", "fall_west", "fall_job", "axi_fall", "axi_rise", "axi_write"]
 
 RELEASE = 10
 NO_WEST = 0xFFFF
 
+# The interface leaves open when a CTRL write takes effect. In this design, a write presented on an aclk edge in
+# cycle w applies to the west words from cycle w + 4 on, and west_gaps places its enable by it.
+ENABLE_DELAY = 4
+
+# A lane of this design issues its first word 20 cycles after its job's last word, when it is idle. Only the
+# placement of the late jobs in the late run relies on it.
+LANE_LEAD = 20
+
 # Slots whose USERSLOTS the bench can record
 SLOT_MAX = 16
+
+
+def aclk_transfer(cycle):
+    """Edge at which an access that the bench starts at cycle transfers its request, the slave being idle. The
+    bench raises the valids after the first aclk edge (an even clk edge) at or after cycle, and the readies are
+    high at the next aclk edge."""
+    return cycle + cycle % 2 + 2
 
 
 class Case:
@@ -75,8 +93,8 @@ class Case:
         self.ops.append(access)
         return access
 
-    def special(self, cycle, kind):
-        self.ops.append(dict(cycle=cycle, kind=kind))
+    def special(self, cycle, kind, data=0):
+        self.ops.append(dict(cycle=cycle, kind=kind, data=data))
 
     def start(self, align=300):
         self.write(40, SLOT_LENGTH, self.S)
@@ -190,6 +208,14 @@ class Case:
         self._file(folder / "west.hex", lines)
         self.param["west"] = len(lines)
 
+        # the west and job words presented in the cycle before the readies fall at the second core reset
+        if self.param["core_fall"]:
+            cycle = self.param["core_fall"] + 2
+            self.param["fall_west"] = next(i for i, w in enumerate(icu.west) if w.cycle == cycle)
+            self.param["fall_job"] = next(i for i, w in enumerate(icu.job_words) if w.cycle == cycle)
+            if icu.job_words[self.param["fall_job"]].taken != cycle:
+                raise ValueError(f"{self.name}: job word of cycle {cycle} not taken in it")
+
         lines = [f"{w.cycle:08x}{w.last:01x}{w.data:016x}" for w in icu.job_words]
         self._file(folder / "job.hex", lines)
         self.param["jobs"] = len(lines)
@@ -222,19 +248,25 @@ class Case:
 
     def _op(self, op):
         if isinstance(op, Access):
+            if op.kind == "lost" and op.write:
+                return self._op_line(op.cycle, OP_LOST_WRITE, 0, op.addr, op.data, op.strobe, op.complete, 0)
             flags = op.response | op.order << 2 | op.delay << 4
             if op.kind == "race":
                 return self._op_line(op.cycle, OP_RACE, flags, op.addr, op.data, op.write_addr, op.low,
                                      op.write_response)
             if op.kind == "probe":
                 return self._op_line(op.cycle, OP_PROBE, 0, op.addr, op.data, 0, 0, 0)
-            if op.kind in ("record", "reset_read", "late", "lanes"):
-                kind = dict(record=OP_RECORD, reset_read=OP_RESET_READ, late=OP_LATE, lanes=OP_LANES)[op.kind]
+            if op.kind == "lost":
+                return self._op_line(op.cycle, OP_LOST_READ, 0, op.addr, 0, 0, 0, 0)
+            if op.kind == "reset_read":
+                return self._op_line(op.cycle, OP_RESET_READ, flags, op.addr, op.complete, op.mask, op.low, op.high)
+            if op.kind in ("record", "late", "lanes"):
+                kind = dict(record=OP_RECORD, late=OP_LATE, lanes=OP_LANES)[op.kind]
                 return self._op_line(op.cycle, kind, flags, op.addr, op.data, op.mask, op.low, op.high)
             if op.write:
                 return self._op_line(op.cycle, OP_WRITE, flags, op.addr, op.data, op.strobe, 0, 0)
             return self._op_line(op.cycle, OP_READ, flags, op.addr, 0, op.mask, op.low, op.high)
-        return self._op_line(op["cycle"], op["kind"], 0, 0, 0, 0, 0, 0)
+        return self._op_line(op["cycle"], op["kind"], 0, 0, op["data"], 0, 0, 0)
 
     @staticmethod
     def _op_line(cycle, kind, flags, addr, data, mask, low, high):
@@ -338,15 +370,19 @@ def reset_core():
     for job, cycle in zip(users, times):
         case.send(job, cycle)
 
-    # the reset starts with the handshake of a core read, so that read is under way
+    # rst_n falls just after the aclk edge that takes a read of CTRL, so with j the first edge that samples it low
+    # the request is complete at edge j - 1, the last one that the core still serves
     reset_chip = 2 * S + 64
     reset_cycle = case.job_cycle(align, reset_chip, 12)
     release = reset_cycle + 200
     skip = {(300, 0), (301, 1)}
     case.read(case.job_cycle(align, 2 * S + 40, 4), INPUT_ERRORS)
     case.read(case.job_cycle(align, 2 * S + 50, 4), USERSLOTS)
-    access = case.read(reset_cycle - 2, CTRL, kind="reset_read")
-    case.icu.core_resets.append((reset_cycle, release))
+    reset = CoreReset(reset_cycle, release)
+    served = case.read(reset_cycle - 2, CTRL, kind="reset_read")
+    served.complete = aclk_transfer(served.cycle)
+    assert served.complete == reset.first_low - 1, (served.complete, reset.first_low)
+    case.icu.core_resets.append(reset)
     case.param.update(core_reset=reset_cycle, core_release=release)
     case.read(reset_cycle + 20, ID)
     case.read(reset_cycle + 60, CTRL)
@@ -354,7 +390,7 @@ def reset_core():
     case.read(reset_cycle + 140, INPUT_ERRORS)
 
     # first access once in_ready rises, then a new alignment
-    case.special(release + 1, OP_WAIT_CORE)
+    case.special(release + 1, OP_WAIT_CORE, release)
     case.read(release + 4, SLOT_LENGTH)
     case.read(release + 60, INPUT_ERRORS)
     case.read(release + 120, USERSLOTS)
@@ -374,18 +410,71 @@ def reset_core():
     times = case.job_times(align2, S + 60, S + 100, len(users2))
     for job, cycle in zip(users2, times):
         case.send(job, cycle)
-    end = align2 + CYCLES_PER_CHIP * (3 * S + 38)
-    case.stream(align2, S, (end - align2) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=1))
+
+    # rst_n alone falls between edges in phase 5, so j + 1 is the cycle of an antenna-0 east word, which must
+    # leave, and j + 2 that of its antenna-1 word, which must not. A spare west word and a job word are presented
+    # in cycle j + 1 and must still transfer.
+    fall = case.job_cycle(align2, 3 * S + 40, 5)
+    rise = fall + 200
+    old_chips = (rise + 340 - align2) // CYCLES_PER_CHIP
+    case.stream(align2, S, old_chips, lambda c, a: case.sample(c, a, 6, key=1))
+    checked = align2 + CYCLES_PER_CHIP * (3 * S + 38)
     case.read(case.job_cycle(align2, 2 * S + 10, 4), JOB_ERRORS)
+    case.read(checked - 200, USERSLOTS)
+    case.read(checked - 100, INPUT_ERRORS)
+    second = CoreReset(fall, rise)
+    case.icu.core_resets.append(second)
+    case.param.update(core_fall=fall, core_rise=rise)
+    case.icu.west.append(WestWord(fall + 2, uniform_word(case.rng), 0, 0))
+
+    # aclk rises at even edges and j is odd here, so the nearest read that the core refuses is complete at j + 1
+    refused = case.read(fall, CTRL, kind="reset_read")
+    refused.complete = aclk_transfer(refused.cycle)
+    assert refused.complete == second.first_low + 1, (refused.complete, second.first_low)
+
+    # A job half sent when the reset falls, then stalled by job_ready; the decoder sends the rest once job_ready
+    # rises and after the next alignment. Its later words alone form a short job. A whole job of the same user
+    # and parity follows and must be taken.
+    broken = random_job(case.rng, 5, 0, scale=1.0)
+    words = broken.words()
+    for index, word in enumerate(words[:13]):
+        case.icu.job_words.append(JobWord(fall - 7 + index, word, 0))
+    case.job_free = fall + 5
+
+    # the first access once in_ready rises is a write
+    case.special(rise + 1, OP_WAIT_CORE, rise)
+    case.write(rise + 4, SLOT_LENGTH, S)
+    case.read(rise + 60, SLOT_LENGTH)
+    case.read(rise + 120, INPUT_ERRORS)
+    case.read(rise + 180, JOB_ERRORS)
+    case.write(rise + 240, CTRL, 1)
+    align3 = align2 + CYCLES_PER_CHIP * (old_chips + 3) + 5
+
+    rest = case.job_cycle(align3, S + 30, 8)
+    for index, word in enumerate(words[13:]):
+        case.icu.job_words.append(JobWord(rest + index, word, int(index == len(words) - 14)))
+    case.job_free = rest + len(words) - 14
+    whole = random_job(case.rng, 5, 0, scale=1.0)
+    users3 = [whole, random_job(case.rng, 13, 0, scale=1.0)]
+    for job in users3:
+        case.embed(job, 0, S, key=2)
+    for job, cycle in zip(users3, case.job_times(align3, S + 50, S + 70, len(users3))):
+        case.send(job, cycle)
+    case.read(case.job_cycle(align3, S + 40, 4), JOB_ERRORS)
+    end = align3 + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align3, S, (end - align3) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=2))
     case.read(end - 200, USERSLOTS)
     case.read(end - 100, INPUT_ERRORS)
     case.solve(end)
-    access.response = SLVERR
+    assert (served.response, served.low, refused.response) == (OKAY, 1, SLVERR)
+    errors = [c for c in case.icu.job_errors if c == rest + len(words) - 14]
+    taken = [(u.job.user, u.job.parity, u.epoch.align) for u in case.icu.userslots if u.epoch.align == align3]
+    assert len(errors) == 1 and taken == [(5, 0, align3), (13, 0, align3)], (errors, taken)
     return case
 
 
 def reset_axi():
-    """AXI4-Lite reset alone, in mid-traffic."""
+    """AXI4-Lite resets alone, in mid-traffic, each meeting a write of COUNTER_CLEAR."""
     S = 256
     case = Case("reset_axi", 303, S)
     align = case.start()
@@ -404,20 +493,53 @@ def reset_axi():
     # slot-1 jobs keep arriving through the reset
     for job, cycle in zip(slot1, case.job_times(align, reset_chip - 2, reset_chip + 20, 6)):
         case.send(job, cycle)
+    reset = AxiReset(reset_cycle, release)
+    case.icu.axi_resets.append(reset)
     case.param.update(axi_reset=reset_cycle, axi_release=release)
+    case.read(reset_cycle - 160, INPUT_ERRORS)
     case.read(reset_cycle - 80, CTRL)
+
+    # aresetn falls between edges after aclk edge reset_cycle and is first sampled at the next aclk edge j. A
+    # COUNTER_CLEAR complete at aclk edge j + 1 must clear the counters although its response is lost. The readies
+    # fall at edge j + 2, which still takes a read; it is then lost.
+    clear = case.write(reset_cycle + 2, COUNTER_CLEAR, 1)
+    clear.kind = "lost"
+    clear.complete = aclk_transfer(clear.cycle)
+    assert clear.complete == reset.first_low + 2 and reset.passes(clear.complete)
+    case.param.update(axi_write=clear.complete)
+    case.read(reset_cycle + 4, SLOT_LENGTH, kind="lost")
     probe = case.read(reset_cycle + 6, CTRL, kind="probe")
     probe.data = 40
-    case.special(release + 2, OP_WAIT_AXI)
+    case.special(release + 2, OP_WAIT_AXI, release)
     case.read(release + 8, CTRL)
     case.read(release + 60, SLOT_LENGTH)
     case.write(release + 120, SLOT_LENGTH, 300)
     case.read(release + 180, SLOT_LENGTH)
     case.read(release + 240, INPUT_ERRORS)
+
+    # A second reset, with a COUNTER_CLEAR complete at aclk edge j + 2, which must not clear the counters
+    fall = case.job_cycle(align, 2 * S + 110, 10)
+    fall += fall % 2
+    rise = fall + 60
+    late_reset = AxiReset(fall, rise)
+    case.icu.axi_resets.append(late_reset)
+    case.param.update(axi_fall=fall, axi_rise=rise)
+    case.read(fall - 100, INPUT_ERRORS)
+    kept = case.write(fall + 4, COUNTER_CLEAR, 1)
+    kept.kind = "lost"
+    kept.complete = aclk_transfer(kept.cycle)
+    assert kept.complete == late_reset.first_low + 4 and not late_reset.passes(kept.complete)
+    case.special(rise + 2, OP_WAIT_AXI, rise)
+    after = case.read(rise + 8, INPUT_ERRORS)
+    case.read(rise + 60, CTRL)
+
+    # missing west words before each reset, so that both clears would show
     end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    skip = {(2 * S + 10, 0), (2 * S + 11, 1), (2 * S + 80, 0), (2 * S + 90, 0), (2 * S + 91, 1)}
     case.read(end - 100, USERSLOTS, mask=0xFFFF)
-    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6), skip=skip)
     case.solve(end)
+    assert after.low == after.high == 3, (after.low, after.high)
     return case
 
 
@@ -470,6 +592,9 @@ def late():
         case.send(job, cycle)
     late_cycle = case.send(late_job, case.job_cycle(align, 2 * S + 80, 14))
 
+    # late user-slots of slot 1 that wait for their banks behind on-time ones of slot 2
+    late_pairs(case, random.Random(5051), align, 3, (2, 60), (5, 6), (11, 12))
+
     # sixteen jobs for slot 1 at the end of slot 3: the lanes take the first ones, the rest are
     # still queued when slot 3 ends
     doomed = [random_job(case.rng, user, 1, scale=0.9, delay=case.rng.randrange(8)) for user in range(16)]
@@ -488,12 +613,81 @@ def late():
     late_slots = [u for u in userslots if u.state == "late"]
     doomed_slots = [u for u in userslots if u.state == "doomed"]
     clean = [u for u in userslots if u.state == "clean"]
-    assert len(late_slots) == 1 and len(doomed_slots) == 16, (len(late_slots), len(doomed_slots))
-    case.param.update(late_definite=late_slots[0].definite_drops, late_doomed=len(doomed_slots),
+    assert len(late_slots) == 3 and len(doomed_slots) == 16, (len(late_slots), len(doomed_slots))
+    case.param.update(late_definite=sum(u.definite_drops for u in late_slots), late_doomed=len(doomed_slots),
                       late_words=2 * (S + 4), late_clean=len(clean), late_dropped=len(late_slots),
                       late_job_errors=len(case.icu.job_errors))
     final.low = final.high = 0
+    # every word that may or may not be dropped must show which, so that the drops seen are counted exactly
+    for entry in case.east:
+        if entry["alt"] is not None:
+            fields = zip(unpack_fields(entry["low"]), unpack_fields(entry["high"]), unpack_fields(entry["alt"][0]),
+                         unpack_fields(entry["alt"][1]))
+            assert any(high < other_low or other_high < low for low, high, other_low, other_high in fields), entry
     return case
+
+
+def lane_words(align, S, arrival, first_chip, until, doomed):
+    """(cycle, chip, antenna) of the words of a lane that issues one word a cycle from LANE_LEAD cycles after its
+    job's last word, up to cycle until. With doomed, the words below the drop limit are popped without a
+    request and the list ends at the first word that requests."""
+    words = []
+    index = 0
+    while True:
+        cycle = arrival + LANE_LEAD + index
+        chip, antenna = first_chip + index // 2, index % 2
+        limit = (cycle - 1 - align) // CYCLES_PER_CHIP - 2 * S + 2
+        words.append((cycle, chip, antenna))
+        if doomed and chip >= limit or not doomed and cycle >= until:
+            return words
+        index += 1
+
+
+def io_banks(align, S, cycle):
+    """Banks that the input write and the readout read take in a cycle: phase a + 2 serves antenna a."""
+    chip, phase = divmod(cycle - align, CYCLES_PER_CHIP)
+    if phase not in (2, 3):
+        return set()
+    antenna = phase - 2
+    return {6 * antenna + chip % 6, 6 * antenna + (chip - 2 * S) % 6}
+
+
+def late_pairs(case, rng, align, slot, late_delays, users_on_time, users_late):
+    """Pairs of an on-time job of slot n - 1 and, some twenty cycles later, a late job of slot n - 2, both early in
+    slot n. Each late job is placed so that its lane's first request is for the chip that the drop limit passes
+    at that very edge, and the on-time lane, which wins arbitration, asks for the same bank in that cycle. The
+    placement follows this design's lane timing (LANE_LEAD), and the checks do not depend on it."""
+    S = case.S
+    earliest = case.job_cycle(align, slot * S, 8)
+    for delay, on_time_user, late_user in zip(late_delays, users_on_time, users_late):
+        late = random_job(rng, late_user, slot % 2, scale=1.2, delay=delay)
+        on_time = random_job(rng, on_time_user, (slot - 1) % 2, scale=0.9, delay=rng.randrange(16))
+        found = None
+        for arrival in range(earliest + 40, earliest + 40 + 20 * CYCLES_PER_CHIP):
+            words = lane_words(align, S, arrival, (slot - 2) * S + late.first_word, None, True)
+            cycle, crossing, antenna = words[-1]
+            limit = (cycle - 1 - align) // CYCLES_PER_CHIP - 2 * S + 2
+            if (cycle - align) % CYCLES_PER_CHIP or antenna or crossing != limit or not 12 <= len(words) - 1 <= 30:
+                continue
+            for lead in range(19, 50):
+                ahead = lane_words(align, S, arrival - lead, (slot - 1) * S + on_time.first_word, cycle, False)
+                chip, antenna = ahead[-1][1:]
+                if antenna or chip % 6 != crossing % 6:
+                    continue
+                if any(6 * a + c % 6 in io_banks(align, S, t) for t, c, a in ahead):
+                    continue
+                found = arrival, lead
+                break
+            if found:
+                break
+        if not found:
+            raise ValueError(f"{case.name}: no placement of a late pair in slot {slot}")
+        arrival, lead = found
+        case.embed(late, slot - 2, S)
+        case.embed(on_time, slot - 1, S)
+        case.send(on_time, arrival - lead)
+        case.send(late, arrival)
+        earliest = arrival + 2 * (S + 4) + 40
 
 
 def slot_length():
@@ -527,9 +721,19 @@ def slot_length():
     case.read(enable + 80, JOB_ERRORS)
     old_chips = (enable + 200 - align) // CYCLES_PER_CHIP
     case.stream(align, S, old_chips, lambda c, a: case.sample(c, a, 6))
+    align2 = align + CYCLES_PER_CHIP * (old_chips + 2) + 9
+
+    # The decoder goes on with jobs of slots 1 and 2 of the stopped fill: while disabled, enabled but not yet
+    # aligned, and in slot 0 of the new fill, both parities. Each counts in JOB_ERRORS.JOB and none may touch the
+    # new fill, whose own jobs of the same users and parities follow.
+    old = [(1, 8, disable + 250), (0, 1, enable + 140), (1, 9, enable + 200),
+           (0, 4, case.job_cycle(align2, 60, 12)), (1, 0, case.job_cycle(align2, 120, 12))]
+    rng = random.Random(6061)
+    for parity, user, cycle in old:
+        case.send(random_job(rng, user, parity, scale=1.0), cycle)
+    case.read(case.job_cycle(align2, S2 + 4, 4), JOB_ERRORS)
 
     # the same users and parity again after the new alignment: no overrun may remain
-    align2 = align + CYCLES_PER_CHIP * (old_chips + 2) + 9
     users2 = [random_job(case.rng, user, 0, scale=0.9) for user in (1, 4, 6, 11)]
     again = [random_job(case.rng, user, 1, scale=0.9, delay=case.rng.randrange(12)) for user in range(4)]
     for job in users2:
@@ -548,6 +752,8 @@ def slot_length():
     case.read(end - 200, INPUT_ERRORS)
     case.read(end - 100, USERSLOTS)
     case.solve(end)
+    errors = [cycle for cycle in case.icu.job_errors if cycle in [c for _, _, c in old]]
+    assert len(errors) == len(old) and case.icu.epochs[-1].align == align2, errors
     return case
 
 
@@ -574,10 +780,18 @@ def s768():
 
 
 def west_gaps():
-    """Missing, misplaced and mislabelled west words."""
+    """Missing, misplaced and mislabelled west words, and an enable between the two words of a slot's first chip."""
     S = 256
     case = Case("west_gaps", 808, S)
-    align = case.start()
+
+    # The front end marks both words of every slot's first chip. The enable takes effect between the two words of
+    # the chip at cycle first, so the first word that the enabled unit sees is an antenna-1 word with its mark,
+    # and the timer aligns a slot later.
+    first = 129
+    case.write(40, SLOT_LENGTH, S)
+    enable = case.write(first + 1 - ENABLE_DELAY, CTRL, 1)
+    enable.effect = first + 1
+    align = first + CYCLES_PER_CHIP * S
     users = [random_job(case.rng, user, 0, scale=1.0, delay=case.rng.randrange(50)) for user in range(6)]
     for job in users:
         case.embed(job, 0, S)
@@ -588,8 +802,11 @@ def west_gaps():
     value = lambda c, a: case.sample(c, a, 6)  # noqa: E731
     skip = {(40, 0), (41, 1), (90, 0), (90, 1)} | {(c, a) for c in range(120, 124) for a in range(2)}
     moved = {(60, 0): 5, (70, 1): 1, (80, 1): 13}
-    marks = {(S + 0, 0): 0, (100, 0): 1, (150, 1): 1}
+    marks = {(slot * S, 1): 1 for slot in range(chips // S + 1)}
+    marks.update({(S + 0, 0): 0, (100, 0): 1, (150, 1): 1})
     case.stream(align, S, chips, value, skip=skip, moved=moved, slot_marks=marks)
+    rng = random.Random(8081)
+    case.stream(first, S, S, lambda c, a: uniform_word(rng), slot_marks={(0, 1): 1})
     # an antenna-1 word in the antenna-0 cycle of chip 200, whose own word is then missing
     case.icu.west = [w for w in case.icu.west if w.cycle != align + CYCLES_PER_CHIP * 200]
     case.icu.west.append(WestWord(align + CYCLES_PER_CHIP * 200, value(200, 1), 1, 0))
