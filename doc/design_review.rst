@@ -133,8 +133,9 @@ after the fixes.
        port was already in reset.
      - high
      - Both edges of each reset are sampled by two flip-flops. Port registers
-       enter reset one cycle before the logic behind them, and both leave it
-       at the same edge. The interface gives the exact edges.
+       enter and leave reset one cycle before the logic behind them, and the
+       readies are registers, so no port accepts a word while that logic is in
+       reset. The interface gives the exact edges.
      - ``test=reset_core``, ``test=reset_axi``; four-state reset run;
        sign-off ``crossings``
    * - DR-13

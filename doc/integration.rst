@@ -35,7 +35,7 @@ Resets
 ``rst_n`` and ``aresetn`` are asynchronous, active low, and may change at any
 time. Each is sampled by a two-flop synchronizer inside the block, for
 assertion as well as release, so a reset takes effect only while its clock
-runs: hold it for at least four cycles of its clock. The port registers enter
+runs. A pulse that one edge samples is a whole reset of its domain. The port registers enter
 reset one cycle before the rest of the domain (see the interface page).
 The top may reset either domain alone. A reset of the AXI4-Lite domain never
 disturbs the sample streams, and a reset of the core answers AXI4-Lite accesses

@@ -449,9 +449,10 @@ Resets
 
 ``rst_n`` and ``aresetn`` may change at any time. Each is sampled by two
 flip-flops in its own domain, for assertion as well as release, and the domain
-goes into reset in two steps: its port registers first, then one cycle later
-the logic behind them. So a word that a port accepts is always taken by logic
-that is not in reset, and it is then lost with the rest of that logic's state.
+goes into and out of reset in two steps: its port registers first, then one
+cycle later the logic behind them. So a word that a port accepts is always
+taken by logic that is not in reset, and one accepted just before a reset is
+then lost with the rest of that logic's state.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +465,7 @@ that is not in reset, and it is then lost with the rest of that logic's state.
        on. A word can still transfer at edge j + 2. The rest of the core is in
        reset from edge j + 3 on.
    * - ``rst_n`` first sampled high at ``clk`` edge k
-     - The core leaves reset at edge k + 1, and ``in_ready`` and
+     - The core leaves reset at edge k + 2, and ``in_ready`` and
        ``job_ready`` are high from edge k + 2 on, exactly.
    * - ``aresetn`` first sampled low at ``aclk`` edge j
      - Every AXI4-Lite ready and valid output is low from ``aclk`` edge j + 2
@@ -473,8 +474,9 @@ that is not in reset, and it is then lost with the rest of that logic's state.
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high from
        ``aclk`` edge k + 2 on, exactly.
 
-This holds however the reset was entered, in mid-traffic too. A reset pulse
-that no edge samples has no effect.
+This holds however the reset was entered, in mid-traffic too. A pulse that
+one edge samples is a whole reset, and one that no edge samples has no
+effect.
 
 While the core is in reset, ``in_ready``, ``job_ready`` and ``out_valid`` are
 low, and every AXI4-Lite access to a ``CORE`` register completes with SLVERR
@@ -490,10 +492,11 @@ change in any east word.
 An access to a core register is handed to the core, which performs it three
 ``clk`` cycles after the ``aclk`` edge at which its request is complete (the
 read address, or the later of the write address and data, has transferred),
-when the slave is idle then. With ``rst_n`` first sampled low at ``clk`` edge
-j, an access that the core performs at edge j + 2 or earlier (its request
-complete at edge j - 1 or earlier) completes with OKAY and its normal effect,
-and one that it performs later completes with SLVERR and no effect.
+when the slave is idle then. An access that the core performs at an edge at
+which it is in reset (edges j + 3 to k + 2 above) completes with SLVERR and no
+effect, and one performed at any other edge completes normally. So with
+``rst_n`` first sampled low at ``clk`` edge j, an access whose request is
+complete at edge j - 1 or earlier completes with OKAY and its normal effect.
 
 With ``aresetn`` first sampled low at ``aclk`` edge j, an access whose
 response has not transferred by edge j + 2 is lost and gets no response. A

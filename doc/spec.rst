@@ -312,11 +312,18 @@ falls, and a live neighbour or the other domain could sample a metastable
 register. Every clear is therefore an ordinary timed path. A third flip-flop
 delays the reset of the logic by one cycle against the port registers
 (``port_rst_n``: ``in_ready``, ``job_ready``, the east port and the AXI4-Lite
-ready, valid and response registers). A transfer that a port accepts at the
-edge on which its ready falls is then still taken by live logic. Both resets
-are released at the same edge, and the readies rise one cycle later, so no
-port accepts a word while the logic behind it is in reset. In ``test_mode``
-both outputs follow the port.
+ready, valid and response registers), going in and coming out. A transfer
+that a port accepts at the edge on which its ready falls is then still taken
+by live logic. On release the readies are loaded with 1 at the edge at which
+the logic leaves reset, so the first transfer, one edge later, meets running
+logic. Every pulse that an edge samples resets both the ports and the logic.
+In ``test_mode`` both outputs follow the port, through multiplexers that are
+instantiated cells, so that synthesis cannot fold the raw port into the logic
+that the resets feed. The east port registers and the AXI4-Lite response
+registers also take nothing from the logic while it is in reset, and the
+AXI4-Lite readies are loaded as for an idle slave then, so a pulse that one
+edge samples leaves no stale word or response behind and the readies rise on
+time.
 
 ``clk`` and ``aclk`` come from one synthesizer but enter on separate ports, so
 the top may deliver their edges apart. With about 2 ns of insertion delay on

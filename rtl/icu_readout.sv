@@ -93,10 +93,12 @@ module icu_readout
     slot_start_e4 <= slot_start_e3;
   end
 
-  // E5: east port registers, all zero between words
+  // E5: east port registers, all zero between words. They leave reset a
+  // cycle before the pipeline, and after a reset pulse that one edge samples
+  // they must not send what the pipeline held before it, so rst_n gates too.
   logic send;
 
-  assign send = enable && valid_e4;
+  assign send = rst_n && enable && valid_e4;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin

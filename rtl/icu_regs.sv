@@ -130,11 +130,18 @@ module icu_regs
   assign write_addr_held_next = (write_addr_held && !write_taken) || write_addr_fire;
   assign write_data_held_next = (write_data_held && !write_taken) || write_data_fire;
 
+  // While the slave's own state is still in reset, the readies are loaded as
+  // for an idle slave, so that they rise exactly one cycle after the port
+  // reset ends, also after a pulse that one edge samples.
   always_ff @(posedge aclk) begin
     if (!axi_port_rst_n) begin
       s_axi_arready <= 1'b0;
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
+    end else if (!axi_rst_n) begin
+      s_axi_arready <= 1'b1;
+      s_axi_awready <= 1'b1;
+      s_axi_wready <= 1'b1;
     end else begin
       s_axi_arready <= !read_held_next;
       s_axi_awready <= !write_addr_held_next;
@@ -197,8 +204,10 @@ module icu_regs
     end
   end
 
-  // Response registers, on the port reset. The slave answers an ID or
-  // unmapped access at once and a core access once the clk side has.
+  // Response registers, on the port reset. They also stay clear while the
+  // slave's own state is in reset, so that after a pulse that one edge samples
+  // they answer nothing that was under way before it. The slave answers an ID
+  // or unmapped access at once and a core access once the clk side has.
   logic local_read;
   logic local_write;
   logic core_read;
@@ -210,7 +219,7 @@ module icu_regs
   assign core_write = core_answered && operation_write;
 
   always_ff @(posedge aclk) begin
-    if (!axi_port_rst_n) begin
+    if (!axi_port_rst_n || !axi_rst_n) begin
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= '0;
       read_error <= 1'b0;
@@ -228,7 +237,7 @@ module icu_regs
   end
 
   always_ff @(posedge aclk) begin
-    if (!axi_port_rst_n) begin
+    if (!axi_port_rst_n || !axi_rst_n) begin
       s_axi_bvalid <= 1'b0;
       write_error <= 1'b0;
     end else if (local_write) begin

@@ -1,7 +1,7 @@
 // Reset synchronizer. Both edges of the reset port are sampled, so every
 // clear in the domain is an ordinary timed path and nothing changes between
-// edges. The port registers go into reset one cycle before the logic behind
-// them, and both leave it at the same edge.
+// edges. The logic's reset follows the port registers' by one cycle, going
+// in and coming out, so every sampled pulse resets both.
 module icu_reset_sync
   import icu_pkg::*;
 (
@@ -22,8 +22,21 @@ module icu_reset_sync
     third <= second;
   end
 
-  // Port reset passes straight through for scan
-  assign port_rst_n = test_mode ? rst_n : second;
-  assign rst_n_out = test_mode ? rst_n : second || third;
+  // Both resets pass straight through for scan. The selects are cells of
+  // their own, so that synthesis cannot merge the raw port into the logic
+  // that the resets feed.
+  sg13g2_mux2_1 u_port_select (
+    .A0 (second),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (port_rst_n)
+  );
+
+  sg13g2_mux2_1 u_select (
+    .A0 (third),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
