@@ -277,9 +277,9 @@ class CoreReset:
         return self.fall + 3 <= cycle <= self.rise + 2
 
     def refuses(self, edge):
-        """True if an access that the core performs at this clk edge gets SLVERR and has no effect. One performed at
-        edge j + 2 or earlier is served as usual, and the core leaves reset at edge k + 1."""
-        return self.first_low + 2 < edge <= self.rise + 2
+        """True if an access that the core performs at this clk edge gets SLVERR and has no effect: at edges j + 3
+        to k + 2, which holds at least one edge for every pulse that an edge samples."""
+        return self.first_low + 2 < edge <= self.rise + 3
 
 
 @dataclass
@@ -292,6 +292,15 @@ class AxiReset:
     @property
     def first_low(self):
         return self.fall + 2 - self.fall % 2
+
+    @property
+    def first_high(self):
+        return self.rise + 2 - self.rise % 2
+
+    def ports_low(self, cycle):
+        """True if every AXI4-Lite ready and valid output is low in clk cycle: from aclk edge j + 2 up to aclk
+        edge k + 2, where the readies rise."""
+        return self.first_low + 4 <= cycle < self.first_high + 4
 
     def holds(self, complete):
         """True if an access whose request is complete at this clk edge is taken at this reset's fall, from aclk
@@ -834,6 +843,9 @@ class Icu:
     def _reads(self):
         for a in self.accesses:
             if a.write and a.kind != "race":
+                continue
+            if a.kind == "cut":
+                a.response = None
                 continue
             if a.addr not in MAPPED or a.addr != ID and self.core_refuses(a):
                 a.response = SLVERR

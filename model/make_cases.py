@@ -9,9 +9,9 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.icu_model import (  # noqa: E402
-    CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, INPUT_ERRORS, JOB_ERRORS, SLOT_COUNT, SLOT_LENGTH,
-    LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access, AxiReset, CoreReset, Icu,
-    Job, JobWord, WestWord, contribution_words, pack_fields, saturate, unpack_fields)
+    CORE_ACCESS_DELAY, CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, ID_VALUE, INPUT_ERRORS, JOB_ERRORS,
+    SLOT_COUNT, SLOT_LENGTH, LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access,
+    AxiReset, CoreReset, Icu, Job, JobWord, WestWord, contribution_words, pack_fields, saturate, unpack_fields)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -31,12 +31,14 @@ OP_RESET_READ = 9
 OP_LANES = 10
 OP_LOST_READ = 11
 OP_LOST_WRITE = 12
+OP_CUT_READ = 13
 
 # Parameter words
 PARAMS = ["slot_length", "west", "jobs", "east", "alt", "ops", "userslots", "end", "release", "monitor",
           "core_reset", "core_release", "axi_reset", "axi_release", "figures", "slots",
           "late_definite", "late_doomed", "late_words", "late_clean", "late_dropped", "late_job_errors",
-          "core_fall", "core_rise", "fall_west", "fall_job", "axi_fall", "axi_rise", "axi_write"]
+          "core_fall", "core_rise", "fall_west", "fall_job", "axi_fall", "axi_rise", "axi_write", "pulse_fall",
+          "pulse_rise", "axi_pulse_fall", "axi_pulse_rise"]
 
 RELEASE = 10
 NO_WEST = 0xFFFF
@@ -250,6 +252,8 @@ class Case:
         if isinstance(op, Access):
             if op.kind == "lost" and op.write:
                 return self._op_line(op.cycle, OP_LOST_WRITE, 0, op.addr, op.data, op.strobe, op.complete, 0)
+            if op.kind == "cut":
+                return self._op_line(op.cycle, OP_CUT_READ, 0, op.addr, op.complete, op.data, 0, 0)
             flags = op.response | op.order << 2 | op.delay << 4
             if op.kind == "race":
                 return self._op_line(op.cycle, OP_RACE, flags, op.addr, op.data, op.write_addr, op.low,
@@ -389,6 +393,12 @@ def reset_core():
     case.write(reset_cycle + 100, CTRL, 1)
     case.read(reset_cycle + 140, INPUT_ERRORS)
 
+    # release is even, so a read complete at that edge is performed at edge k + 2, the last one still in reset
+    released = case.read(release - 2, CTRL, kind="reset_read")
+    released.complete = aclk_transfer(released.cycle)
+    performed = released.complete + CORE_ACCESS_DELAY
+    assert performed == release + 3 and reset.refuses(performed) and not reset.refuses(performed + 1), performed
+
     # first access once in_ready rises, then a new alignment
     case.special(release + 1, OP_WAIT_CORE, release)
     case.read(release + 4, SLOT_LENGTH)
@@ -461,12 +471,36 @@ def reset_core():
     for job, cycle in zip(users3, case.job_times(align3, S + 50, S + 70, len(users3))):
         case.send(job, cycle)
     case.read(case.job_cycle(align3, S + 40, 4), JOB_ERRORS)
-    end = align3 + CYCLES_PER_CHIP * (3 * S + 38)
-    case.stream(align3, S, (end - align3) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=2))
-    case.read(end - 200, USERSLOTS)
-    case.read(end - 100, INPUT_ERRORS)
+    checked = align3 + CYCLES_PER_CHIP * (3 * S + 38)
+    case.read(checked - 200, USERSLOTS)
+    case.read(checked - 100, INPUT_ERRORS)
+
+    # A pulse of rst_n that edge j alone samples, so k = j + 1, must reset the whole core. It falls in phase 3, so
+    # the antenna-0 east word of cycle j + 3 = k + 2, the first cycle after it with the port registers out of
+    # reset, must not leave. Two missing west words make INPUT_ERRORS read 2 before it.
+    pulse = case.job_cycle(align3, 3 * S + 52, 3)
+    pulse_reset = CoreReset(pulse, pulse + 1)
+    case.icu.core_resets.append(pulse_reset)
+    case.param.update(pulse_fall=pulse_reset.fall, pulse_rise=pulse_reset.rise)
+    skip = {(3 * S + 40, 0), (3 * S + 43, 0)}
+    counted = case.read(pulse - 120, INPUT_ERRORS)
+
+    # pulse is odd, so a read complete at edge j is performed at edge j + 3 = k + 2, the only edge in reset
+    pulsed = case.read(pulse - 1, CTRL, kind="reset_read")
+    pulsed.complete = aclk_transfer(pulsed.cycle)
+    performed = pulsed.complete + CORE_ACCESS_DELAY
+    assert pulsed.complete == pulse_reset.first_low and performed == pulse_reset.rise + 3, performed
+    assert [pulse_reset.refuses(edge) for edge in range(performed - 1, performed + 2)] == [False, True, False]
+    after = [case.read(pulse + 40 * (index + 1), addr)
+             for index, addr in enumerate((CTRL, SLOT_LENGTH, INPUT_ERRORS, JOB_ERRORS, USERSLOTS))]
+    end = pulse + 300
+    case.stream(align3, S, (end - align3) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=2), skip=skip)
     case.solve(end)
-    assert (served.response, served.low, refused.response) == (OKAY, 1, SLVERR)
+    assert (served.response, served.low, refused.response, released.response) == (OKAY, 1, SLVERR, SLVERR)
+    assert pulsed.response == SLVERR and (counted.low, counted.high) == (2, 2), (pulsed.response, counted.low)
+    assert [(a.response, a.low, a.high) for a in after] == [(OKAY, 0, 0), (OKAY, 2560, 2560)] + [(OKAY, 0, 0)] * 3
+    assert not any(pulse + 2 < entry["cycle"] for entry in case.east), "east word after the pulse"
+    assert any(entry["cycle"] == pulse + 4 - CYCLES_PER_CHIP for entry in case.east)
     errors = [c for c in case.icu.job_errors if c == rest + len(words) - 14]
     taken = [(u.job.user, u.job.parity, u.epoch.align) for u in case.icu.userslots if u.epoch.align == align3]
     assert len(errors) == 1 and taken == [(5, 0, align3), (13, 0, align3)], (errors, taken)
@@ -533,6 +567,23 @@ def reset_axi():
     after = case.read(rise + 8, INPUT_ERRORS)
     case.read(rise + 60, CTRL)
 
+    # A pulse of aresetn that aclk edge j alone samples (so k = j + 1) must be a whole reset of the AXI domain. It
+    # cuts off a read of CTRL complete at edge j + 1, which the core performs three clk cycles later. In this
+    # design the slave would answer it at edge k + 2, the first edge with the response registers out of port
+    # reset, so that is where a stale response would show. The bench takes any response until cycle quiet.
+    pulse = rise + 200
+    pulse_reset = AxiReset(pulse, pulse + 2)
+    case.icu.axi_resets.append(pulse_reset)
+    case.param.update(axi_pulse_fall=pulse_reset.fall, axi_pulse_rise=pulse_reset.rise)
+    cut = case.read(pulse + 2, CTRL, kind="cut")
+    cut.complete = aclk_transfer(cut.cycle)
+    cut.data = quiet = pulse + 30
+    assert pulse_reset.first_high == pulse_reset.first_low + 2 and cut.complete == pulse_reset.first_low + 2
+    assert [pulse_reset.ports_low(cycle) for cycle in range(cut.complete + 1, cut.complete + 5)] == \
+        [False, True, True, False]
+    served = [case.read(quiet + 10, ID), case.write(quiet + 50, CTRL, 1), case.read(quiet + 90, CTRL),
+              case.read(quiet + 130, SLOT_LENGTH)]
+
     # missing west words before each reset, so that both clears would show
     end = align + CYCLES_PER_CHIP * (3 * S + 38)
     skip = {(2 * S + 10, 0), (2 * S + 11, 1), (2 * S + 80, 0), (2 * S + 90, 0), (2 * S + 91, 1)}
@@ -540,6 +591,9 @@ def reset_axi():
     case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6), skip=skip)
     case.solve(end)
     assert after.low == after.high == 3, (after.low, after.high)
+    assert cut.response is None
+    assert [(a.response, a.low, a.high) for a in served] == \
+        [(OKAY, ID_VALUE, ID_VALUE), (OKAY, 0, 0), (OKAY, 1, 1), (OKAY, S, S)], served
     return case
 
 
