@@ -8,8 +8,11 @@ import pathlib
 import re
 import sys
 
-# Targets of the floorplan
+# Targets of the floorplan. The outline is frozen with the RTL at the core
+# height that 46% utilization gave then, so the block keeps its footprint in
+# the chip top; the utilization is reported against it.
 UTILIZATION = 0.46
+FROZEN_CORE_HEIGHT = 2052.54
 BANK_GAP = 40.0
 CENTRE_GAP = 100.0
 HALO = 10.0
@@ -135,9 +138,11 @@ def plan(instances, sizes):
         x = columns[-1] + bank_width + gap
     core_width = snap(columns[-1] + bank_width - core_x, SITE_WIDTH, math.ceil)
 
-    # Height from the utilization
-    core_height = (cell_area + macro_area) / (UTILIZATION * core_width)
-    core_height = snap(core_height, ROW_HEIGHT)
+    # Height frozen, next to the one the utilization would give
+    free_height = snap((cell_area + macro_area) / (UTILIZATION * core_width), ROW_HEIGHT)
+    core_height = FROZEN_CORE_HEIGHT
+    if abs(core_height / ROW_HEIGHT - round(core_height / ROW_HEIGHT)) > 1e-6:
+        sys.exit(f"floorplan: frozen core height {core_height} um is not a whole number of rows")
     die = (0.0, 0.0, core_width + 2 * MARGIN_X, core_height + 2 * MARGIN_Y)
     core = (core_x, core_y, core_x + core_width, core_y + core_height)
 
@@ -189,6 +194,7 @@ def plan(instances, sizes):
             "macros_um2": macro_area,
             "core_um2": core_width * core_height,
             "utilization": (cell_area + macro_area) / (core_width * core_height),
+            "free_core_height_um": free_height,
             "flops": flops,
             "tie_cells": sum(math.ceil(count / TIE_FANOUT) for count in ties.values()),
             "instances": len(instances),
@@ -240,8 +246,8 @@ def main():
     die = result["die"]
     print(f"floorplan: {area['instances']} instances, cells {area['cells_um2']:.0f} um2 "
           f"({area['flops']} flops at scan size, {area['tie_cells']} tie cells), macros {area['macros_um2']:.0f} um2")
-    print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um, spine {result['spine_um']:.1f} um, "
-          f"utilization {100 * area['utilization']:.2f}%")
+    print(f"floorplan: die {die[2]:.2f} x {die[3]:.2f} um (frozen), spine {result['spine_um']:.1f} um, "
+          f"utilization {100 * area['utilization']:.2f}% (46% would give a core {area['free_core_height_um']:.2f} um high)")
 
 
 if __name__ == "__main__":
