@@ -20,6 +20,44 @@ proc icu_register_clock_pins {clock {match *} {skip ""}} {
   return $pins
 }
 
+# Clock pins of the registers of one clock that take a data input port, or
+# drive an output port, through logic alone
+proc icu_port_register_clock_pins {clock} {
+  set skipped {clk aclk rst_n aresetn scan_en test_mode scan_in* scan_out*}
+  set registers [dict create]
+  foreach pin [icu_register_clock_pins $clock] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set pins [dict create]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set skip 0
+    foreach pattern $skipped {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set ends [get_fanout -from $port -flat -endpoints_only]
+    } else {
+      set ends [get_fanin -to $port -flat -startpoints_only]
+    }
+    foreach end $ends {
+      if {[get_property $end is_port]} {
+        continue
+      }
+      set inst [get_full_name [get_cells -of_objects $end]]
+      if {[dict exists $registers $inst]} {
+        dict set pins $inst [dict get $registers $inst]
+      }
+    }
+  }
+  return [dict values $pins]
+}
+
 # Rising clock arrival at each pin, midway between early and late, in one scene
 proc icu_latencies {pins scene} {
   set values {}

@@ -27,12 +27,16 @@ if {[llength $delay_cells] == 0} {
 #
 # Every path between the two clocks is timed as synchronous, but aclk has a
 # small tree near the north pins and clk one across the whole die. Delay
-# cells behind the aclk port's own buffer bring its registers to the mean
-# arrival of the clk registers outside the banks, at the slow corner. Each
-# kind of cell goes in while the gap is over the value beside it, the longest
-# delay first.
-set core_pins [icu_register_clock_pins clk * g_bank*.u_bank.*]
-set axi_pins [icu_register_clock_pins aclk]
+# cells behind the aclk port's own buffer bring the aclk port registers to the
+# mean arrival of the clk port registers, at the slow corner, since the two
+# ports' budgets count from there. Each kind of cell goes in while the gap is
+# over the value beside it, the longest delay first.
+set core_pins [icu_port_register_clock_pins clk]
+set axi_pins [icu_port_register_clock_pins aclk]
+puts "aclk alignment: [llength $core_pins] clk and [llength $axi_pins] aclk port registers"
+if {[llength $core_pins] == 0 || [llength $axi_pins] == 0} {
+  error "post cts: no port registers to align"
+}
 set net [get_nets -of_objects [get_ports aclk]]
 set loads [get_pins -of_objects $net -filter "direction == input"]
 if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
@@ -47,6 +51,8 @@ foreach {cell above} $::env(ICU_ALIGN_CELLS) {
     estimate_parasitics -placement
   }
 }
+puts [format "aclk alignment: aclk %.3f ns before clk at the port registers" \
+  [expr {[icu_mean_latency $core_pins slow] - [icu_mean_latency $axi_pins slow]}]]
 
 # The repairs must keep these cells
 foreach cell $delay_cells {

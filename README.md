@@ -11,52 +11,72 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed block of run `route-01`: the antenna-0 banks along
+The picture is the routed block of run `signoff-04`: the antenna-0 banks along
 the north edge, the antenna-1 banks along the south edge, the logic and its
 wiring in the spine between them, the west and east stream pins at the ends
 and the other pins at the top.
 
 ## Status
 
-The design is **not signed off**. It is complete at full size from RTL to a
-routed GDS. A first whole sign-off run on that GDS was started but had not
-finished at this commit: the kit's extra DRC rules were still running after
-three hours, so no verdict of drc, lvs, power or the project checks was read
-(`runs/signoff-01.rst`). The open items stand in `signoff/pending`. The RTL
-is frozen (below). Figures come from commit `a1492fd` and the runs named.
+The sign-off command passes: a whole run on the layout rebuilt from a clean
+checkout of commit `deaf3c3` gave SIGNOFF PASS, with every check passed
+(`runs/signoff-04.rst`). The design is still **not signed off**, because one
+of the project's own checks misses. The mean clock arrival at the `aclk` port
+registers is 107.5 ps after that at the `clk` port registers at the slow
+corner, against our bound of 100 ps. The flow aligns the two trees on
+estimated wires, and the routed extraction opens the gap. Sign-off timing,
+which times every path between the two clocks with their real arrivals and
+0.3 ns of port skew on top, passes. The miss stands in `signoff/pending`. The
+other own checks pass on the same layout. The two functional ECOs (a lane
+refused four cycles in a row wins its next request, and a sticky late-cancel
+flag) have not been started. Figures come from commit `deaf3c3` and the runs
+named; later commits change no result (the flow change after it leaves the
+layout identical).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty | slack >= 0 at 9.300 ns | +1.07 ns (SRAM read binds) | `route-01`, sign-off timing |
-| Hold, slow and fast corners, both modes | slack >= 0 | +0.067 ns | `route-01`, sign-off timing |
-| Slew, load, fanout | Liberty and 8 | no miss | `route-01`, sign-off timing |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.090 ns | `signoff-04` |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.101 ns | `signoff-04` |
+| Slew, load, fanout | Liberty and 8 | no miss | `signoff-04` |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each, S = 256 and S = 2560 | `sustained-01`, bench `workload` |
-| East latency error | 0 cycles | 0 (exactly 2 S 28 + 7 cycles) | bench `workload`, `checks-01` |
-| Bank update, readout | at most 4 and 5 cycles | 4 and 4 cycles | `checks-01` |
-| Placed cells | about 32,000 | 45,903 routed, 3 lanes, fill aside | `route-01`, off the estimate |
-| Outline | about 2:1 at 46% utilization | die 4,392.5 x 2,075.2 um, 2.12:1, 45.88% | `place-02`, `checks-01` |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, nothing above Metal5 | `route-01` |
-| Static IR drop | 2% per rail | 0.12% VDD, 0.15% VSS, fed over every TopMetal1 strap (tool log, verdict not read) | `signoff-01` |
-| Antennas | none | 0 net and 0 pin violations (tool log, verdict not read) | `signoff-01` |
-| DRC, LVS | clean | open: the run had not finished | `signoff-01` |
+| East latency error | 0 cycles | 0 (exactly 2 S 28 + 7 cycles) | bench `workload`, own checks, `signoff-04` |
+| Bank update, readout | at most 4 and 5 cycles | 4 and 4 cycles | own checks, `signoff-04` |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 107.5 ps slow, 39.2 ps fast: **missed** | own checks, `signoff-04` |
+| Placed cells | about 32,000 | 46,025 routed, 3 lanes, fill and macros aside | `signoff-04`, off the estimate |
+| Outline | about 2:1 at 46% utilization | die 4,392.5 x 2,075.2 um, 2.12:1, 45.85% at the floorplan | `signoff-04` (frozen since `place-02`) |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, nothing above Metal5 | `signoff-04` |
+| Static IR drop | 2% per rail | 0.121% VDD, 0.136% VSS, fed over every TopMetal1 strap | `signoff-04` |
+| Antennas | none | no violation | `signoff-04` |
+| DRC, LVS | clean | 0 markers of 590 main rules; LVS 11 of 11 | `signoff-04` |
 
 LANES is 3. The first synthesis gave 32,894 cells at three lanes and 40,844
 at four, and three lanes come nearest the planned 32,000 placed cells; even
-so the routed count is about 43% over the estimate, because a lane
+so the routed count is about 44% over the estimate, because a lane
 synthesizes to about 5,900 cells against the 4,500 planned, registers
 without a reset tie their reset pins, and the tree and hold repair add about
-3,800 cells. The sustained runs show 16 users per slot at three lanes with
+4,000 cells. The sustained runs show 16 users per slot at three lanes with
 11% of lane time to spare.
+
+Not checked by any run: the kit's extra DRC rules (wells from NW.a on and
+latch-up), which a release run of a block of this size leaves out and which
+ran for over five hours without ending on this die (`signoff-01`); the
+density rules, since the block carries no metal fill; and the drop with the
+chip top's real supply grid, since the block is fed over every TopMetal1
+strap. The SRAMs are the kit's black boxes in LVS.
 
 ## RTL freeze
 
-The RTL is frozen at commit `3f903e0`, the last change to `rtl/` (LANES set
-to 3). The placement, tree, routing and sign-off runs since then asked for no
-RTL change. From here on, every RTL change names in its commit message the
-report, review or failing test that calls for it. The outline that 46%
-starting utilization gave is a die of 4,392.48 x 2,075.22 um with the core at
+The RTL was frozen at commit `3f903e0`, the last change to `rtl/` before the
+first full layout (LANES set to 3). The outline that 46% starting
+utilization gave is a die of 4,392.48 x 2,075.22 um with the core at
 (10.08, 11.34) to (4,382.40, 2,063.88) um, 4,372.32 x 2,052.54 um, measured in
-runs `place-02` and `checks-01` (45.88% at the floorplan).
+runs `place-02` and `checks-01` (45.88% at the floorplan). Since the freeze
+the RTL has changed for one reason, a second review of the plan
+(`doc/design_review.rst`, DR-12): the resets are now sampled on both edges,
+with the port registers a cycle ahead of the logic, and the failing tests and
+the sign-off crossing check that followed are named in the commits that
+changed `rtl/`. Every further RTL change names the report, review or failing
+test that calls for it.
 
 ## Using it
 
@@ -64,14 +84,14 @@ runs `place-02` and `checks-01` (45.88% at the floorplan).
 tests, the function sign-off (design, bench, coverage and mutants), the flow
 from RTL through placement, the equivalence of the placed netlist with the
 RTL, the early sign-off of the placed design and the check of the floorplan
-and scan targets, in about 8 minutes on 4 threads.
+and scan targets, in about 4 minutes on 4 threads.
 
 `make signoff` rebuilds the level from a clean checkout to GDS (about 4
-minutes on 4 threads), runs the project's own checks on it (`make
+minutes on 8 threads), runs the project's own checks on it (`make
 own-checks`: scan shift through every chain, a four-state simulation from an
 unknown start, the latencies, and utilization, insertion delay and skew from
-the layout) and then the whole sign-off, which takes over two hours, most of
-it the kit's extra DRC rules on a 9 mm2 die.
+the layout) and then the whole sign-off, which takes about 35 minutes on 8
+threads without the kit's extra DRC rules.
 
 Other targets: `make sim` (every bench run in Verilator), `make sustained`
 (the sustained workload at 3, 4 and 5 lanes and at S = 2560), `make synth`,
