@@ -81,6 +81,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICU_FLOW)/post_cts.tcl
 export ICU_BANK_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.05
+# aclk ahead of clk at the port registers after the tree, on estimated wires:
+# routing moved the clk port registers 0.126 ns earlier against the aclk ones
+# (runs/signoff-04.rst), and this leaves the routed gap near zero
+export ICU_ALIGN_LEAD = 0.11
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_PIN_SWAP = 1
 

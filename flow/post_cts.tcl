@@ -30,7 +30,9 @@ if {[llength $delay_cells] == 0} {
 # cells behind the aclk port's own buffer bring the aclk port registers to the
 # mean arrival of the clk port registers, at the slow corner, since the two
 # ports' budgets count from there. Each kind of cell goes in while the gap is
-# over the value beside it, the longest delay first.
+# over the value beside it, the longest delay first. On the routed,
+# extracted layout the long clk tree gains about 0.13 ns against the short
+# aclk one, so aclk is left ICU_ALIGN_LEAD ahead here.
 set core_pins [icu_port_register_clock_pins clk]
 set axi_pins [icu_port_register_clock_pins aclk]
 puts "aclk alignment: [llength $core_pins] clk and [llength $axi_pins] aclk port registers"
@@ -44,8 +46,9 @@ if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buf
 }
 set aclk_root [get_full_name $net]
 estimate_parasitics -placement
+set lead $::env(ICU_ALIGN_LEAD)
 foreach {cell above} $::env(ICU_ALIGN_CELLS) {
-  while {[icu_mean_latency $core_pins slow] - [icu_mean_latency $axi_pins slow] > $above} {
+  while {[icu_mean_latency $core_pins slow] - [icu_mean_latency $axi_pins slow] - $lead > $above} {
     lappend delay_cells [insert_buffer -buffer_cell $cell -net [get_nets $aclk_root] \
       -buffer_name aclk_align -net_name aclk_aligned]
     estimate_parasitics -placement
