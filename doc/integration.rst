@@ -6,6 +6,17 @@ views at the slow, typical and fast corners, the final netlist, SPEF and the
 SDC of each mode. This page lists what the chip top must provide and what it
 can rely on.
 
+``make handoff`` writes the views to ``build/icu/handoff``: ``icu.gds``,
+``icu.lef`` (abstract), ``icu.v`` (final netlist), ``icu.def``, ``icu.spef``
+(extracted with the platform's nominal rules), ``icu_func.sdc`` and
+``icu_shift.sdc``, a Liberty model at each corner (``icu_slow.lib``,
+``icu_typ.lib``, ``icu_fast.lib``, each written in a session of its own, from
+the functional constraints without their driving cells) and ``icu_pins.csv``
+(name, direction, layer and centre of every pin). The constraints source the
+sign-off command's helper for the port budgets, which count from the mean
+clock arrival at the port registers. The models leave out the exceptions on
+the reset and scan ports, so they are slightly tight there.
+
 Clocks
 ------
 

@@ -165,6 +165,41 @@ picture: $(LAYOUT_RESULTS)/6_final.gds
 	  ICU_IMAGE=$(LAYOUT_DIR)/layout.png openroad -no_splash -exit flow/picture.tcl
 	python3 flow/png_palette.py $(LAYOUT_DIR)/layout.png doc/layout.png
 
+# Hand-off views: GDS, netlist, DEF, SPEF, the constraints of both modes, a
+# Liberty model at each corner, the LEF abstract and the pin list. The SPEF is
+# the flow's extraction with the platform's nominal rules, at every corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+HANDOFF_SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+handoff_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
+  $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_$(2).lib \
+  $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
+HANDOFF_LIBS_slow := $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
+HANDOFF_LIBS_typ := $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
+HANDOFF_LIBS_fast := $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+.PHONY: handoff
+handoff: $(LAYOUT_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FINAL)/icu.gds $(FINAL)/icu.v $(FINAL)/icu.def $(HANDOFF)/
+	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF)/icu.spef
+	cp constraints/icu_func.sdc constraints/icu_shift.sdc $(HANDOFF)/
+	grep -v '^set_driving_cell' constraints/icu_func.sdc > $(HANDOFF)/model.sdc
+	@for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(HANDOFF_LIBS_slow)";; typ) libs="$(HANDOFF_LIBS_typ)";; \
+	    fast) libs="$(HANDOFF_LIBS_fast)";; esac; \
+	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(HANDOFF) \
+	    HANDOFF_ODB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/model.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/icu.spef HANDOFF_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
+	    > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  grep -E '^worst slack' $(HANDOFF)/$$corner.log | sed "s/^/$$corner: /"; \
+	done
+	rm $(HANDOFF)/model.sdc
+	@for view in icu.lef icu_pins.csv icu_slow.lib icu_typ.lib icu_fast.lib; do \
+	  [[ -s $(HANDOFF)/$$view ]] || { echo "handoff: $$view missing"; exit 1; }; done
+	ls $(HANDOFF)
+
 # Every check from a clean checkout: the layout to GDS, the project's own
 # checks on it, then the sign-off command
 signoff: route

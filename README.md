@@ -93,6 +93,10 @@ unknown start, the latencies, and utilization, insertion delay and skew from
 the layout) and then the whole sign-off, which takes about 35 minutes on 8
 threads without the kit's extra DRC rules.
 
+`make handoff` writes the views that chip integration takes (GDS, LEF,
+Liberty at three corners, netlist, DEF, SPEF, SDC and the pin list; see
+`doc/integration.rst`).
+
 Other targets: `make sim` (every bench run in Verilator), `make sustained`
 (the sustained workload at 3, 4 and 5 lanes and at S = 2560), `make synth`,
 `make place`, `make route`, `make picture`.
