@@ -146,7 +146,8 @@ after the fixes.
      - The top may deliver the two edges up to 0.3 ns apart (integration
        notes). The constraints add 0.3 ns to the setup and hold uncertainty of
        every path between the clocks, in both modes.
-     - ``runs/route-02.rst`` (sign-off slack with the added uncertainty)
+     - ``runs/route-02.rst`` (crossing hold with the added uncertainty);
+       ``runs/signoff-05.rst``
    * - DR-14
      - A late update that passed the drop check could wait in arbitration
        behind other lanes and be written on or after the edge on which the

@@ -13,3 +13,4 @@ signoff-02,2026-12-20,3ca3b58,signoff,1.072,0.000,0.067,0,0,4233671,45903,whole 
 route-02,2026-12-20,10cc283,route,1.517,0.000,0.090,0,0,,46617,synchronized resets and 0.3 ns clock-port skew on crossings; router's hold repair on extracted wires after detailed routing (569 delay cells); sign-off slack electrical clocks crossings pass
 signoff-03,2026-12-20,70c7ed0,signoff,1.390,0.000,0.058,0,0,4244028,46786,SIGNOFF PASS without the kit's extra DRC rules; die one row lower than the frozen outline (floorplan sized from the new synthesis); power 51.1 mW; IR 0.087% VDD 0.123% VSS; 28 min on 8 threads
 signoff-04,2026-12-20,deaf3c3,signoff,1.090,0.000,0.101,0,0,4236824,46040,SIGNOFF PASS on the frozen outline without the kit's extra DRC rules; own layout figures miss: aclk 107.5 ps after clk at the port registers (slow; bound 100); power 52.0 mW; IR 0.121% VDD 0.136% VSS; 25 min on 8 threads
+signoff-05,2026-12-20,b76a0f2,signoff,1.121,0.000,0.084,0,0,4238468,46129,SIGNOFF PASS and every own check passes (aclk -27.7 ps slow -11.2 ps fast beside clk at the port registers); without the kit's extra DRC rules; power 52.0 mW; IR 0.104% VDD 0.168% VSS; 28 min on 8 threads

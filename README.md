@@ -11,43 +11,38 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed block of run `signoff-04`: the antenna-0 banks along
+The picture is the routed block of run `signoff-05`: the antenna-0 banks along
 the north edge, the antenna-1 banks along the south edge, the logic and its
 wiring in the spine between them, the west and east stream pins at the ends
 and the other pins at the top.
 
 ## Status
 
-The sign-off command passes: a whole run on the layout rebuilt from a clean
-checkout of commit `deaf3c3` gave SIGNOFF PASS, with every check passed
-(`runs/signoff-04.rst`). The design is still **not signed off**, because one
-of the project's own checks misses. The mean clock arrival at the `aclk` port
-registers is 107.5 ps after that at the `clk` port registers at the slow
-corner, against our bound of 100 ps. The flow aligns the two trees on
-estimated wires, and the routed extraction opens the gap. Sign-off timing,
-which times every path between the two clocks with their real arrivals and
-0.3 ns of port skew on top, passes. The miss stands in `signoff/pending`. The
-other own checks pass on the same layout. The two functional ECOs (a lane
-refused four cycles in a row wins its next request, and a sticky late-cancel
-flag) have not been started. Figures come from commit `deaf3c3` and the runs
-named; later commits change no result (the flow change after it leaves the
-layout identical).
+The base revision is **signed off**. On the layout rebuilt from a clean
+checkout of commit `b76a0f2`, the project's own checks passed and a whole run
+of the sign-off command gave SIGNOFF PASS (`runs/signoff-05.rst`), without the
+kit's extra DRC rules, which a release run of a block of this size leaves out
+too. `signoff/pending` is empty. The two functional ECOs (a lane refused four
+cycles in a row wins its next request, and a sticky late-cancel flag) have
+not been started. Figures come from commit `b76a0f2` and the runs named;
+later commits add the hand-off target and documents and leave the layout as
+it is.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.090 ns | `signoff-04` |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.101 ns | `signoff-04` |
-| Slew, load, fanout | Liberty and 8 | no miss | `signoff-04` |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.121 ns | `signoff-05` |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.084 ns | `signoff-05` |
+| Slew, load, fanout | Liberty and 8 | no miss | `signoff-05` |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each, S = 256 and S = 2560 | `sustained-01`, bench `workload` |
-| East latency error | 0 cycles | 0 (exactly 2 S 28 + 7 cycles) | bench `workload`, own checks, `signoff-04` |
-| Bank update, readout | at most 4 and 5 cycles | 4 and 4 cycles | own checks, `signoff-04` |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 107.5 ps slow, 39.2 ps fast: **missed** | own checks, `signoff-04` |
-| Placed cells | about 32,000 | 46,025 routed, 3 lanes, fill and macros aside | `signoff-04`, off the estimate |
-| Outline | about 2:1 at 46% utilization | die 4,392.5 x 2,075.2 um, 2.12:1, 45.85% at the floorplan | `signoff-04` (frozen since `place-02`) |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, nothing above Metal5 | `signoff-04` |
-| Static IR drop | 2% per rail | 0.121% VDD, 0.136% VSS, fed over every TopMetal1 strap | `signoff-04` |
-| Antennas | none | no violation | `signoff-04` |
-| DRC, LVS | clean | 0 markers of 590 main rules; LVS 11 of 11 | `signoff-04` |
+| East latency error | 0 cycles | 0 (exactly 2 S 28 + 7 cycles) | bench `workload`, own checks, `signoff-05` |
+| Bank update, readout | at most 4 and 5 cycles | 4 and 4 cycles | own checks, `signoff-05` |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -27.7 ps slow, -11.2 ps fast | own checks, `signoff-05` |
+| Placed cells | about 32,000 | 46,114 routed, 3 lanes, fill and macros aside | `signoff-05`, off the estimate |
+| Outline | about 2:1 at 46% utilization | die 4,392.5 x 2,075.2 um, 2.12:1, 45.85% at the floorplan | `signoff-05` (frozen since `place-02`) |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, nothing above Metal5 | `signoff-05` |
+| Static IR drop | 2% per rail | 0.104% VDD, 0.168% VSS, fed over every TopMetal1 strap | `signoff-05` |
+| Antennas | none | no violation | `signoff-05` |
+| DRC, LVS | clean | 0 markers of 590 main rules; LVS 11 of 11 | `signoff-05` |
 
 LANES is 3. The first synthesis gave 32,894 cells at three lanes and 40,844
 at four, and three lanes come nearest the planned 32,000 placed cells; even
