@@ -330,7 +330,11 @@ the top may deliver their edges apart. With about 2 ns of insertion delay on
 each branch, 5% variation in opposite directions gives 0.2 ns, and we allow
 0.3 ns in all. The constraints add it to the uncertainty of every path
 between the clocks (0.58 ns for setup, 0.35 ns for hold), so hold repair
-leaves at least that margin on the crossings.
+leaves at least that margin on the crossings. Inside the block, delay cells on the ``aclk``
+root bring the ``aclk`` port registers to the mean arrival of the ``clk``
+ones, within 100 ps on the routed layout. They are placed after the tree on
+estimated wires, where ``aclk`` is left 0.11 ns ahead, because the real wires
+favour the long ``clk`` tree by about that much.
 
 Scan
 ----

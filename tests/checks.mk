@@ -93,7 +93,8 @@ latency:
 # name a SPEF file. The
 # utilization must lie within one point of the floorplan's 46%. The mean clock
 # arrival at the aclk port registers must lie within 100 ps of that at the clk
-# ones, the same allowance that the chip top has for the two clock ports. The
+# ones, so that the block adds little to the 300 ps that the chip top may
+# leave between the two clock ports. The
 # skew at the port registers is shown, and sign-off judges it.
 FIGURES_DEF ?= $(firstword $(wildcard $(FINAL)/icu.def) $(LAYOUT_RESULTS)/3_place.def)
 FIGURES_CLOCKS ?= $(if $(wildcard $(FINAL)/icu.def),propagated,ideal)
