@@ -14,3 +14,6 @@ route-02,2026-12-20,10cc283,route,1.517,0.000,0.090,0,0,,46617,synchronized rese
 signoff-03,2026-12-20,70c7ed0,signoff,1.390,0.000,0.058,0,0,4244028,46786,SIGNOFF PASS without the kit's extra DRC rules; die one row lower than the frozen outline (floorplan sized from the new synthesis); power 51.1 mW; IR 0.087% VDD 0.123% VSS; 28 min on 8 threads
 signoff-04,2026-12-20,deaf3c3,signoff,1.090,0.000,0.101,0,0,4236824,46040,SIGNOFF PASS on the frozen outline without the kit's extra DRC rules; own layout figures miss: aclk 107.5 ps after clk at the port registers (slow; bound 100); power 52.0 mW; IR 0.121% VDD 0.136% VSS; 25 min on 8 threads
 signoff-05,2026-12-20,b76a0f2,signoff,1.121,0.000,0.084,0,0,4238468,46129,SIGNOFF PASS and every own check passes (aclk -27.7 ps slow -11.2 ps fast beside clk at the port registers); without the kit's extra DRC rules; power 52.0 mW; IR 0.104% VDD 0.168% VSS; 28 min on 8 threads
+sustained-02-lanes3,2026-12-20,48d82f0,sim,,,,,,,,LANES=3 on the RTL of the synchronized resets; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 88.9%
+sustained-02-lanes4,2026-12-20,48d82f0,sim,,,,,,,,LANES=4 on the RTL of the synchronized resets; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 100.0%
+sustained-02-lanes5,2026-12-20,48d82f0,sim,,,,,,,,LANES=5 on the RTL of the synchronized resets; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 80.0%

@@ -33,7 +33,7 @@ it is.
 | Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.121 ns | `signoff-05` |
 | Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.084 ns | `signoff-05` |
 | Slew, load, fanout | Liberty and 8 | no miss | `signoff-05` |
-| Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each, S = 256 and S = 2560 | `sustained-01`, bench `workload` |
+| Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each, S = 256 and S = 2560 | `sustained-02`, bench `workload` |
 | East latency error | 0 cycles | 0 (exactly 2 S 28 + 7 cycles) | bench `workload`, own checks, `signoff-05` |
 | Bank update, readout | at most 4 and 5 cycles | 4 and 4 cycles | own checks, `signoff-05` |
 | `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -27.7 ps slow, -11.2 ps fast | own checks, `signoff-05` |
@@ -65,7 +65,8 @@ The RTL was frozen at commit `3f903e0`, the last change to `rtl/` before the
 first full layout (LANES set to 3). The outline that 46% starting
 utilization gave is a die of 4,392.48 x 2,075.22 um with the core at
 (10.08, 11.34) to (4,382.40, 2,063.88) um, 4,372.32 x 2,052.54 um, measured in
-runs `place-02` and `checks-01` (45.88% at the floorplan). Since the freeze
+runs `place-02` and `checks-01` (45.88% at the floorplan). The floorplan
+script keeps this outline since. Since the freeze
 the RTL has changed for one reason, a second review of the plan
 (`doc/design_review.rst`, DR-12): the resets are now sampled on both edges,
 with the port registers a cycle ahead of the logic, and the failing tests and
