@@ -88,5 +88,6 @@ export ICU_ALIGN_LEAD = 0.11
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_PIN_SWAP = 1
 
-# Fill cells alone after routing, since decap cells break the deck's rule M1.b
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill cells alone after routing, since decap cells break the deck's rule M1.b.
+# The wide ones carry no decap and cut the fill count, which sets the deck's time.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
