@@ -11,11 +11,21 @@ can rely on.
 (extracted with the platform's nominal rules), ``icu_func.sdc`` and
 ``icu_shift.sdc``, a Liberty model at each corner (``icu_slow.lib``,
 ``icu_typ.lib``, ``icu_fast.lib``, each written in a session of its own, from
-the functional constraints without their driving cells) and ``icu_pins.csv``
-(name, direction, layer and centre of every pin). The constraints source the
-sign-off command's helper for the port budgets, which count from the mean
-clock arrival at the port registers. The models leave out the exceptions on
-the reset and scan ports, so they are slightly tight there.
+the functional constraints without their driving cells), ``icu_pins.csv``
+(name, direction, layer and centre of every pin) and ``icu_pin_order.csv``.
+The models leave out the exceptions on the reset and scan ports, so they are
+slightly tight there.
+
+The project's own constraints count the port budgets from the mean clock
+arrival at the port registers, through a Tcl procedure of the sign-off command
+that chip integration does not have. The hand-off constraints stand alone
+instead. They were written by the layout tool from the final database, and each
+port delay holds that arrival as a plain number, taken at the slow corner with
+the extracted parasitics. ``make handoff`` checks that every port then keeps
+the setup and hold slack that the project's constraints give it. The numbers
+hold for the slow corner only. At the fast corner the clock reaches the port
+registers about 1.5 ns earlier, so hold at the ports should be judged there
+with ``icu_fast.lib``, which carries that corner's insertion delay.
 
 Clocks
 ------
@@ -67,8 +77,12 @@ Pins and power
 
 The west sample pins are centred on the west edge and the east sample pins on
 the east edge, on Metal3. All other pins are over the gap in the middle of the
-north bank row, on Metal2 and Metal4. No pin is on the south edge. The pin
-order is written by the floorplan script in ``flow/``.
+north bank row, on Metal2 and Metal4. No pin is on the south edge. The
+floorplan script in ``flow/`` places the pins. Their order is committed as
+``constraints/icu_pin_order.csv`` (edge, place along the edge from the
+south-west corner, layer and name), which the placement check and
+``make handoff`` hold the layout to, and ``make pin-order`` writes it afresh
+from the placed DEF after a deliberate change.
 
 The block's supply pins are its vertical TopMetal1 straps (``VDD`` and
 ``VSS``). TopMetal2 over the block is free for the top, which joins the block

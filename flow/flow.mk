@@ -136,16 +136,30 @@ place: $(LAYOUT_RESULTS)/3_place.odb
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 route: $(LAYOUT_RESULTS)/6_final.gds
 
-# Placed design against the floorplan and scan targets. A bank turned over
-# on purpose must be caught too.
+# Placed design against the floorplan and scan targets, and its pins against
+# the committed pin order. A bank turned over on purpose must be caught too,
+# and so must two pins swapped in a copy of the pin order.
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --plan $(LAYOUT_PLAN)/floorplan.json \
   --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def \
   --config flow/config.mk --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS))
+PIN_ORDER_CHECK = python3 scripts/pin_order.py $(LAYOUT_RESULTS)/3_place.def --check
 
 place-check: place
 	$(LAYOUT_CHECK)
 	! $(LAYOUT_CHECK) --flip-bank 0 > $(LAYOUT_DIR)/flipped.log
 	grep "FAIL: .*orientation" $(LAYOUT_DIR)/flipped.log
+	$(PIN_ORDER_CHECK) constraints/icu_pin_order.csv
+	awk -F, 'BEGIN { OFS = "," } NR == 3 { split($$0, first, ","); next } \
+	  NR == 4 { name = $$4; $$4 = first[4]; first[4] = name; print first[1], first[2], first[3], first[4] } \
+	  { print }' constraints/icu_pin_order.csv > $(LAYOUT_DIR)/pins_swapped.csv
+	! $(PIN_ORDER_CHECK) $(LAYOUT_DIR)/pins_swapped.csv > $(LAYOUT_DIR)/pins_swapped.log
+	grep "differs .* in 2 rows" $(LAYOUT_DIR)/pins_swapped.log
+
+# The committed pin order, written afresh from the placed DEF
+.PHONY: pin-order
+pin-order: place
+	python3 scripts/pin_order.py $(LAYOUT_RESULTS)/3_place.def --source "the placed DEF" \
+	  -o constraints/icu_pin_order.csv
 
 # Timing of the worst paths and congestion of a first global route
 place-report: place
@@ -166,11 +180,19 @@ picture: $(LAYOUT_RESULTS)/6_final.gds
 	python3 flow/png_palette.py $(LAYOUT_DIR)/layout.png doc/layout.png
 
 # Hand-off views: GDS, netlist, DEF, SPEF, the constraints of both modes, a
-# Liberty model at each corner, the LEF abstract and the pin list. The SPEF is
-# the flow's extraction with the platform's nominal rules, at every corner.
-HANDOFF := $(BUILD)/handoff
+# Liberty model at each corner, the LEF abstract, the pin list and the pin
+# order. The SPEF is the flow's extraction with the platform's nominal rules,
+# at every corner. A later revision is handed off from its own database and
+# files by setting the variables below.
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_ODB ?= $(LAYOUT_RESULTS)/6_final.odb
+HANDOFF_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+HANDOFF_NETLIST ?= $(FINAL)/icu.v
+HANDOFF_DEF ?= $(FINAL)/icu.def
+HANDOFF_GDS ?= $(FINAL)/icu.gds
 HANDOFF_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 HANDOFF_SRAM_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+HANDOFF_RC := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 handoff_libs = $(HANDOFF_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
   $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_2P_1024x32_c2_bm_bist_$(2).lib \
   $(HANDOFF_SRAM_LIBS)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib
@@ -178,25 +200,66 @@ HANDOFF_LIBS_slow := $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_LIBS_typ := $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
 HANDOFF_LIBS_fast := $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
+$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef $(FINAL)/icu.v $(FINAL)/icu.def \
+  $(FINAL)/icu.gds: $(LAYOUT_RESULTS)/6_final.gds
+
+# The hand-off constraints must give every port the slack that the project's
+# constraints give it, setup and hold, at the slow corner with the SPEF. The
+# written port delays are rounded to 1 fs and the timer's float sums differ
+# by under 0.01 ps, while a wrong latency or a lost pessimism credit moves a
+# port by tens of ps.
+HANDOFF_TOLERANCE_PS := 0.1
+HANDOFF_CHECKS = $(HANDOFF)/checks
+
+# $(call handoff_timer,LOG,SETTINGS) runs flow/handoff_sdc.tcl at the slow corner
+define handoff_timer
+HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF)/icu.spef \
+  HANDOFF_RC=$(HANDOFF_RC) HANDOFF_TOLERANCE_PS=$(HANDOFF_TOLERANCE_PS) $(2) \
+  $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(1) 2>&1
+endef
+
 .PHONY: handoff
-handoff: $(LAYOUT_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(FINAL)/icu.gds $(FINAL)/icu.v $(FINAL)/icu.def $(HANDOFF)/
-	cp $(LAYOUT_RESULTS)/6_final.spef $(HANDOFF)/icu.spef
-	cp constraints/icu_func.sdc constraints/icu_shift.sdc $(HANDOFF)/
+handoff: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_DEF) $(HANDOFF_GDS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS)
+	cp $(HANDOFF_GDS) $(HANDOFF)/icu.gds
+	cp $(HANDOFF_NETLIST) $(HANDOFF)/icu.v
+	cp $(HANDOFF_DEF) $(HANDOFF)/icu.def
+	cp $(HANDOFF_SPEF) $(HANDOFF)/icu.spef
 	grep -v '^set_driving_cell' constraints/icu_func.sdc > $(HANDOFF)/model.sdc
 	@for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(HANDOFF_LIBS_slow)";; typ) libs="$(HANDOFF_LIBS_typ)";; \
 	    fast) libs="$(HANDOFF_LIBS_fast)";; esac; \
 	  HANDOFF_CORNER=$$corner HANDOFF_LIBS="$$libs" HANDOFF_DIR=$(HANDOFF) \
-	    HANDOFF_ODB=$(LAYOUT_RESULTS)/6_final.odb HANDOFF_SDC=$(HANDOFF)/model.sdc \
-	    HANDOFF_SPEF=$(HANDOFF)/icu.spef HANDOFF_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SDC=$(HANDOFF)/model.sdc \
+	    HANDOFF_SPEF=$(HANDOFF)/icu.spef HANDOFF_RC=$(HANDOFF_RC) \
 	    $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
 	    > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	  grep -E '^worst slack' $(HANDOFF)/$$corner.log | sed "s/^/$$corner: /"; \
 	done
 	rm $(HANDOFF)/model.sdc
-	@for view in icu.lef icu_pins.csv icu_slow.lib icu_typ.lib icu_fast.lib; do \
+	@for mode in func shift; do \
+	  $(call handoff_timer,$(HANDOFF_CHECKS)/$$mode-project.log,HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=constraints/icu_$$mode.sdc HANDOFF_WRITE=$(HANDOFF)/icu_$$mode.sdc \
+	    HANDOFF_SLACKS=$(HANDOFF_CHECKS)/$$mode-project.csv) \
+	    || { tail -20 $(HANDOFF_CHECKS)/$$mode-project.log; exit 1; }; \
+	  if grep -n '^[[:space:]]*source' $(HANDOFF)/icu_$$mode.sdc; then \
+	    echo "handoff: icu_$$mode.sdc still sources a file"; exit 1; fi; \
+	  $(call handoff_timer,$(HANDOFF_CHECKS)/$$mode-handoff.log,HANDOFF_SDC=$(HANDOFF)/icu_$$mode.sdc \
+	    HANDOFF_SLACKS=$(HANDOFF_CHECKS)/$$mode-handoff.csv \
+	    HANDOFF_SLACKS_REF=$(HANDOFF_CHECKS)/$$mode-project.csv); status=$$?; \
+	  grep '^handoff sdc' $(HANDOFF_CHECKS)/$$mode-handoff.log | sed "s/^handoff sdc/$$mode/"; \
+	  [[ $$status -eq 0 ]] || exit 1; \
+	done
+	@echo "func, one input delay 2 ps later, must fail:"
+	@awk '!done && /^set_input_delay .* -max /{ $$2 = sprintf("%.6f", $$2 + 0.002); done = 1 } { print }' \
+	  $(HANDOFF)/icu_func.sdc > $(HANDOFF_CHECKS)/func-moved.sdc
+	@! $(call handoff_timer,$(HANDOFF_CHECKS)/func-moved.log,HANDOFF_SDC=$(HANDOFF_CHECKS)/func-moved.sdc \
+	  HANDOFF_SLACKS=$(HANDOFF_CHECKS)/func-moved.csv HANDOFF_SLACKS_REF=$(HANDOFF_CHECKS)/func-project.csv)
+	@grep -m 2 '^handoff sdc: .* apart' $(HANDOFF_CHECKS)/func-moved.log | sed 's/^handoff sdc: /    /'
+	python3 scripts/pin_order.py --check constraints/icu_pin_order.csv $(HANDOFF)/icu.def
+	cp constraints/icu_pin_order.csv $(HANDOFF)/
+	@for view in icu.lef icu_pins.csv icu_slow.lib icu_typ.lib icu_fast.lib icu_func.sdc icu_shift.sdc \
+	    icu_pin_order.csv; do \
 	  [[ -s $(HANDOFF)/$$view ]] || { echo "handoff: $$view missing"; exit 1; }; done
 	ls $(HANDOFF)
 

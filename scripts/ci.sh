@@ -29,7 +29,7 @@ step "flow through global placement" make place THREADS="$THREADS"
 step "equivalence of the placed netlist" make equiv-place THREADS="$THREADS"
 step "early sign-off of the placed design" \
   signoff run signoff/icu.toml --early build/icu/place/icu.def -j "$THREADS" --out build/signoff/ci-early
-step "floorplan and scan targets" make place-check
+step "floorplan, scan targets and pin order" make place-check
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"
