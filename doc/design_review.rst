@@ -179,3 +179,157 @@ after the fixes.
        antenna 1 follows one cycle later, and ``in_slot_start`` on antenna-1
        words is ignored.
      - ``test=west_gaps``
+
+ECO plan review
+---------------
+
+The plan's section on the ECOs was reviewed once more in the same way, before
+any ECO work, by one reader who had only the requirements, the plan and the
+landed design. Each finding was checked against the base RTL and flow scripts,
+and the plan was fixed. The last column names the check or run that must show
+the fix holds in revisions ``eco_a`` and ``eco_ab``. Checks such as ``equiv``
+are those of the whole sign-off run of ``signoff/icu_eco_a.toml`` and
+``signoff/icu_eco_ab.toml``, and the bench runs are those of the patched
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - A patch that re-drives only the changed registers leaves two cones on
+       the old priority: the crossbar's row select, which goes unregistered to
+       the SRAM address pins, and the lanes' clock-gate enables, which follow
+       the grant. Lanes 0 and 2 request bank 4 with lane 2 aged. The bank's
+       registers follow lane 2, but the SRAM reads lane 0's row, lane 2's
+       contribution is subtracted from that word and written to lane 2's row,
+       and lane 0 pops its word without a write. Equivalence fails at 120
+       address pins.
+     - high
+     - An equivalence run of the base netlist against the patched RTL's
+       netlist lists every compare point that differs (register inputs, SRAM
+       input pins, clock-gate enables and outputs), and the layout script
+       re-drives each of them.
+     - ``equiv`` and ``rtl`` in the whole run of each ECO configuration; the
+       ECO A runs at five lanes
+   * - ECO-2
+     - The nearest clock leaf with room can be a lane's gated leaf, which
+       ticks only when that lane's gate opens, or a bank's delayed leaf
+       (0.81 ns late at the slow corner). The late-cancel flag under lane 1's
+       send gate misses a drop by lane 2 while lane 1 is idle, and an aging
+       count under lane 2's head gate never sees a refusal.
+     - high
+     - New flip-flops go only on ungated ``clk`` leaves at nominal latency,
+       never under a clock gate or a bank's delay root, and their latency is
+       checked against the nominal spread.
+     - The ``eco-a`` and ``eco-ab`` records in ``runs/``, which list each new
+       flip-flop's leaf and latency; ``equiv``; the ``eco_b_status`` run, in
+       which one lane drops while the others are idle
+   * - ECO-3
+     - A goal of resized plus moved cells at most 200 is met by a patch that
+       copies whole cones and sweeps the old ones, which removes about 900 to
+       1,100 existing cells (the row selects of all twelve banks among them).
+       A removed cell disturbs the frozen layout at least as much as a moved
+       one.
+     - high
+     - The goal is ``cells_resized + cells_moved + cells_removed`` at most
+       200. The patch adds the counts and priority gates and reconnects inputs
+       of existing gates rather than replacing cones.
+     - The disturbance goal in the whole run of each ECO configuration
+   * - ECO-4
+     - At three lanes no lane is ever aged. Input and readout take a bank once
+       a chip period and a lane comes back to a bank 12 cycles later at the
+       earliest, so at most three refusals run together. At four lanes the
+       lane refused four times is alone at its bank in the next cycle. A bench
+       at three lanes cannot tell ECO A from the base revision, and mutants of
+       the aging logic survive it.
+     - medium
+     - The interface states the reachability, with a worked case at five
+       lanes where aging changes the winner. ECO A is tested at five lanes as
+       well as at three.
+     - The ``eco_a_starve``, ``eco_a_io`` and ``eco_a_clear`` runs at five
+       lanes; ``mutants`` in the ECO A configuration
+   * - ECO-5
+     - The AXI slave forwards only the existing core word addresses to the
+       core and answers the rest itself, so a status register added on the
+       ``clk`` side at a new address gets SLVERR and is never read.
+     - medium
+     - ECO B widens the slave's ``aclk`` side decode to forward 0x028 to the
+       core as well as adding the register there. Addresses 0x02C and above
+       stay unmapped.
+     - The ``eco_b_status`` run (read and write one to clear at 0x028) and the
+       ``eco_b_reset`` run (SLVERR at 0x028 during core reset)
+   * - ECO-6
+     - Joining the nearest chain can put a new ``clk`` flip-flop on an
+       ``aclk`` chain, which breaks the separate clock chains that the
+       integration notes state and would need a lockup latch.
+     - low
+     - New ``clk`` flip-flops join ``clk`` chains only.
+     - The scan shift simulation through every chain of each revision; the
+       chain of each new flip-flop in the ``eco-a`` and ``eco-ab`` records
+   * - ECO-7
+     - With LATE at 1, a clear performed at the edge of a drop: the interface
+       said LATE stays 1 and USER takes the new drop's user, while the
+       specification loaded USER only while LATE was 0, which keeps the old
+       user.
+     - medium
+     - One rule in both documents: a drop loads LATE and USER when LATE is 0
+       or a clear acts at that edge, and the clear acts only when nothing
+       drops.
+     - The ``eco_b_status`` run (clear and drop in one cycle)
+   * - ECO-8
+     - The start database is filled, so the new cells have no free site,
+       and removing fill could count against the disturbance limit.
+     - medium
+     - The ECO removes the fill cells, places the new cells with every other
+       cell locked, and fills again. Fill cells are not counted by the
+       frozen placement check (seen in the first ``frozen`` run of
+       ``eco_a``). The block uses no decap cells, so none are lost.
+     - ``frozen`` and the disturbance goal in the whole run of each ECO
+       configuration
+   * - ECO-9
+     - USER takes the running user-slot of the dropping lane. If a lane took
+       its next user-slot with words still in its output buffer, a late drop
+       would be charged to the new user.
+     - medium
+     - A lane reports done only once its output buffer is empty and after its
+       last drop pulse, and is idle only after that, so the running user-slot
+       is always that of the dropped word. The specification states it.
+     - The ``eco_b_status`` run, in which the last word of a user-slot is
+       dropped
+   * - ECO-10
+     - A word dropped at the edge at which ``COUNTER_CLEAR`` acts had no
+       stated outcome for ``DROPPED_WORDS`` or LATE, and the edge at which
+       ``COUNTER_CLEAR`` acts was not given.
+     - low
+     - The interface gives the edge (one after the write is performed) and
+       the outcome: the drop is not counted, ``DROPPED_WORDS`` reads 0, and
+       LATE and USER are set.
+     - The model's test of the late-cancel register
+   * - ECO-11
+     - The plan watched the 12-to-1 select into the grant round trip, but
+       the mask sits in front of every bank arbiter, so it lengthens every
+       lane-to-bank path: the SRAM address and enable pins, the held grant
+       and the lanes' clock-gate enables.
+     - low
+     - The ECO record lists the worst paths into the SRAM address and enable
+       pins and the grant round trip before and after the ECO, at the slow
+       corner for setup and the fast one for hold.
+     - The ``eco-a`` record in ``runs/``
+
+Rows ECO-7 to ECO-11 come from a second reading of the ECO specification,
+by a reader who had only the requirements, the plan and the specification,
+before the ECO RTL was committed.
+
+The first reader also worked through, and found sound, the aging rule and the
+late-cancel register as specified, their behaviour under a reset of either
+domain, and the grant-consistency assertion as a guard in the RTL. The review
+did not reach the routed slack of the grant round trip, scan balance and shift
+hold after the new flip-flops join the chains, the number of clock leaves with
+room, congestion from the added cells, the changes to the testbench and model,
+or the hand-off views.

@@ -326,6 +326,116 @@ not refused, so a user-slot takes about 2(S + 4) + 20 cycles. A job arriving
 at most half a slot after its slot ends completes in time when no more than 16
 jobs target each slot, at 3, 4 and 5 lanes.
 
+Bank arbitration aging (revisions eco_a and eco_ab)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane sends the words of its user-slot one at a time. Its head word requests
+the bank of its chip (the lane's ``req_valid`` is 1) in every cycle until it is
+granted, except while it waits for its chip to be stored or is being dropped.
+In the base revision the bank goes to input and readout when they name it, and
+otherwise to the lowest requesting lane.
+
+In revisions ``eco_a`` and ``eco_ab`` a lane is refused in a cycle in which it
+requests and is not granted. Each lane has a count of consecutive refused
+cycles, from 0 to 4, and is aged while its count is 4. An aged lane that
+requests a bank wins over every requesting lane that is not aged, and among
+aged lanes on one bank the lowest lane wins. Input and readout still win over
+every lane, aged or not. Such a refusal keeps the count at 4, so the lane stays
+aged.
+
+.. list-table:: A lane requesting bank b from cycle n
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Lane
+     - Count after the edge
+   * - n
+     - refused
+     - 1
+   * - n+1
+     - refused
+     - 2
+   * - n+2
+     - refused
+     - 3
+   * - n+3
+     - refused
+     - 4
+   * - n+4
+     - aged, and granted unless input and readout take b or a lower aged lane
+       requests b
+     - 0 when granted, otherwise 4
+
+The count becomes 0 at the next edge after any cycle in which the lane is
+granted or does not request. A lane does not request when it has no word at
+the head, when its head waits for the chip to be stored (the hold limit), when
+its head is being dropped at the drop limit (a word being dropped does not
+request), and while the unit is disabled. Core reset sets every count to 0. A
+lane gets a head for another bank only after a grant or a drop, so each new
+request starts from 0.
+
+Each refusal is a cycle in which something else wins the bank. Input and
+readout take a bank in at most one cycle of a chip period, and a granted lane's
+next heads go to other banks, so it requests the same bank again 12 cycles
+later at the earliest. Within a run of refusals, input and readout and each
+other lane win at most once. So the aged state matters only at five lanes:
+
+* At three lanes the longest run is 3 (lane 2 refused by input and readout,
+  lane 0 and lane 1), so no lane is ever aged.
+* At four lanes lane 3 can be refused 4 times, but in the next cycle nothing
+  else requests that bank, so lane 3 wins as it would in the base revision.
+* At five lanes aging changes the winner. In the example below lane 4
+  requests bank b from cycle n and lane 3 from cycle n+1, and bank b goes to
+  input and readout in cycle n and to lanes 0, 1 and 2 in cycles n+1 to n+3.
+
+.. list-table:: Five lanes, one bank
+   :header-rows: 1
+   :widths: 12 26 20 20 22
+
+   * - Cycle
+     - Winner in eco_a and eco_ab
+     - Count of lane 4 after the edge
+     - Count of lane 3 after the edge
+     - Winner in the base revision
+   * - n
+     - input and readout
+     - 1
+     - 0 (no request)
+     - input and readout
+   * - n+1
+     - lane 0
+     - 2
+     - 1
+     - lane 0
+   * - n+2
+     - lane 1
+     - 3
+     - 2
+     - lane 1
+   * - n+3
+     - lane 2
+     - 4
+     - 3
+     - lane 2
+   * - n+4
+     - lane 4 (aged)
+     - 0
+     - 4
+     - lane 3
+   * - n+5
+     - lane 3 (aged)
+     -
+     - 0
+     - lane 4
+
+ECO A adds no port or register. It changes only which lane's word is written
+first, so at three and four lanes every port and register behaves as in the
+base revision, cycle for cycle. At five lanes the order of updates stays free
+(see Order and saturation), and the drop rule is the same. The base revision
+is signed off at three lanes and the ECO revisions are built at three lanes
+too, so the tests of ECO A run the testbench at five lanes as well.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -339,6 +449,10 @@ Where requests meet
      - The lowest-numbered lane is served; the others wait. The order of
        updates from different user-slots is free (see above); no update is
        lost.
+   * - Lanes on one bank in one cycle, one or more of them aged (revisions
+       eco_a and eco_ab)
+     - The lowest aged lane is served and the others wait, unless input and
+       readout take the bank (see Bank arbitration aging).
    * - Input write and readout read on one bank
      - Both are served in the same cycle, on the two ports, and lanes wait.
        The read returns the word before the write.
@@ -359,6 +473,12 @@ Where requests meet
      - SLVERR, no effect (see Resets).
    * - AXI4-Lite access in AXI reset
      - Not accepted.
+   * - Drop of a word and a clear of ``LATE_CANCEL`` at one edge (revision
+       eco_ab)
+     - The drop wins. After that edge LATE is 1 and USER holds that drop's user.
+   * - Drops by several lanes at one edge while ``LATE_CANCEL.LATE`` is 0
+       (revision eco_ab)
+     - USER takes the user of the lowest of those lanes.
 
 Registers
 ---------
@@ -425,6 +545,12 @@ read-write fields. ``CORE`` marks registers of the core (``clk``) domain.
      - WO
      - CORE
      - any write clears the counters at 0x010 to 0x01C; reads return 0
+   * - 0x028
+     - ``LATE_CANCEL``
+     - RW1C
+     - CORE
+     - [0] LATE, write 1 to clear, [4:1] USER, read only. Revision eco_ab
+       only, unmapped in the base revision and eco_a
 
 Counters are 16 or 32 bits, saturate at their maximum, and are cleared by
 ``rst_n`` and by ``COUNTER_CLEAR``. Enabling does not clear them.
@@ -443,6 +569,50 @@ complete write are both waiting in the same cycle, the read is served first.
 A write's effect is visible to any read whose address transfers after the
 write response. The slave leaves ``BVALID`` and ``RVALID`` high until they are
 taken.
+
+Late-cancel status (revision eco_ab)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LATE_CANCEL`` tells software that words have been dropped at the drop limit
+(see Late and dropped writes) and which user lost the first of them. Every
+dropped word sets LATE, at the edge at which ``DROPPED_WORDS`` counts it. At
+the edge at which LATE goes from 0 to 1, USER takes the user number of the
+user-slot whose word was dropped (bits [3:0] of job word 0, without the
+parity). Later drops leave both fields as they are. While LATE is 0, USER
+reads 0. Bits [31:5] read 0.
+
+A write to 0x028 with ``WSTRB[0] = 1`` and ``WDATA[0] = 1`` clears LATE and
+USER at the edge at which the core performs the write (see Resets for that
+edge). A write with ``WDATA[0] = 0``, or with ``WSTRB[0] = 0``, changes
+nothing. Every write to 0x028 gets OKAY, and its other bits are ignored. A read
+returns the fields as they were before the edge at which the core performs it,
+so a drop counted at that edge shows in the next read.
+
+For example, with LATE at 0, lane 1 running user 5 and lane 2 running user 9
+both drop a word at edge t. After edge t LATE is 1 and USER is 5. A clear
+performed at edge t + 40 makes both fields 0, unless a word is dropped at that
+edge too, in which case LATE stays 1 and USER takes that word's user.
+
+``COUNTER_CLEAR`` acts at the edge after the one at which the core performs
+the write. It leaves ``LATE_CANCEL`` as it is, and so do disabling and enabling
+the unit. A word dropped at the edge at which ``COUNTER_CLEAR`` acts is not
+counted, so ``DROPPED_WORDS`` reads 0 afterwards, but that drop still sets LATE
+and USER as above.
+
+``rst_n`` clears LATE and USER, and ``aresetn`` alone does not. While the core
+is in reset, every access to 0x028 completes with SLVERR and no effect, and a
+read returns 0, as for the other core registers. The first access after the
+core reset ends behaves as any later one, and it reads 0 because the unit is
+disabled after the reset and drops nothing. During a reset of the AXI domain
+alone, drops go on setting the fields by the rules above, and the first access
+after that reset reads them as they stand. With ``aresetn`` first sampled low
+at ``aclk`` edge j, a clear whose request is complete at edge j + 1 or earlier
+(slave idle) still takes effect in the core, as any core write does (see
+Resets).
+
+In the base revision and in ``eco_a``, 0x028 is unmapped: the slave answers
+every access to it with SLVERR, and a read returns 0. Addresses 0x02C to 0xFFF
+are unmapped in every revision.
 
 Resets
 ------

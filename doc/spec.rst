@@ -16,6 +16,16 @@ integration notes are in ``integration.rst``.
 
 The block is one flat level, ``icu``, in IHP SG13G2, at 107.52 MHz.
 
+The base revision is signed off, and its RTL and scripts are frozen. Two
+revisions follow it. ``eco_a`` adds aging to the bank arbitration (ECO A), and
+``eco_ab`` adds the late-cancel status register to ``eco_a`` (ECO B). Each is
+built from the routed database of the revision before it. Its RTL and
+testbench change is a patch (``eco/eco_a.patch``, then ``eco/eco_b.patch``)
+that make applies to a copy of the previous sources, and a layout script adds
+the new cells to that database and reconnects existing ones, leaving macros,
+pins and the clock tree in place. Their sign-off configurations are ``signoff/icu_eco_a.toml`` and
+``signoff/icu_eco_ab.toml``. Text that names no revision holds for all three.
+
 Units
 -----
 
@@ -152,6 +162,39 @@ moves the head's data into a send register at E1, and the crossbar selects it
 with the grant registered at E1, so the bank registers the data at E2. Input
 write data follows its request one cycle later in the same way.
 
+Aging in revisions eco_a and eco_ab
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In revisions ``eco_a`` and ``eco_ab`` a lane that has been refused in four
+consecutive cycles is aged and goes ahead of the other lanes at its bank. The
+interface page gives the rule cycle by cycle. The crossbar keeps a 3-bit count
+of consecutive refused cycles for each lane, loaded at every edge with the
+count plus one (saturating at 4) when the lane requested and was not granted,
+and with 0 otherwise. The aged flag is therefore bit 2 of the count, straight
+from a flip-flop. At three lanes that is nine flip-flops.
+
+We keep one count a lane rather than one for each bank and lane in every
+bank's grant logic. A lane requests one bank at a time and its count clears
+whenever that request ends, so a count for each bank and lane could never be
+non-zero at more than one bank, and the behaviour is the same.
+
+The aged flags mask the lane requests in front of the lane-order arbiter, which
+is not changed. A lane's request goes on to the bank arbiters and to the grant
+round trip only if the lane is aged or no aged lane requests the same bank.
+The mask compares each lane's bank number with those of the other lanes, as
+the round trip already does for the lower lanes, and gates the result with
+their aged flags. Both the bank arbiters and the lane's own grant see the
+masked request, so they stay the same decision. They must, because a lane whose
+grant differs from its bank's decision either pops a word that the bank did
+not take, or keeps a word that the bank took and sends it again. An assertion
+in the crossbar checks that each lane's grant equals the OR of its grants from
+the twelve banks. Input and readout still override every lane at the bank, so
+a refusal by them leaves an aged lane aged.
+
+At three lanes the aged state is never reached by the traffic the unit makes,
+and at four it never changes the winner (interface page, bank arbitration
+aging), so ECO A is tested at five lanes as well.
+
 Lane
 ----
 
@@ -224,6 +267,33 @@ bits of the parity that now maps to a newer slot are cleared and counted as
 discarded. The busy mask (pending or running) goes to ``icu_job_rx`` for the
 overrun check.
 
+Late-cancel status in revision eco_ab
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In revision ``eco_ab`` the scheduler also holds the ``LATE_CANCEL`` register,
+beside the drop counters. It is five flip-flops, the flag LATE and the 4-bit
+USER. It takes the same drop pulses from the lanes that ``DROPPED_WORDS``
+counts, at the same edge. A drop loads LATE with 1 and USER with bits 3:0 of
+the running user-slot of the lowest lane that dropped, when LATE is 0 or a
+clear acts at that edge. The clear loads both with 0 only when nothing drops.
+A lane is idle, and takes its next user-slot, only once its output buffer is
+empty and its last drop pulse has been counted, so the running user-slot is
+the one whose word was dropped.
+
+The clear comes from the ``clk`` side of ``icu_regs`` in the cycle of the
+write's strobe. It is not registered as ``COUNTER_CLEAR`` is, because it must
+act at the edge at which the core performs the write, as a ``CTRL`` write does.
+``COUNTER_CLEAR`` acts one edge later. A drop at the edge at which it acts is
+not counted in ``DROPPED_WORDS``, which reads 0 afterwards, but still sets
+LATE as above.
+
+The AXI slave answers unmapped addresses itself and forwards only the core word
+addresses to the ``clk`` side. Its decode on the ``aclk`` side therefore
+changes too, so that word index 10 (0x028) joins the core range. Without that,
+the slave would answer 0x028 with SLVERR and the core would never see the
+access. The core's read select and its list of writable registers gain the
+same index.
+
 Floorplan
 ---------
 
@@ -232,10 +302,12 @@ entering on the west edge and leaving on the east edge. The twelve banks
 (685.49 x 385.37 um each) stand in two rows of six: antenna 0 along the north
 edge in orientation R0, pins facing south, and antenna 1 along the south edge
 in orientation MX, pins facing north. Bank index runs west to east in both
-rows. Between the rows is the spine, where every unit's logic is placed. Each
-bank's read-modify-write unit sits along its pin edge, and the lanes, the
-crossbar and the job receiver are in the middle around the stack of the three
-256 x 64 SRAMs, which hangs below the gap in the north row.
+rows. Between the rows is the spine, where every unit's logic is placed. The
+plan puts the input logic at the west end of the spine and the readout at the
+east end, each bank's read-modify-write unit along its pin edge, and the
+lanes, the crossbar and the job receiver in the middle around the stack of the
+three 256 x 64 SRAMs, which hangs below the gap in the north row. Placement
+did not keep to this plan, as described under As placed below.
 
 The row of banks sets the width: six banks and five gaps (about 40 um, and
 100 um between the third and the fourth bank, where the north pins come down
@@ -254,6 +326,107 @@ edge, can be reached. Every macro has a 10 um halo with no rows. Pins are by
 interface: the west stream centred on the west edge and the east stream on
 the east edge, on Metal3, and all other pins over the north gap on Metal2 and
 Metal4. No pin is on the south edge. ``flow/pins.tcl`` gives the order.
+
+As placed
+~~~~~~~~~
+
+Placement kept the lanes in the middle but pulled nearly everything else there
+too. In the routed layout of run ``signoff-05`` the input and readout logic,
+the crossbar, the scheduler and the lanes all have their centres in the
+middle third of the spine (x from 1,468 to 2,925 um), where 74% of the
+standard cells lie. Each bank keeps only its read-data registers on its
+SRAM's pin edge. The rest of its pipeline has moved toward the middle, for
+bank 5 in the north-east corner on average 2.2 mm from the middle of its pin
+edge. The table gives the
+positions in the routed DEF of the cells whose instance names start with the
+unit's path, which are mostly its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Mean x (um)
+     - 10% to 90% of x (um)
+   * - ``icu_input``
+     - 301
+     - 1,656
+     - 1,252 to 2,087
+   * - ``icu_xbar``
+     - 48
+     - 1,931
+     - 1,755 to 2,148
+   * - ``icu_readout``
+     - 117
+     - 2,399
+     - 1,846 to 2,617
+   * - ``icu_lane`` (3)
+     - 2,724
+     - 2,621
+     - 1,812 to 2,983
+   * - ``icu_bank`` (12)
+     - 2,520
+     - 2,041
+     - 1,240 to 3,015
+
+Timing still passes because each long wire runs from a register to the next
+register or to an SRAM pin, and so has most of a cycle to itself. The stream
+pins reach their port registers over 1.25 mm of wire on average on the west
+and 1.80 mm on the east, and these paths keep +3.60 and +3.61 ns of setup
+slack at the slow corner with the 3.7 ns port budget. Lane 0's request
+register reaches the address pins of bank 5 with +1.52 ns to spare, against
++4.66 ns at bank 8 beside the lanes, and the worst path of the block (+1.121
+ns, from the input's write bank to a lane's request) is one that the
+clustering keeps short. The cost is wire. Of the 4.51 m routed, the 35 west
+and 35 east stream pins take 107 mm up to their port registers, and the nets
+on the bank SRAMs' pins, with the buffers behind them, take 617 mm, from 11 mm
+at bank 8 to 106 mm at bank 5. At the 14 mm of banks 7 and 8 the twelve banks
+would need about 170 mm, so the spread costs roughly 450 mm, a tenth of the
+block's wire. The planned placement would have spent part of that between the
+lanes and the far banks instead.
+
+Planned size
+~~~~~~~~~~~~
+
+The requirements estimate about 32,000 placed cells. The routed layout of run
+``signoff-05`` holds 46,114 at three lanes, fill and the 15 SRAMs aside, and
+about 46,000 is the planned size at three lanes from now on. The logic figure
+is from the synthesis report of that run, and we counted the other parts in
+its routed DEF by cell and instance name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Counted as
+   * - Logic after synthesis
+     - 32,595
+     - 32,610 cells less the 15 SRAMs
+   * - Tie cells
+     - 4,566
+     - ``sg13g2_tiehi`` and ``sg13g2_tielo``
+   * - Clock tree and hold buffers
+     - 4,561
+     - 2,035 cells that drive clock nets and 2,526 named ``hold``
+   * - Buffers and repair, net
+     - 4,392
+     - 6,307 buffers, inverters and delay cells and 64 antenna diodes added,
+       less 1,979 synthesized buffers, inverters and ties removed
+   * - Placed cells
+     - 46,114
+     -
+
+The tie cells are not where we expected them. Every flip-flop of the kit has
+a reset pin, and the 6,224 flip-flops without a reset tie theirs, but those
+pins share 823 tie cells, up to eight each. Most tie cells, 3,741 of them,
+hold the SRAMs' tied pins (BIST inputs, bit masks and unused port controls)
+one pin each, because the layout tool's repair after global placement splits
+the shared cells again (3,342 added, by its log). The last two drive the two
+AXI response bits that are always 0. The clock tree is 1,990 cells from tree
+synthesis, 36 bank offset delays and 9 ``aclk`` alignment cells. The hold
+buffers come from four repairs: 1,031 after the tree, 67 on shift paths, 963
+after global routing and 465 on the routed layout.
 
 Power grid
 ----------
@@ -344,3 +517,7 @@ location, about 500 flip-flops each, with ``clk`` and ``aclk`` flip-flops on
 separate chains, so no lockup latch is needed. Clock gates are
 ``sg13g2_slgcp_1`` behind ``icu_clock_gate``, with the scan enable on
 ``scan_en``.
+
+In revisions ``eco_a`` and ``eco_ab`` the new flip-flops are scan flip-flops on
+ungated ``clk`` leaves at nominal latency, never under a clock gate or a bank's
+delayed leaf, and each joins a nearby ``clk`` chain.
