@@ -28,7 +28,9 @@ endef
 all: test
 
 -include tools/tools.mk
+-include tools/eco.mk
 -include flow/flow.mk
+-include flow/eco.mk
 -include tb/bench.mk
 
 # The README's test command, also run by .ci/run

@@ -218,8 +218,8 @@ HANDOFF_LIBS="$(HANDOFF_LIBS_slow)" HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HA
   $(OPENROAD_EXE) -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(1) 2>&1
 endef
 
-.PHONY: handoff
-handoff: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_DEF) $(HANDOFF_GDS)
+.PHONY: handoff handoff-views
+handoff-views: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_DEF) $(HANDOFF_GDS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_CHECKS)
 	cp $(HANDOFF_GDS) $(HANDOFF)/icu.gds
 	cp $(HANDOFF_NETLIST) $(HANDOFF)/icu.v
@@ -268,3 +268,18 @@ handoff: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_DEF) $(HAND
 signoff: route
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS)
 	signoff run signoff/icu.toml -j $(THREADS)
+	$(MAKE) --no-print-directory eco_a-checks THREADS=$(THREADS)
+	signoff run signoff/icu_eco_a.toml -j $(THREADS)
+	$(MAKE) --no-print-directory eco_ab-checks THREADS=$(THREADS)
+	signoff run signoff/icu_eco_ab.toml -j $(THREADS)
+
+# Views of the base revision and of the revision with both ECOs, each in a
+# folder of its own
+HANDOFF_ECO_AB = $(LAYOUT_DIR)/results/ihp-sg13g2/icu/eco_ab
+handoff: route
+	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) HANDOFF=$(BUILD)/handoff/base
+	$(MAKE) --no-print-directory eco_ab THREADS=$(THREADS)
+	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) HANDOFF=$(BUILD)/handoff/eco_ab \
+	  HANDOFF_ODB=$(HANDOFF_ECO_AB)/6_final.odb HANDOFF_SPEF=$(HANDOFF_ECO_AB)/6_final.spef \
+	  HANDOFF_NETLIST=$(BUILD)/eco_ab/final/icu.v HANDOFF_DEF=$(BUILD)/eco_ab/final/icu.def \
+	  HANDOFF_GDS=$(BUILD)/eco_ab/final/icu.gds

@@ -18,6 +18,7 @@ set lanes [get_cells g_lane*]
 set port_a [get_pins -of_objects $banks -filter "name =~ A_ADDR* || name =~ A_MEN"]
 set port_b [get_pins -of_objects $banks -filter "name =~ B_ADDR* || name =~ B_DIN* || name =~ B_MEN"]
 set jobs [get_pins -of_objects [icu_macros *u_job*] -filter "direction == input && !is_clock"]
+set grant_gates [get_pins {g_lane*u_send_gate.u_cell/GATE g_lane*u_head_gate.u_cell/GATE}]
 
 report_worst_slack -max
 report_tns -max
@@ -38,6 +39,7 @@ foreach scene {slow fast} {
 foreach {what delay from to} [list \
     "SRAM read" max $banks {} \
     "lane to bank address" max $lanes $port_a \
+    "grant round trip" max {} $grant_gates \
     "port A pins hold" min {} $port_a \
     "write pins hold" min {} $port_b \
     "job SRAM pins hold" min {} $jobs] {

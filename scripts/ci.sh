@@ -30,6 +30,11 @@ step "equivalence of the placed netlist" make equiv-place THREADS="$THREADS"
 step "early sign-off of the placed design" \
   signoff run signoff/icu.toml --early build/icu/place/icu.def -j "$THREADS" --out build/signoff/ci-early
 step "floorplan, scan targets and pin order" make place-check
+step "patched sources of the ECO revisions" make eco-sources
+step "eco_a: lock, design and bench" \
+  signoff run signoff/icu_eco_a.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci-eco-a
+step "eco_ab: lock, design and bench" \
+  signoff run signoff/icu_eco_ab.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci-eco-ab
 
 if ((failed)); then
   printf 'failed: %s\n' "${failures[@]}"

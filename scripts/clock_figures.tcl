@@ -157,6 +157,43 @@ foreach clock {clk aclk} {
   set mean_at($clock) $port_mean
 }
 
+# Registers added by an ECO must sit on the clk tree at nominal latency:
+# inside the band of the middle 90% of the clk registers' arrivals, which
+# leaves out the banks' delayed leaves
+if {[info exists ::env(FIGURES_ADDED)] && $::env(FIGURES_ADDED) ne ""} {
+  set arrivals {}
+  set added {}
+  dict for {inst pin} $register_pin {
+    if {[dict get $clock_of $inst] ne "clk"} {
+      continue
+    }
+    set arrival [rise_arrival $pin clk]
+    if {[llength $arrival] == 0} {
+      continue
+    }
+    set middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+    lappend arrivals $middle
+    foreach pattern $::env(FIGURES_ADDED) {
+      if {[string match $pattern $inst]} {
+        lappend added $inst $middle
+      }
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set low [lindex $sorted [expr {int(0.05 * [llength $sorted])}]]
+  set high [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
+  puts [format "figure: clk nominal band, middle 90%% of %d registers: %.3f to %.3f ns" [llength $sorted] $low $high]
+  if {[llength $added] == 0} {
+    lappend misses "no register matches $::env(FIGURES_ADDED)"
+  }
+  foreach {inst arrival} $added {
+    puts [format "figure: added %s: clk arrival %.3f ns" $inst $arrival]
+    if {$arrival < $low || $arrival > $high} {
+      lappend misses [format "%s arrives at %.3f ns, outside the nominal band" $inst $arrival]
+    }
+  }
+}
+
 # The two clocks are timed as one, so their port registers must see the
 # coinciding edges together
 if {[info exists mean_at(clk)] && [info exists mean_at(aclk)]} {

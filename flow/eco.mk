@@ -1,0 +1,104 @@
+# ECO revisions, each a scripted change of the previous revision's routed
+# database. The frozen sources stay as they are: each revision's RTL and
+# testbench are a patched copy under build/, synthesized anew, compared with
+# the previous netlist, and its added logic is joined to the routed layout.
+ECO_REVISIONS := eco_a eco_ab
+
+eco_previous_eco_a := base
+eco_patch_eco_a := eco/eco_a.patch
+eco_logic_eco_a := eco/eco_a_logic.sv
+eco_join_eco_a := eco/eco_a_join.tcl
+eco_prefix_eco_a := u_xbar.
+eco_flops_eco_a := u_xbar.refused_count*
+
+eco_previous_eco_ab := eco_a
+eco_patch_eco_ab := eco/eco_b.patch
+eco_logic_eco_ab := eco/eco_b_logic.sv
+eco_join_eco_ab := eco/eco_b_join.tcl
+eco_prefix_eco_ab := u_scheduler.
+eco_flops_eco_ab := u_xbar.refused_count* u_scheduler.late_*
+eco_functions_eco_ab := eco/eco_b_functions.py
+
+# Sources, netlists and layouts of the previous revision
+eco_source = $(if $(filter base,$(1)),.,$(BUILD)/$(1)/src)
+eco_synth = $(if $(filter base,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1)/synth/icu.v)
+eco_results = $(LAYOUT_DIR)/results/ihp-sg13g2/icu/$(1)
+eco_design_files = $(if $(filter base,$(1)),$(RTL) tb/icu_tb.sv design.json,\
+  $(BUILD)/$(1)/src/design.json)
+
+ECO_LIBS := $(SYNTH_LIBS)
+ECO_FINISH = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  LAYOUT_NETLIST=$(abspath $(LAYOUT_NETLIST)) LAYOUT_SDC=$(abspath $(LAYOUT_SDC)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(THREADS)
+
+define eco_revision
+ECO_$(1) := $(BUILD)/$(1)
+
+# Patched copy of the previous revision's sources
+$(eval $(call digest_rule,$(1)-src,$(call eco_design_files,$(eco_previous_$(1))) $(eco_patch_$(1)) \
+  scripts/eco_copy.py))
+$(BUILD)/$(1)/src/design.json: $(call content,$(1)-src)
+	python3 scripts/eco_copy.py --source $(call eco_source,$(eco_previous_$(1))) \
+	  --patch $(eco_patch_$(1)) --out $(BUILD)/$(1)/src
+
+$(call eco_tool_rules,$(1))
+
+# Nets of the previous layout that the ECO re-drives by their function
+ifneq ($(eco_functions_$(1)),)
+$(eval $(call digest_rule,$(1)-find,$(call eco_results,$(eco_previous_$(1)))/6_final.v \
+  $(eco_functions_$(1)) scripts/eco_find.py scripts/netlist_sim.py))
+$(call content,$(1)-find): $(call eco_results,$(eco_previous_$(1)))/6_final.gds
+$(BUILD)/$(1)/logic/found.tcl: $(call content,$(1)-find)
+	@mkdir -p $$(@D)
+	python3 scripts/eco_find.py --netlist $(call eco_results,$(eco_previous_$(1)))/6_final.v \
+	  --lib $(firstword $(ECO_LIBS)) --functions $(eco_functions_$(1)) --out $$@
+eco_found_$(1) := $(BUILD)/$(1)/logic/found.tcl
+endif
+
+# The change on the previous revision's routed database, then its final
+# database, netlist, parasitics and GDS
+$(eval $(call digest_rule,$(1)-layout,$(call eco_results,$(eco_previous_$(1)))/6_final.odb \
+  $(BUILD)/$(1)/logic/cells.tcl $(eco_join_$(1)) flow/eco.tcl tools/eco_route.tcl flow/config.mk \
+  $(if $(eco_functions_$(1)),$(BUILD)/$(1)/logic/found.tcl)))
+$(call content,$(1)-layout): $(call eco_results,$(eco_previous_$(1)))/6_final.gds $(BUILD)/$(1)/logic/cells.tcl \
+  $$(eco_found_$(1))
+$(call eco_results,$(1))/6_final.gds: $(call content,$(1)-layout) $(BUILD)/$(1)/diff/points.txt
+	@echo "layout: $(1) started $$$$(date +%T)"
+	rm -rf $(call eco_results,$(1)) && mkdir -p $(call eco_results,$(1))
+	cp $(call eco_results,$(eco_previous_$(1)))/6_final.odb $(call eco_results,$(1))/5_eco_start.odb
+	cp $(call eco_results,$(eco_previous_$(1)))/6_final.sdc $(call eco_results,$(1))/5_eco_start.sdc
+	ICU_ECO_CELLS=$(abspath $(BUILD)/$(1)/logic/cells.tcl) ICU_ECO_JOIN=$(abspath $(eco_join_$(1))) \
+	  ICU_ECO_ROUTE=$(abspath tools/eco_route.tcl) ICU_ECO_NAME=$(1) \
+	  ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \
+	  $(ECO_FINISH) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+	$(ECO_FINISH) FLOW_VARIANT=$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_FINISH) FLOW_VARIANT=$(1) do-gds
+	mkdir -p $(BUILD)/$(1)/final
+	cp $(call eco_results,$(1))/6_final.def $(BUILD)/$(1)/final/icu.def
+	cp $(call eco_results,$(1))/6_final.v $(BUILD)/$(1)/final/icu.v
+	cp $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)/final/icu.gds
+	cp $(LAYOUT_DIR)/reports/ihp-sg13g2/icu/$(1)/eco_changes.txt $(BUILD)/$(1)/final/
+
+.PHONY: $(1) $(1)-sources $(1)-checks
+$(1)-sources: $(BUILD)/$(1)/src/design.json
+$(1): $(call eco_results,$(1))/6_final.gds
+
+# The project's own checks on the revision's layout and sources
+$(1)-checks: $(1)
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) CHECKS=$(CHECKS)/$(1) \
+	  SCAN_NETLIST=$(BUILD)/$(1)/final/icu.v \
+	  RESET_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
+	  LATENCY_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
+	  BENCH_FILES=$(BUILD)/$(1)/src/tb/icu_tb.sv FIGURES_DEF=$(BUILD)/$(1)/final/icu.def \
+	  FIGURES_ADDED="$(eco_flops_$(1))"
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+# Base layout's final files for the first revision
+$(call eco_results,base)/6_final.odb $(call eco_results,base)/6_final.sdc: $(LAYOUT_RESULTS)/6_final.gds
+
+.PHONY: eco eco-sources
+eco: $(ECO_REVISIONS)
+eco-sources: $(addsuffix -sources,$(ECO_REVISIONS))

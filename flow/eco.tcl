@@ -1,0 +1,702 @@
+# Functional ECO on the routed database of the previous revision
+#
+# The added logic comes from its own synthesis as a list of cells whose ports
+# are bound to nets of the routed design by the ECO's join script. That script
+# also names the nets and pins that the new logic re-drives. Every existing
+# cell stays where it is; new cells are placed beside their fan-in, new flops
+# become scan flops on a free ungated clk leaf and join the nearest clk chain,
+# and only the nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+
+# The project's constraints as sign-off reads them: the written SDC of the
+# start database has lost the derates, and the repairs would see 5% less
+set ::clock_tree_built 1
+read_sdc $::env(ICU_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::eco_touched [dict create]
+set ::eco_bound [dict create]
+set ::eco_tree [dict create]
+set fanout_limit 8
+set ::eco_log [open $::env(REPORTS_DIR)/eco_changes.txt w]
+
+proc eco_note {text} {
+  puts $::eco_log $text
+  puts "eco: $text"
+}
+
+proc eco_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::eco_touched [$net getName] $net
+  }
+}
+
+proc eco_inst {name} {
+  if {[string match *_p_odb__dbInst $name]} {
+    return $name
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# Net on a pin of an existing instance, given by name or as an instance
+proc eco_net_of {name pin} {
+  set inst [eco_inst $name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: [$inst getName]/$pin has no net"
+  }
+  return [$iterm getNet]
+}
+
+# A register by its RTL name, whatever cell suffix synthesis gave it
+proc eco_register {name} {
+  if {![info exists ::eco_registers]} {
+    set ::eco_registers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp {^(.*)\$_[A-Z0-9_]+_$} [string map {\\ ""} [$inst getName]] -> base]} {
+        dict lappend ::eco_registers $base $inst
+      }
+    }
+  }
+  if {![dict exists $::eco_registers $name] || [llength [dict get $::eco_registers $name]] != 1} {
+    error "eco: no single register $name"
+  }
+  return [lindex [dict get $::eco_registers $name] 0]
+}
+
+proc eco_register_q {name} {
+  return [eco_net_of [eco_register $name] Q]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Join script interface: a port of the added logic reads an existing net.
+# Unless -exact is given, each reading pin takes the nearest net of that
+# net's buffer tree that has room under the fanout limit.
+proc eco_bind {port net {mode tree}} {
+  dict set ::eco_bound $port $net
+  if {$mode eq "tree"} {
+    dict set ::eco_tree $port 1
+  }
+}
+
+# The existing loads of NET that compute function move to the added logic's
+# output PORT. Scan data pins, reached directly or through hold buffers,
+# stay on NET, since the scan path is not part of the change.
+proc eco_redrive_loads {port net} {
+  dict lappend ::eco_redrive $port [list loads $net]
+}
+
+# One existing input pin moves to the added logic's output PORT
+proc eco_redrive_pin {port name pin} {
+  dict lappend ::eco_redrive $port [list pin [eco_inst $name] $pin]
+}
+
+# The driver of NET moves to a new net that the added logic reads as INPUT,
+# and the added logic's output PORT drives NET and all its loads
+proc eco_redrive_driver {port input net} {
+  set old [odb::dbNet_create [ord::get_db_block] "[$net getName]_eco_base"]
+  set driver [eco_driver $net]
+  if {$driver eq "NULL"} {
+    error "eco: [$net getName] has no driver"
+  }
+  $driver disconnect
+  $driver connect $old
+  eco_touch $old
+  eco_touch $net
+  eco_bind $input $old -exact
+  dict lappend ::eco_redrive $port [list net $net]
+  eco_note "driver [[$driver getInst] getName]/[[$driver getMTerm] getName] of [$net getName] moves to [$old getName], read as $input"
+}
+
+# Fillers go before the edits, and the router keeps the present wires
+remove_fillers
+global_route -start_incremental
+
+set ::eco_redrive [dict create]
+if {[info exists ::env(ICU_ECO_FOUND)] && $::env(ICU_ECO_FOUND) ne ""} {
+  source $::env(ICU_ECO_FOUND)
+}
+source $::env(ICU_ECO_CELLS)
+source $::env(ICU_ECO_JOIN)
+
+# Added cells. Flops become their scan twins, as in the base flow.
+set flops {}
+set added {}
+set nets [dict create]
+foreach entry $::eco_cells {
+  lassign $entry master_name name pins
+  regsub {^sg13g2_df} $master_name sg13g2_sdf master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: an instance $name exists already"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  lappend added $inst
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+  foreach {pin net_name} $pins {
+    dict lappend nets $net_name [list $inst $pin]
+  }
+}
+
+# Nets of the added logic: bound ports take the existing net, outputs and
+# internal wires get new nets. The clock is connected flop by flop below.
+set port_dir [dict create]
+foreach port $::eco_ports {
+  dict set port_dir [lindex $port 0] [lindex $port 1]
+}
+set new_net [dict create]
+dict for {net_name pins} $nets {
+  if {$net_name eq "clk"} {
+    continue
+  }
+  if {[dict exists $::eco_bound $net_name]} {
+    set net [dict get $::eco_bound $net_name]
+  } elseif {[dict exists $port_dir $net_name] && [dict get $port_dir $net_name] eq "input"} {
+    error "eco: input $net_name of the added logic is not bound"
+  } else {
+    set net [odb::dbNet_create $block $net_name]
+    dict set new_net $net_name $net
+  }
+  foreach pin $pins {
+    lassign $pin inst pin_name
+    [$inst findITerm $pin_name] connect $net
+  }
+  eco_touch $net
+}
+
+# Re-driven loads, pins and nets
+proc eco_scan_only {net depth} {
+  if {$depth > 8} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    if {[eco_is_buffer $inst]} {
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL" && [eco_scan_only $out [expr {$depth + 1}]]} {
+        continue
+      }
+    }
+    return 0
+  }
+  return 1
+}
+
+set moved 0
+dict for {port actions} $::eco_redrive {
+  if {![dict exists $new_net $port]} {
+    error "eco: output $port of the added logic drives nothing"
+  }
+  set target [dict get $new_net $port]
+  foreach action $actions {
+    switch [lindex $action 0] {
+      loads {
+        set net [lindex $action 1]
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || [$iterm getInst] in $added} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SCD"} {
+            continue
+          }
+          if {[eco_is_buffer $inst] && [eco_scan_only [[$inst findITerm X] getNet] 0]} {
+            continue
+          }
+          $iterm disconnect
+          $iterm connect $target
+          incr moved
+          eco_note "[$inst getName]/$pin moves from [$net getName] to $port"
+        }
+        eco_touch $net
+      }
+      pin {
+        lassign $action kind inst pin
+        set iterm [$inst findITerm $pin]
+        eco_touch [$iterm getNet]
+        eco_note "[$inst getName]/$pin moves from [[$iterm getNet] getName] to $port"
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+      }
+      net {
+        set net [lindex $action 1]
+        set driver [eco_driver $target]
+        $driver disconnect
+        $driver connect $net
+        if {[llength [$target getITerms]] == 0} {
+          dict unset ::eco_touched [$target getName]
+          odb::dbNet_destroy $target
+        }
+        dict set new_net $port $net
+        eco_note "$port drives [$net getName]"
+        incr moved
+      }
+    }
+  }
+}
+eco_note "[llength $added] cells added, [llength $flops] of them flops; $moved existing pins re-driven"
+
+# Places beside the fan-in: the centre of the existing cells on each added
+# cell's nets, then a few passes that pull cells with only added neighbours
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set place [dict create]
+foreach inst $added {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell in $added || ![$cell isPlaced]} {
+        continue
+      }
+      lassign [eco_centre $cell] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    dict set place [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $added {
+    if {[dict exists $place [$inst getName]] && $pass == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {$name ne [$inst getName] && [dict exists $place $name]} {
+          lassign [dict get $place $name] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      dict set place [$inst getName] [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+  }
+}
+foreach inst $added {
+  if {![dict exists $place [$inst getName]]} {
+    error "eco: no place found for [$inst getName]"
+  }
+  lassign [dict get $place [$inst getName]] x y
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Pins of tree-bound ports move to the nearest net of the same buffer tree
+# with room, since the base nets are loaded up to the fanout limit
+proc eco_tree_nets {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set tree {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $tree
+}
+proc eco_input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+# Where every net of a tree is full, a new buffer on the tree's first net
+# takes over that net's load nearest to the added cell and gives the added
+# cells room. The moved load is an existing pin reconnected, as allowed.
+proc eco_split_net {net x y} {
+  set block [ord::get_db_block]
+  set nearest ""
+  set nearest_distance 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE} || [$iterm getInst] in $::eco_added} {
+      continue
+    }
+    lassign [eco_centre [$iterm getInst]] u v
+    set distance [expr {abs($x - $u) + abs($y - $v)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "eco: no load of [$net getName] can move behind a buffer"
+  }
+  set index [incr ::eco_split_count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "$::env(ICU_ECO_NAME)_split$index"]
+  set out [odb::dbNet_create $block "$::env(ICU_ECO_NAME)_split${index}_net"]
+  lassign [eco_centre [$nearest getInst]] u v
+  $buffer setOrient R0
+  $buffer setLocation [expr {($x + $u) / 2}] [expr {($y + $v) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_added $buffer
+  dict set ::place [$buffer getName] [list [expr {($x + $u) / 2}] [expr {($y + $v) / 2}]]
+  eco_note "[[$nearest getInst] getName]/[[$nearest getMTerm] getName] moves from [$net getName] behind the new buffer [$buffer getName]"
+  $nearest disconnect
+  $nearest connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  eco_touch $net
+  eco_touch $out
+  return $out
+}
+set ::eco_split_count 0
+set ::eco_added $added
+set ::place $place
+
+dict for {port net} $::eco_bound {
+  if {![dict exists $::eco_tree $port] || ![dict exists $nets $port]} {
+    continue
+  }
+  foreach pin [dict get $nets $port] {
+    lassign $pin inst pin_name
+    [$inst findITerm $pin_name] disconnect
+  }
+  set tree [eco_tree_nets $net]
+  foreach pin [dict get $nets $port] {
+    lassign $pin inst pin_name
+    set iterm [$inst findITerm $pin_name]
+    lassign [dict get $place [$inst getName]] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $tree {
+      if {[eco_input_loads $candidate] >= $fanout_limit} {
+        continue
+      }
+      set xs {}
+      foreach other [$candidate getITerms] {
+        lassign [eco_centre [$other getInst]] u v
+        lappend xs [expr {abs($x - $u) + abs($y - $v)}]
+      }
+      set distance [tcl::mathfunc::min {*}$xs]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best [eco_split_net $net $x $y]
+      set tree [eco_tree_nets $net]
+    }
+    $iterm connect $best
+    eco_touch $best
+    if {$best ne $net} {
+      eco_note "[$inst getName]/$pin_name reads $port from [$best getName]"
+    }
+  }
+}
+
+set added $::eco_added
+set place $::place
+
+# Clock leaves: nets whose loads are all flop clock pins, driven by the tree
+# from the clk port through buffers and inverters alone, so never under a
+# clock gate or a bank's delayed root, with room under the fanout limit
+proc eco_clock_path_free {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk"}]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] || [string match *clock_root* [$cell getName]]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads 0
+  set clock_loads 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm SCD] eq "NULL"} {
+        set clock_loads 0
+        break
+      }
+    }
+  }
+  if {!$clock_loads || $loads == 0 || $loads >= $fanout_limit} {
+    continue
+  }
+  if {[$net getName] eq "clk" || ![eco_clock_path_free $net]} {
+    continue
+  }
+  lappend leaves $net
+}
+eco_note "[llength $leaves] ungated clk leaves with room"
+
+proc eco_distance {inst other} {
+  lassign [eco_centre $inst] x y
+  lassign [eco_centre $other] u v
+  return [expr {abs($x - $u) + abs($y - $v)}]
+}
+proc eco_net_centre {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [eco_centre [$iterm getInst]]
+    }
+  }
+}
+
+foreach flop $flops {
+  lassign [eco_centre $flop] x y
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= $fanout_limit} {
+      continue
+    }
+    lassign [eco_net_centre $net] u v
+    set distance [expr {abs($x - $u) + abs($y - $v)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no clk leaf with room for [$flop getName]"
+  }
+  [$flop findITerm CLK] connect $best
+  eco_touch $best
+  eco_note "[$flop getName] clocked by leaf [$best getName] ([expr {$best_distance / 1000.0}] um away)"
+}
+
+# Scan: each new flop goes into the nearest clk chain ahead of an existing
+# flop, taking that flop's scan data and enable nets, never next to a
+# synchronizer's first stage
+proc eco_port_behind {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+proc eco_first_stage {inst} {
+  set d [[$inst findITerm D] getNet]
+  return [expr {$d ne "NULL" && [eco_port_behind $d] in {rst_n aresetn}}]
+}
+proc eco_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [eco_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set net NULL
+    foreach pin {CLK A} {
+      if {[$cell findITerm $pin] ne "NULL"} {
+        set net [[$cell findITerm $pin] getNet]
+        break
+      }
+    }
+  }
+  return ""
+}
+proc eco_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || $inst in $flops} {
+    continue
+  }
+  lappend candidates $inst
+}
+foreach flop $flops {
+  set best ""
+  set best_distance 0
+  foreach inst $candidates {
+    set distance [eco_distance $flop $inst]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    set scd [[$inst findITerm SCD] getNet]
+    set sce [[$inst findITerm SCE] getNet]
+    if {$scd eq "NULL" || $sce eq "NULL" || [eco_loads $sce] >= $fanout_limit} {
+      continue
+    }
+    if {[eco_first_stage $inst]} {
+      continue
+    }
+    set driver [eco_driver $scd]
+    set from ""
+    while {$driver ne "NULL" && [eco_is_buffer [$driver getInst]]} {
+      set driver [eco_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver ne "NULL" && [[$driver getInst] findITerm SCD] ne "NULL" && [eco_first_stage [$driver getInst]]} {
+      continue
+    }
+    if {[eco_clock_port $inst] ne "clk"} {
+      continue
+    }
+    set best $inst
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "eco: no clk chain flop found for [$flop getName]"
+  }
+  set scd [[$best findITerm SCD] getNet]
+  set q [[$flop findITerm Q] getNet]
+  [$best findITerm SCD] disconnect
+  [$flop findITerm SCD] connect $scd
+  [$best findITerm SCD] connect $q
+  [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]
+  eco_touch $scd
+  eco_touch $q
+  eco_touch [[$best findITerm SCE] getNet]
+  eco_note "[$flop getName] joins the clk chain ahead of [$best getName] ([expr {$best_distance / 1000.0}] um away)"
+}
+
+# Every pin of every added cell is connected, but for unused outputs
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+global_connect
+
+# Legal places for the added cells alone: every other cell is locked
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $added} {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED}} {
+    dict set statuses [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses {
+  [$block findInst $name] setPlacementStatus $status
+}
+foreach inst $added {
+  lassign [dict get $place [$inst getName]] x y
+  lassign [eco_centre $inst] u v
+  eco_note "[$inst getName] [[$inst getMaster] getName] at ([expr {$u / 1000.0}], [expr {$v / 1000.0}]) um, [expr {(abs($x - $u) + abs($y - $v)) / 1000.0}] um from its aim"
+}
+
+# Wires of every net whose pins changed go; the rest of the routing stays
+set rerouted 0
+dict for {name net} $::eco_touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+eco_note "$rerouted nets to route again"
+close $::eco_log
+
+source $::env(ICU_ECO_ROUTE)
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

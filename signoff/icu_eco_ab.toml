@@ -1,0 +1,68 @@
+# Sign-off of revision eco_ab: eco_a with ECO B, made on eco_a's routed
+# database. The design is the patched copy that make writes, and the netlist
+# its new synthesis, which the final layout is proved against.
+include = "signoff/icu.limits.toml"
+design = "build/icu/eco_ab/src/design.json"
+patience = 4
+# aclk is divided from the same synthesizer as clk, edges aligned
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/icu/eco_ab/synth/icu.v"
+def = "build/icu/eco_ab/final/icu.def"
+gds = "build/icu/eco_ab/final/icu.gds"
+
+[frozen]
+start = "build/icu/eco_a/final/icu.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_scheduler.late_*"]
+reason = "a functional ECO on eco_a's routed database: pins, their order, the outline and the clock tree stay; the five late-cancel flops of ECO B are the tree's only added sinks, on existing ungated clk leaves"
+
+# Cells moved, resized or removed: the specification's limit for each ECO
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_resized + cells_moved + cells_removed"
+max = 200
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/icu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/icu_shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous resets, sampled on both edges by each domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode passes rst_n straight through the core synchronizer to the asynchronous clears of the crossbar, bank and lane flops, so that scan controls them; the AXI domain has no asynchronous clear"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+# The kit's extra rules (wells from NW.a on, latch-up) had not ended after
+# 5 h 28 min on this 9.1 mm2 die; a release run of a block over 10,000 cells
+# leaves them out too. They run once on their own (runs/signoff-02.rst).
+[decks]
+extra_rules = false
