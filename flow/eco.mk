@@ -68,6 +68,7 @@ $(call eco_results,$(1))/6_final.gds: $(call content,$(1)-layout) $(BUILD)/$(1)/
 	rm -rf $(call eco_results,$(1)) && mkdir -p $(call eco_results,$(1))
 	cp $(call eco_results,$(eco_previous_$(1)))/6_final.odb $(call eco_results,$(1))/5_eco_start.odb
 	cp $(call eco_results,$(eco_previous_$(1)))/6_final.sdc $(call eco_results,$(1))/5_eco_start.sdc
+	cp $(call eco_results,$(eco_previous_$(1)))/6_final.spef $(call eco_results,$(1))/5_eco_start.spef
 	ICU_ECO_CELLS=$(abspath $(BUILD)/$(1)/logic/cells.tcl) ICU_ECO_JOIN=$(abspath $(eco_join_$(1))) \
 	  ICU_ECO_ROUTE=$(abspath tools/eco_route.tcl) ICU_ECO_NAME=$(1) \
 	  ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \

@@ -14,6 +14,7 @@ load_design 5_eco_start.odb 5_eco_start.sdc
 set ::clock_tree_built 1
 read_sdc $::env(ICU_SDC)
 set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/5_eco_start.spef
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -517,9 +518,47 @@ proc eco_net_centre {net} {
   }
 }
 
+# A leaf is scored by the clock arrival at its present sinks plus the wire
+# to the new flop, so that the flop lands early in the nominal spread, not
+# only on the nearest leaf. The arrivals come from the start database's own
+# parasitics; the clock nets have not changed since.
+proc eco_leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[catch {get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} pin] || $pin eq ""} {
+        continue
+      }
+      with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return $late
+      }
+    }
+  }
+  return ""
+}
+set leaf_arrival [dict create]
+foreach net $leaves {
+  set arrival [eco_leaf_arrival $net]
+  if {$arrival ne ""} {
+    dict set leaf_arrival [$net getName] $arrival
+  }
+}
+# The wire to a new flop costs about 0.25 ps/um behind a leaf buffer of
+# size 4, and in inverse proportion to the buffer's size: a size 1 leaf
+# took a flop 440 um away 0.26 ns late, a size 8 one 400 um away in time
+set wire_ns_per_dbu [expr {0.00025 / [$block getDbUnitsPerMicron]}]
+proc eco_leaf_drive {net} {
+  set driver [eco_driver $net]
+  if {$driver ne "NULL" && [regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> size]} {
+    return $size
+  }
+  return 1
+}
+
 foreach flop $flops {
   lassign [eco_centre $flop] x y
   set best ""
+  set best_score 0
   set best_distance 0
   foreach net $leaves {
     set loads 0
@@ -528,13 +567,15 @@ foreach flop $flops {
         incr loads
       }
     }
-    if {$loads >= $fanout_limit} {
+    if {$loads >= $fanout_limit || ![dict exists $leaf_arrival [$net getName]]} {
       continue
     }
     lassign [eco_net_centre $net] u v
     set distance [expr {abs($x - $u) + abs($y - $v)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set score [expr {[dict get $leaf_arrival [$net getName]] + $wire_ns_per_dbu * $distance * 4.0 / [eco_leaf_drive $net]}]
+    if {$best eq "" || $score < $best_score} {
       set best $net
+      set best_score $score
       set best_distance $distance
     }
   }
@@ -543,7 +584,8 @@ foreach flop $flops {
   }
   [$flop findITerm CLK] connect $best
   eco_touch $best
-  eco_note "[$flop getName] clocked by leaf [$best getName] ([expr {$best_distance / 1000.0}] um away)"
+  eco_note [format "%s clocked by leaf %s (%.1f um away, sinks at %.3f ns on estimated wires)" [$flop getName] \
+    [$best getName] [expr {$best_distance / 1000.0}] [dict get $leaf_arrival [$best getName]]]
 }
 
 # Scan: each new flop goes into the nearest clk chain ahead of an existing

@@ -157,9 +157,10 @@ foreach clock {clk aclk} {
   set mean_at($clock) $port_mean
 }
 
-# Registers added by an ECO must sit on the clk tree at nominal latency:
-# inside the band of the middle 90% of the clk registers' arrivals, which
-# leaves out the banks' delayed leaves
+# Registers added by an ECO must sit on the clk tree at nominal latency. The
+# banks' delayed leaves hold over a third of the clk registers, about 0.6 ns
+# after the rest, so the nominal band is the arrivals below the widest gap
+# between neighbouring arrivals.
 if {[info exists ::env(FIGURES_ADDED)] && $::env(FIGURES_ADDED) ne ""} {
   set arrivals {}
   set added {}
@@ -172,17 +173,33 @@ if {[info exists ::env(FIGURES_ADDED)] && $::env(FIGURES_ADDED) ne ""} {
       continue
     }
     set middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
-    lappend arrivals $middle
+    set is_added 0
     foreach pattern $::env(FIGURES_ADDED) {
       if {[string match $pattern $inst]} {
-        lappend added $inst $middle
+        set is_added 1
       }
+    }
+    if {$is_added} {
+      lappend added $inst $middle
+    } else {
+      lappend arrivals $middle
     }
   }
   set sorted [lsort -real $arrivals]
-  set low [lindex $sorted [expr {int(0.05 * [llength $sorted])}]]
-  set high [lindex $sorted [expr {int(0.95 * [llength $sorted])}]]
-  puts [format "figure: clk nominal band, middle 90%% of %d registers: %.3f to %.3f ns" [llength $sorted] $low $high]
+  set low [lindex $sorted 0]
+  set high [lindex $sorted end]
+  set widest 0.0
+  set nominal [llength $sorted]
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index] - [lindex $sorted $index-1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set high [lindex $sorted $index-1]
+      set nominal $index
+    }
+  }
+  puts [format "figure: clk nominal band: %d of %d registers, %.3f to %.3f ns, below a gap of %.0f ps" \
+    $nominal [llength $sorted] $low $high [expr {1000.0 * $widest}]]
   if {[llength $added] == 0} {
     lappend misses "no register matches $::env(FIGURES_ADDED)"
   }
