@@ -6,7 +6,9 @@ views at the slow, typical and fast corners, the final netlist, SPEF and the
 SDC of each mode. This page lists what the chip top must provide and what it
 can rely on.
 
-``make handoff`` writes the views to ``build/icu/handoff``: ``icu.gds``,
+``make handoff`` writes the views of the base revision to
+``build/icu/handoff/base`` and those of revision ``eco_ab``, with both ECOs,
+to ``build/icu/handoff/eco_ab`` (see Revisions below). Each folder holds ``icu.gds``,
 ``icu.lef`` (abstract), ``icu.v`` (final netlist), ``icu.def``, ``icu.spef``
 (extracted with the platform's nominal rules), ``icu_func.sdc`` and
 ``icu_shift.sdc``, a Liberty model at each corner (``icu_slow.lib``,
@@ -96,3 +98,41 @@ Scan
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects
 shift and ``test_mode`` bypasses the reset synchronizers. The chain lengths
 are listed with the hand-off views.
+
+Revisions
+---------
+
+Two revisions are handed off. The base revision is the signed-off frozen
+design. Revision ``eco_ab`` adds two functional changes, made as scripted
+changes of the routed database, so its outline, pins, pin order, macros and
+clock tree are those of the base. For the chip top the differences are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - ``eco_ab``
+   * - Bank arbitration
+     - input and readout first, then the lowest lane
+     - a lane refused in four cycles in a row wins next over lanes that are not
+       aged, never over input or readout (interface, Bank arbitration aging).
+       At the three lanes delivered no lane is ever aged, so the streams are
+       unchanged
+   * - Register 0x028
+     - unmapped, answered SLVERR
+     - ``LATE_CANCEL``: sticky late-cancel flag and the first dropped user,
+       write one to clear (interface, Registers)
+   * - Pins and pin order
+     - ``constraints/icu_pin_order.csv``
+     - the same, checked by ``make handoff``
+   * - Port timing in the views
+     - worst setup 2.381 ns (``job_data[16]``), worst hold 0.318 ns
+       (``s_axi_awaddr[5]``), slow corner with the SPEF
+     - the same ports within 2 ps; single ports moved by up to 0.18 ns
+       (``out_data[11]``, 0.18 ns less setup slack and as much more hold)
+       where the ECOs' hold repair and rerouting touched their paths
+
+The port figures are those that ``make handoff`` measures with the project's
+constraints in each folder's ``checks``.
+
