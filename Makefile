@@ -32,6 +32,7 @@ all: test
 -include flow/flow.mk
 -include flow/eco.mk
 -include tb/bench.mk
+-include tb/eco.mk
 
 # The README's test command, also run by .ci/run
 .PHONY: ci

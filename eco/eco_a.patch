@@ -1,6 +1,6 @@
-diff -ruN base/rtl/icu.sv a/rtl/icu.sv
---- base/rtl/icu.sv	2026-12-20 11:11:59.000000000 +0000
-+++ a/rtl/icu.sv	2026-12-20 11:39:22.892933441 +0000
+diff -ruN a/rtl/icu.sv b/rtl/icu.sv
+--- a/rtl/icu.sv
++++ b/rtl/icu.sv
 @@ -1,8 +1,14 @@
  // Uplink interference cancellation unit, one sector
 +
@@ -17,9 +17,9 @@ diff -ruN base/rtl/icu.sv a/rtl/icu.sv
  ) (
    // Clocks and resets
    input  logic                   clk,
-diff -ruN base/rtl/icu_xbar.sv a/rtl/icu_xbar.sv
---- base/rtl/icu_xbar.sv	2026-12-20 11:11:59.000000000 +0000
-+++ a/rtl/icu_xbar.sv	2026-12-20 11:38:06.379017492 +0000
+diff -ruN a/rtl/icu_xbar.sv b/rtl/icu_xbar.sv
+--- a/rtl/icu_xbar.sv
++++ b/rtl/icu_xbar.sv
 @@ -42,6 +42,44 @@
    logic [BANKS-1:0][LANES-1:0] lane_grant_held;
    logic [BANKS-1:0]            io_write_held;

@@ -1,6 +1,6 @@
-diff -ruN a/rtl/icu.sv ab/rtl/icu.sv
---- a/rtl/icu.sv	2026-12-20 11:39:22.892933441 +0000
-+++ ab/rtl/icu.sv	2026-12-20 11:39:23.080658691 +0000
+diff -ruN a/rtl/icu.sv b/rtl/icu.sv
+--- a/rtl/icu.sv
++++ b/rtl/icu.sv
 @@ -101,6 +101,9 @@
    logic [15:0]           userslots_discarded;
    logic [31:0]           dropped_words;
@@ -35,9 +35,9 @@ diff -ruN a/rtl/icu.sv ab/rtl/icu.sv
    );
  
    // Regeneration lanes
-diff -ruN a/rtl/icu_regs.sv ab/rtl/icu_regs.sv
---- a/rtl/icu_regs.sv	2026-12-20 11:11:59.000000000 +0000
-+++ ab/rtl/icu_regs.sv	2026-12-20 11:35:39.735313887 +0000
+diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
+--- a/rtl/icu_regs.sv
++++ b/rtl/icu_regs.sv
 @@ -49,7 +49,10 @@
    input  logic [15:0]          userslots_dropped,
    input  logic [15:0]          userslots_discarded,
@@ -90,9 +90,9 @@ diff -ruN a/rtl/icu_regs.sv ab/rtl/icu_regs.sv
    // Follows request in both resets, so the toggles never disagree afterwards
    always_ff @(posedge clk) begin
      acknowledge <= request;
-diff -ruN a/rtl/icu_scheduler.sv ab/rtl/icu_scheduler.sv
---- a/rtl/icu_scheduler.sv	2026-12-20 11:11:59.000000000 +0000
-+++ ab/rtl/icu_scheduler.sv	2026-12-20 11:35:39.735062485 +0000
+diff -ruN a/rtl/icu_scheduler.sv b/rtl/icu_scheduler.sv
+--- a/rtl/icu_scheduler.sv
++++ b/rtl/icu_scheduler.sv
 @@ -41,7 +41,12 @@
    output logic [15:0]                userslots_clean,
    output logic [15:0]                userslots_dropped,
@@ -142,3 +142,40 @@ diff -ruN a/rtl/icu_scheduler.sv ab/rtl/icu_scheduler.sv
 +  end
 +
  endmodule
+diff -ruN a/tb/icu_tb.sv b/tb/icu_tb.sv
+--- a/tb/icu_tb.sv
++++ b/tb/icu_tb.sv
+@@ -70,6 +70,7 @@
+   localparam int OP_LOST_READ = 11;
+   localparam int OP_LOST_WRITE = 12;
+   localparam int OP_CUT_READ = 13;
++  localparam int OP_TIMED_WRITE = 14;
+ 
+   // Registers
+   localparam logic [11:0] A_JOB_ERRORS = 12'h014;
+@@ -810,6 +811,25 @@
+           s_axi_wvalid <= 1'b0;
+           now = 1'b1;
+         end
++        OP_TIMED_WRITE: begin
++          // Address and data together, taken by the idle slave at edge op[63:32], so that the core performs the
++          // write at a known edge. Any other edge voids the expectation of the vectors.
++          started = cycle;
++          s_axi_awaddr <= addr;
++          s_axi_wdata <= data;
++          s_axi_wstrb <= op[67:64];
++          s_axi_awvalid <= 1'b1;
++          s_axi_wvalid <= 1'b1;
++          aclk_edge();
++          if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || cycle != int'(op[63:32]))
++            fail($sformatf("cycle %0d: write of 0x%03h not taken at edge %0d", cycle, addr, op[63:32]));
++          s_axi_awvalid <= 1'b0;
++          s_axi_wvalid <= 1'b0;
++          axi_response(1'b0, 0, started, resp, value);
++          if (resp !== op[145:144])
++            fail($sformatf("cycle %0d: write of 0x%08h to 0x%03h at edge %0d: expected response %0d, seen %b", cycle,
++                           data, addr, op[63:32], op[145:144], resp));
++        end
+         OP_CUT_READ: begin
+           // Taken at edge data, just before a pulse of aresetn that loses it. Any response up to cycle op[95:64]
+           // is taken and failed. The port check covers the aclk cycle in which the readies rise, and from the next

@@ -37,10 +37,11 @@ ECO_$(1) := $(BUILD)/$(1)
 
 # Patched copy of the previous revision's sources
 $(eval $(call digest_rule,$(1)-src,$(call eco_design_files,$(eco_previous_$(1))) $(eco_patch_$(1)) \
-  scripts/eco_copy.py))
+  scripts/eco_copy.py model/make_cases.py model/icu_model.py))
 $(BUILD)/$(1)/src/design.json: $(call content,$(1)-src)
 	python3 scripts/eco_copy.py --source $(call eco_source,$(eco_previous_$(1))) \
-	  --patch $(eco_patch_$(1)) --out $(BUILD)/$(1)/src
+	  --patch $(eco_patch_$(1)) --out $(BUILD)/$(1)/src --cases $(BUILD)/$(1)/src/tests/cases
+	python3 model/make_cases.py --revision $(1) --cases $(BUILD)/$(1)/src/tests/cases > $(BUILD)/$(1)/cases.log
 
 $(call eco_tool_rules,$(1))
 

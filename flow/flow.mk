@@ -272,6 +272,7 @@ signoff: route
 	signoff run signoff/icu_eco_a.toml -j $(THREADS)
 	$(MAKE) --no-print-directory eco_ab-checks THREADS=$(THREADS)
 	signoff run signoff/icu_eco_ab.toml -j $(THREADS)
+	$(MAKE) --no-print-directory eco-bench eco-sustained THREADS=$(THREADS)
 
 # Views of the base revision and of the revision with both ECOs, each in a
 # folder of its own

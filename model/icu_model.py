@@ -26,8 +26,16 @@ USERSLOTS = 0x018
 DROPPED_WORDS = 0x01C
 SLOT_COUNT = 0x020
 COUNTER_CLEAR = 0x024
+LATE_CANCEL = 0x028
 READ_ONLY = (ID, STATUS, INPUT_ERRORS, JOB_ERRORS, USERSLOTS, DROPPED_WORDS, SLOT_COUNT)
 MAPPED = READ_ONLY + (CTRL, SLOT_LENGTH, COUNTER_CLEAR)
+
+# Revisions: eco_a adds aging to the bank arbitration, and eco_ab also the LATE_CANCEL register
+REVISIONS = ("base", "eco_a", "eco_ab")
+
+
+def mapped(revision):
+    return MAPPED + (LATE_CANCEL,) if revision == "eco_ab" else MAPPED
 
 OKAY = 0
 SLVERR = 2
@@ -238,6 +246,42 @@ def word_bounds(word, contributions):
     return pack_fields(low), pack_fields(high)
 
 
+# Bank arbitration
+
+class BankArbitration:
+    """The lanes' side of the twelve bank arbiters, one cycle at a time. Input and readout take every bank that
+    they name. Otherwise the lowest requesting lane wins a bank, except that in eco_a and eco_ab an aged lane
+    wins over every lane that is not aged, the lowest aged lane first. Each lane counts its consecutive refused
+    cycles up to 4 and is aged while the count is 4. A cycle in which it is granted or does not request sets the
+    count to 0."""
+
+    AGED = 4
+
+    def __init__(self, lanes, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.aging = revision != "base"
+        self.counts = [0] * lanes
+
+    def aged(self, lane):
+        return self.aging and self.counts[lane] == self.AGED
+
+    def step(self, requests, io_banks=()):
+        """requests maps each requesting lane to its bank. Returns the granted lanes, and counts the cycle."""
+        by_bank = {}
+        for lane, bank in requests.items():
+            by_bank.setdefault(bank, []).append(lane)
+        granted = set()
+        for bank, lanes in by_bank.items():
+            if bank not in io_banks:
+                aged = [lane for lane in lanes if self.aged(lane)]
+                granted.add(min(aged or lanes))
+        for lane in range(len(self.counts)):
+            refused = lane in requests and lane not in granted
+            self.counts[lane] = min(self.AGED, self.counts[lane] + 1) if refused else 0
+        return granted
+
+
 # Timeline of the unit
 
 @dataclass
@@ -363,6 +407,8 @@ class UserSlot:
     arrival: int
     state: str = "clean"
     words: list = None
+    # (chip, antenna) of every dropped word, where the run's placement knows them
+    known_drops: set = None
 
     @property
     def first_chip(self):
@@ -380,6 +426,8 @@ class UserSlot:
             return "applied"
         if self.state == "doomed":
             return "dropped"
+        if self.known_drops is not None:
+            return "dropped" if (chip, antenna) in self.known_drops else "applied"
         index = 2 * (chip - self.first_chip) + antenna
         fast = self.arrival + index
         slow = self.arrival + LATE_START + index * 15 // 14 + 2
@@ -392,6 +440,11 @@ class UserSlot:
 
     def classify(self):
         S = self.epoch.slot_length
+        if self.known_drops is not None:
+            self.definite_drops = len(self.known_drops)
+            self.either_words = 0
+            self.state = "late" if self.known_drops else "clean"
+            return
         if self.epoch.chip_at(self.arrival) <= (self.slot + 1) * S + S // 2:
             return
         self.state = "unknown"
@@ -437,12 +490,21 @@ class Icu:
     in; east words and the outcome of every access come out.  Where the interface leaves a time open, the model
     keeps a range, and a run whose outcome would depend on it raises Ambiguous."""
 
-    def __init__(self):
+    def __init__(self, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.west = []
         self.job_words = []
         self.accesses = []
         self.core_resets = []
         self.axi_resets = []
+        # A run may place its lanes by the design's own timing, which the interface leaves open. The placement
+        # then gives every dropped word, the order of the updates of chosen words, and the edge, lane and user of
+        # every drop.
+        self.placement = None
+        self.orders = {}
+        self.drop_events = None
 
     def solve(self, end_cycle):
         self.end_cycle = end_cycle
@@ -492,6 +554,7 @@ class Icu:
         self.settings = [(-1, 0, SLOT_LENGTH_RESET)]
         self.controls = []
         self.clears = []
+        self.late_clears = []
         self.state = dict(enabled=0, slot_length=SLOT_LENGTH_RESET)
         events = [(r.fall, 0, r) for r in self.core_resets]
         events += [(a.cycle, 1, a) for a in self.accesses]
@@ -513,8 +576,12 @@ class Icu:
             self.settings.append((cycle, self.state["enabled"], self.state["slot_length"]))
 
     def _write(self, addr, data, strobe, access):
-        if addr not in MAPPED or addr in READ_ONLY or self.core_refuses(access):
+        if addr not in mapped(self.revision) or addr in READ_ONLY or self.core_refuses(access):
             return SLVERR
+        if addr == LATE_CANCEL:
+            if strobe & 1 and data & 1:
+                self.late_clears.append(self.performed(access))
+            return OKAY
         cycle, effect = access.cycle, access.effect
         span = (cycle, cycle + AXI_WINDOW)
         enabled = self.state["enabled"]
@@ -637,6 +704,10 @@ class Icu:
             if entry.last:
                 self._job(words)
                 words = []
+        if self.placement is not None:
+            self.placement.place(self)
+            for u in self.userslots:
+                self._settle(u)
         for u in self.userslots:
             if u.state not in ("doomed", "cut"):
                 u.words = contribution_words(u.job, u.epoch.slot_length)
@@ -674,13 +745,18 @@ class Icu:
             if first < other.likely_done:
                 raise Ambiguous(f"job of user {job.user} from {first} may overrun the one at {other.arrival}")
         u = UserSlot(job=job, epoch=epoch, slot=slot, arrival=cycle)
+        if self.placement is None:
+            self._settle(u)
+        self.userslots.append(u)
+
+    def _settle(self, u):
         u.classify()
+        epoch = u.epoch
         if epoch.end_kind is not None and u.arrival <= epoch.end_stop and u.likely_done >= epoch.end - 40:
             # disabling or a core reset stops the lanes; the bench must not see a word of it before
             if epoch.east_cycle(u.first_chip, 0) <= epoch.end_stop:
-                raise Ambiguous(f"user-slot of user {job.user} at {cycle} in flight at the end of an alignment")
+                raise Ambiguous(f"user-slot of user {u.job.user} at {u.arrival} in flight at the end of an alignment")
             u.state = "cut"
-        self.userslots.append(u)
 
     # East stream
 
@@ -727,6 +803,16 @@ class Icu:
         if len({id(u) for u, _ in either}) > 1:
             raise Ambiguous(f"chip {chip} has words of two late user-slots")
         low, high = word_bounds(west, applied)
+        order = self.orders.get((epoch.align, chip, antenna))
+        if order is not None:
+            writers = [u for u in users if u.word_class(chip, antenna) == "applied"]
+            if either or sorted(map(id, order)) != sorted(map(id, writers)):
+                raise ValueError(f"order of chip {chip} antenna {antenna} does not name its writers")
+            fields = unpack_fields(west)
+            for index in range(4):
+                fields[index] = apply_in_order(fields[index],
+                                               [u.words[antenna][chip - u.first_chip][index] for u in order])
+            low = high = pack_fields(fields)
         entry = dict(cycle=epoch.east_cycle(chip, antenna), chip=chip, antenna=antenna,
                      slot_start=int(antenna == 0 and chip % epoch.slot_length == 0),
                      west_cycle=epoch.due_cycle(chip, antenna), low=low, high=high, optional=optional,
@@ -813,6 +899,9 @@ class Icu:
             return clean[0] | dropped[0] << 16, clean[1] | dropped[1] << 16
         if addr == DROPPED_WORDS:
             return self._dropped_words(cycle)
+        if addr == LATE_CANCEL:
+            value = self._late_cancel(cycle)
+            return value, value
         epoch = self.epoch_at(cycle)
         if addr == SLOT_COUNT:
             if epoch is None:
@@ -835,9 +924,46 @@ class Icu:
             return low | (0x100 if certain else 0), low | 0x1F00
         raise KeyError(addr)
 
+    def _late_cancel(self, cycle):
+        """LATE_CANCEL before edge cycle: LATE in bit 0 and USER in bits 4:1. Every drop sets LATE, and USER takes
+        the user of the lowest lane among the drops of the edge at which LATE rises. A clear performed at an edge
+        with a drop leaves LATE set and USER at the drop's user. rst_n clears both when the core enters reset."""
+        if self.drop_events is None:
+            if any(u.state in ("late", "doomed", "cut") and u.arrival < cycle for u in self.userslots):
+                raise Ambiguous("late-cancel status of drops that the run does not place")
+            drops = []
+        else:
+            drops = self.drop_events
+        edges = {}
+
+        def at(edge):
+            return edges.setdefault(edge, dict(drops=[], clear=False, reset=False))
+
+        for edge, lane, user in drops:
+            at(edge)["drops"].append((lane, user))
+        for first, last in self.late_clears:
+            if first != last and (first < cycle <= last or any(first <= e <= last for e, _, _ in drops)):
+                raise Ambiguous(f"late-cancel clear between edges {first} and {last}")
+            at(first)["clear"] = True
+        for r in self.core_resets:
+            # the core is in reset from edge j + 3
+            at(r.first_low + 3)["reset"] = True
+        late, user = 0, 0
+        for edge in sorted(e for e in edges if e < cycle):
+            event = edges[edge]
+            if event["reset"]:
+                late, user = 0, 0
+            elif event["drops"] and (not late or event["clear"]):
+                late, user = 1, min(event["drops"])[1]
+            elif event["clear"]:
+                late, user = 0, 0
+        return late | user << 1
+
     def value_range(self, addr, cycle):
         """(low, high) over the cycles in which a read presented at cycle may sample the register."""
         values = [self.register_value(addr, c) for c in range(cycle, cycle + AXI_WINDOW + 1)]
+        if addr == LATE_CANCEL and len(set(values)) > 1:
+            raise Ambiguous(f"LATE_CANCEL changes while a read from {cycle} is under way")
         return min(v[0] for v in values), max(v[1] for v in values)
 
     def _reads(self):
@@ -847,7 +973,7 @@ class Icu:
             if a.kind == "cut":
                 a.response = None
                 continue
-            if a.addr not in MAPPED or a.addr != ID and self.core_refuses(a):
+            if a.addr not in mapped(self.revision) or a.addr != ID and self.core_refuses(a):
                 a.response = SLVERR
                 a.low = a.high = 0
                 a.mask = 0

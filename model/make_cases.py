@@ -3,6 +3,7 @@
 import argparse
 import random
 import sys
+from dataclasses import dataclass
 from pathlib import Path
 
 if __package__ in (None, ""):
@@ -10,8 +11,10 @@ if __package__ in (None, ""):
 
 from model.icu_model import (  # noqa: E402
     CORE_ACCESS_DELAY, CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, ID_VALUE, INPUT_ERRORS, JOB_ERRORS,
+    JOB_WORDS, LATE_CANCEL, REVISIONS,
     SLOT_COUNT, SLOT_LENGTH, LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access,
-    AxiReset, CoreReset, Icu, Job, JobWord, WestWord, contribution_words, pack_fields, saturate, unpack_fields)
+    AxiReset, BankArbitration, CoreReset, Icu, Job, JobWord, UserSlot, WestWord, apply_in_order,
+    contribution_words, pack_fields, saturate, unpack_fields)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -32,6 +35,7 @@ OP_LANES = 10
 OP_LOST_READ = 11
 OP_LOST_WRITE = 12
 OP_CUT_READ = 13
+OP_TIMED_WRITE = 14
 
 # Parameter words
 PARAMS = ["slot_length", "west", "jobs", "east", "alt", "ops", "userslots", "end", "release", "monitor",
@@ -63,11 +67,12 @@ def aclk_transfer(cycle):
 
 
 class Case:
-    def __init__(self, name, seed, slot_length):
+    def __init__(self, name, seed, slot_length, revision="base"):
         self.name = name
         self.rng = random.Random(seed)
         self.S = slot_length
-        self.icu = Icu()
+        self.revision = revision
+        self.icu = Icu(revision)
         self.ops = []
         self.param = dict.fromkeys(PARAMS, 0)
         self.param.update(slot_length=slot_length, release=RELEASE, monitor=RELEASE + 6)
@@ -79,6 +84,16 @@ class Case:
 
     def write(self, cycle, addr, data, strobe=0xF, order=0, delay=0):
         access = Access(cycle=cycle, write=True, addr=addr, data=data, strobe=strobe, order=order, delay=delay)
+        self.icu.accesses.append(access)
+        self.ops.append(access)
+        return access
+
+    def timed_write(self, complete, addr, data, strobe=0xF):
+        """A write whose address and data the idle slave takes together at aclk edge complete."""
+        cycle = complete - 2 - (complete - 2) % 2
+        if complete % 2 or aclk_transfer(cycle) != complete:
+            raise ValueError(f"{self.name}: no aclk edge at {complete}")
+        access = Access(cycle=cycle, write=True, addr=addr, data=data, strobe=strobe, kind="timed", complete=complete)
         self.icu.accesses.append(access)
         self.ops.append(access)
         return access
@@ -252,6 +267,9 @@ class Case:
         if isinstance(op, Access):
             if op.kind == "lost" and op.write:
                 return self._op_line(op.cycle, OP_LOST_WRITE, 0, op.addr, op.data, op.strobe, op.complete, 0)
+            if op.kind == "timed":
+                return self._op_line(op.cycle, OP_TIMED_WRITE, op.response, op.addr, op.data, op.strobe, op.complete,
+                                     0)
             if op.kind == "cut":
                 return self._op_line(op.cycle, OP_CUT_READ, 0, op.addr, op.complete, op.data, 0, 0)
             flags = op.response | op.order << 2 | op.delay << 4
@@ -314,10 +332,10 @@ def uniform_word(rng):
 
 # Runs
 
-def workload():
+def workload(revision="base"):
     """Sixteen users in every slot, jobs in the first half of the next slot."""
     S = 256
-    case = Case("workload", 101, S)
+    case = Case("workload", 101, S, revision)
     align = case.start()
     checked = 5
     slots = checked + 1
@@ -362,10 +380,10 @@ def workload():
     return case
 
 
-def reset_core():
+def reset_core(revision="base"):
     """Core reset alone, in mid-traffic."""
     S = 256
-    case = Case("reset_core", 202, S)
+    case = Case("reset_core", 202, S, revision)
     align = case.start()
     users = [random_job(case.rng, user, 0, scale=1.0, delay=case.rng.randrange(40)) for user in range(4)]
     for job in users:
@@ -507,10 +525,10 @@ def reset_core():
     return case
 
 
-def reset_axi():
+def reset_axi(revision="base"):
     """AXI4-Lite resets alone, in mid-traffic, each meeting a write of COUNTER_CLEAR."""
     S = 256
-    case = Case("reset_axi", 303, S)
+    case = Case("reset_axi", 303, S, revision)
     align = case.start()
     slot0 = [random_job(case.rng, user, 0, scale=0.9) for user in range(6)]
     slot1 = [random_job(case.rng, user, 1, scale=0.9) for user in range(6)]
@@ -597,10 +615,10 @@ def reset_axi():
     return case
 
 
-def contention():
+def contention(revision="base"):
     """Users with one timing, so lanes update the same words in consecutive cycles."""
     S = 256
-    case = Case("contention", 404, S)
+    case = Case("contention", 404, S, revision)
     align = case.start()
     plan = {0: [(user, 62) for user in range(8)],
             1: [(user, user % 2) for user in range(16)],
@@ -627,10 +645,10 @@ def contention():
     return case
 
 
-def late():
+def late(revision="base"):
     """A late job with dropped words, and jobs discarded at a slot boundary."""
     S = 256
-    case = Case("late", 505, S)
+    case = Case("late", 505, S, revision)
     align = case.start()
     clean0 = [random_job(case.rng, user, 0, scale=0.9) for user in range(5)]
     clean1 = [random_job(case.rng, user, 1, scale=0.9, delay=case.rng.randrange(30)) for user in range(4)]
@@ -744,10 +762,220 @@ def late_pairs(case, rng, align, slot, late_delays, users_on_time, users_late):
         earliest = arrival + 2 * (S + 4) + 40
 
 
-def slot_length():
+# Lane timing of this design
+
+# The ECO runs place their lanes cycle by cycle by this design's timing, which the interface leaves open. A job
+# whose last word is presented in cycle j is queued from cycle j + 4. The lowest queued user-slot (16 x parity +
+# user) goes to the lowest idle lane, one a cycle and none in a slot's first cycle, and the lane asks for its eight
+# job words from the second cycle after. The job memories grant one read a cycle in round-robin order, except to a
+# memory that a job word takes in that cycle (j + 2 for a word presented in cycle j). The lane's first word asks for
+# its bank seven cycles after its last read is granted, in cycle j + 20 (LANE_LEAD) when nothing waits. Then the
+# head word asks in every cycle until it is granted, while its chip was c - 2 or less in the cycle before, and is
+# popped instead when its chip was below c - 2S + 2 then. A dropped word is counted at the second edge after its
+# pop, and a lane takes its next user-slot from the third cycle after its last word. These runs use SF = 256, so a
+# lane reads its next decision word only once, as it starts.
+JOB_QUEUE_DELAY = 4
+LANE_READS = 8
+FIRST_REQUEST_DELAY = 7
+FIRST_FETCH_DELAY = 4
+LANE_FREE_DELAY = 3
+DROP_COUNT_DELAY = 2
+MEM_TAPS = 0
+
+
+@dataclass(eq=False)
+class Lane:
+    index: int
+    free: int = 0
+    slot: UserSlot = None
+    reads: int = 0
+    asks: int = 0
+    fetch: int = None
+    ready: int = None
+    words: list = None
+    next: int = 0
+
+    def take(self, u, cycle, S):
+        self.slot, self.reads, self.asks, self.fetch, self.ready, self.next = u, 0, cycle + 2, None, None, 0
+        self.words = [(u.first_chip + w // 2, w % 2) for w in range(2 * (S + 4))]
+
+    def memory(self, cycle):
+        """Job memory that the lane reads in cycle, or None."""
+        if self.slot is None:
+            return None
+        if self.reads < LANE_READS and self.asks <= cycle:
+            return 1 + self.slot.job.parity if self.reads < 4 else MEM_TAPS
+        if self.fetch is not None and self.fetch <= cycle:
+            return 1 + self.slot.job.parity
+        return None
+
+
+class LaneTiming:
+    """Requests, grants and drops of every lane in one alignment, at one lane count and one arbitration."""
+
+    def __init__(self, icu, epoch, lanes, arbitration):
+        self.icu = icu
+        self.epoch = epoch
+        self.lanes = [Lane(index) for index in range(lanes)]
+        self.arbitration = arbitration
+        self.requests = []
+        self.grants = []
+        self.drops = []
+
+    def _writes(self):
+        writes = {}
+        words = []
+        for entry in self.icu.job_words:
+            words.append(entry)
+            mem = 1 + (words[0].data >> 4 & 1) if len(words) <= 15 else MEM_TAPS
+            writes.setdefault(entry.taken + 2, set()).add(mem)
+            if entry.last:
+                words = []
+        return writes
+
+    def _read(self, cycle, written, last_grant):
+        eligible = [lane for lane in self.lanes if lane.memory(cycle) not in (None, *written)]
+        if not eligible:
+            return last_grant
+        after = [lane for lane in eligible if lane.index > last_grant]
+        lane = (after or eligible)[0]
+        if lane.reads < LANE_READS:
+            lane.reads += 1
+            if lane.reads == LANE_READS:
+                lane.ready = cycle + FIRST_REQUEST_DELAY
+                lane.fetch = cycle + FIRST_FETCH_DELAY
+        else:
+            lane.fetch = None
+        return lane.index if lane.index < len(self.lanes) - 1 else -1
+
+    def run(self, until):
+        epoch = self.epoch
+        S = epoch.slot_length
+        stop = min(until, epoch.end)
+        queue = sorted((u.arrival + JOB_QUEUE_DELAY, id(u), u) for u in self.icu.userslots if u.epoch is epoch)
+        writes = self._writes()
+        pending = []
+        last_grant = -1
+        for cycle in range(queue[0][0] if queue else stop, stop):
+            chip = epoch.chip_at(cycle)
+            phase = (cycle - epoch.align) % CYCLES_PER_CHIP
+            while queue and queue[0][0] <= cycle:
+                pending.append(queue.pop(0)[2])
+            if pending and phase == 0 and chip % S == 0:
+                raise ValueError(f"user-slot still queued at the start of slot {chip // S}")
+            idle = [lane for lane in self.lanes if lane.slot is None and lane.free <= cycle]
+            if pending and idle:
+                u = min(pending, key=lambda u: 16 * u.job.parity + u.job.user)
+                pending.remove(u)
+                idle[0].take(u, cycle, S)
+            last_grant = self._read(cycle, writes.get(cycle, ()), last_grant)
+
+            # each head is popped, asks or waits by the limits of the cycle before
+            before = epoch.chip_at(cycle - 1)
+            requests = {}
+            for lane in self.lanes:
+                if lane.slot is None or lane.ready is None or cycle < lane.ready:
+                    continue
+                head, antenna = lane.words[lane.next]
+                if head < before - 2 * S + 2:
+                    self.drops.append((cycle + DROP_COUNT_DELAY, lane.index, lane.slot, head, antenna))
+                    lane.next += 1
+                elif head <= before - 2:
+                    requests[lane.index] = 6 * antenna + head % 6
+            io = set()
+            if phase in (2, 3):
+                io.add(6 * (phase - 2) + chip % 6)
+                if chip >= 2 * S:
+                    io.add(6 * (phase - 2) + (chip - 2 * S) % 6)
+            aged = {index for index in requests if self.arbitration.aged(index)}
+            granted = self.arbitration.step(requests, io)
+            for lane in self.lanes:
+                if lane.index in requests:
+                    head, antenna = lane.words[lane.next]
+                    self.requests.append((cycle, lane.index, lane.slot, head, antenna, lane.index in granted,
+                                          lane.index in aged))
+                    if lane.index in granted:
+                        self.grants.append((cycle, lane.index, lane.slot, head, antenna))
+                        lane.next += 1
+                if lane.slot is not None and lane.next == len(lane.words):
+                    lane.slot, lane.free = None, cycle + LANE_FREE_DELAY
+        return self
+
+    def order(self, chip, antenna):
+        """User-slots in the order in which they update one word."""
+        return [u for _, _, u, c, a in self.grants if (c, a) == (chip, antenna)]
+
+    def dropped(self):
+        result = {}
+        for _, _, u, chip, antenna in self.drops:
+            result.setdefault(id(u), set()).add((chip, antenna))
+        return result
+
+
+def placed(icu, lanes, revision):
+    """LaneTiming of every alignment of a run whose jobs are known."""
+    return [LaneTiming(icu, epoch, lanes, BankArbitration(lanes, revision)).run(icu.end_cycle)
+            for epoch in icu.epochs]
+
+
+def ordered_value(west, order, chip, antenna):
+    """A buffered word after the updates of order, applied one after the other."""
+    fields = unpack_fields(west)
+    for u in order:
+        contribution = u.words[antenna][chip - u.first_chip]
+        fields = [saturate(value - c) for value, c in zip(fields, contribution)]
+    return pack_fields(fields)
+
+
+class Placement:
+    """Places a run's lanes by LaneTiming at each lane count that the run must pass at, with the revision's
+    arbitration. Every lane count must drop the same words. The words named in exact take the update order of the
+    most lanes, and check() makes sure that every lane count ends them with the same value."""
+
+    def __init__(self, revision, exact=(), lanes=(3, 5)):
+        self.revision = revision
+        self.exact = list(exact)
+        self.lanes = lanes
+        self.timings = {}
+
+    def place(self, icu):
+        for lanes in self.lanes:
+            self.timings[lanes] = placed(icu, lanes, self.revision)
+        fewest, most = self.timings[self.lanes[0]], self.timings[self.lanes[-1]]
+        for lanes, timings in self.timings.items():
+            if [t.dropped() for t in timings] != [t.dropped() for t in fewest]:
+                raise ValueError(f"{lanes} and {self.lanes[0]} lanes drop different words")
+        drops = {}
+        for timing in fewest:
+            drops.update(timing.dropped())
+        for u in icu.userslots:
+            u.known_drops = drops.get(id(u), set())
+        # the lanes of the drops count only where every lane count puts them on the same lanes
+        events = [sorted((edge, lane, u.job.user) for t in timings for edge, lane, u, _, _ in t.drops)
+                  for timings in self.timings.values()]
+        icu.drop_events = events[0] if all(e == events[0] for e in events) else None
+        for align, chip, antenna in self.exact:
+            timing = next(t for t in most if t.epoch.align == align)
+            icu.orders[align, chip, antenna] = timing.order(chip, antenna)
+
+    def check(self, case):
+        """Values of the exact words, the same at every lane count."""
+        values = {}
+        for align, chip, antenna in self.exact:
+            seen = set()
+            for timings in self.timings.values():
+                timing = next(t for t in timings if t.epoch.align == align)
+                seen.add(ordered_value(timing.epoch.buffer[chip, antenna], timing.order(chip, antenna), chip, antenna))
+            if len(seen) != 1:
+                raise ValueError(f"{case.name}: chip {chip} antenna {antenna} ends differently at other lane counts")
+            values[align, chip, antenna] = seen.pop()
+        return values
+
+
+def slot_length(revision="base"):
     """SLOT_LENGTH while enabled, then disabled with lanes busy, changed and enabled again."""
     S, S2 = 256, 260
-    case = Case("slot_length", 606, S)
+    case = Case("slot_length", 606, S, revision)
     align = case.start()
     users = [random_job(case.rng, user, 0, scale=0.9, delay=case.rng.randrange(30)) for user in range(4)]
     for job in users:
@@ -811,10 +1039,10 @@ def slot_length():
     return case
 
 
-def s768():
+def s768(revision="base"):
     """S = 768: the input write and the readout read share a bank every chip."""
     S = 768
-    case = Case("s768", 707, S)
+    case = Case("s768", 707, S, revision)
     align = case.start()
     jobs = {}
     for slot in (0, 1):
@@ -833,10 +1061,10 @@ def s768():
     return case
 
 
-def west_gaps():
+def west_gaps(revision="base"):
     """Missing, misplaced and mislabelled west words, and an enable between the two words of a slot's first chip."""
     S = 256
-    case = Case("west_gaps", 808, S)
+    case = Case("west_gaps", 808, S, revision)
 
     # The front end marks both words of every slot's first chip. The enable takes effect between the two words of
     # the chip at cycle first, so the first word that the enabled unit sees is an antenna-1 word with its mark,
@@ -877,10 +1105,10 @@ def west_gaps():
     return case
 
 
-def saturation():
+def saturation(revision="base"):
     """Users meeting on words where partial results saturate."""
     S = 256
-    case = Case("saturation", 909, S)
+    case = Case("saturation", 909, S, revision)
     align = case.start()
 
     def strong(user, parity, delay):
@@ -902,10 +1130,10 @@ def saturation():
     return case
 
 
-def odd_offset():
+def odd_offset(revision="base"):
     """Odd half-chip offsets with a strong last tap."""
     S = 256
-    case = Case("odd_offset", 1010, S)
+    case = Case("odd_offset", 1010, S, revision)
     align = case.start()
     jobs = []
     for user, delay in ((0, 1), (1, 63), (2, 33), (3, 62), (4, 17)):
@@ -928,10 +1156,10 @@ def odd_offset():
     return case
 
 
-def registers():
+def registers(revision="base"):
     """Register map, reset values, error responses, job errors and counter clear."""
     S = 256
-    case = Case("registers", 1111, S)
+    case = Case("registers", 1111, S, revision)
     cycle = 20
 
     def step(gap=60):
@@ -1023,10 +1251,10 @@ def registers():
     return case
 
 
-def long_slot():
+def long_slot(revision="base"):
     """The longest slot, with SF = 4 users on every lane, checked from DPCCH symbol 8 to the slot's end."""
     S = SLOT_LENGTH_MAX
-    case = Case("long_slot", 1313, S)
+    case = Case("long_slot", 1313, S, revision)
     align = case.start()
     jobs = [random_job(case.rng, user, 0, scale=0.8) for user in range(8)]
     for job, sf_code in zip(jobs, (0, 0, 0, 0, 0, 0, 1, 2)):
@@ -1054,13 +1282,13 @@ def long_slot():
     return case
 
 
-def sustained(S=2560, checked=3):
+def sustained(S=2560, checked=3, revision="base"):
     """Sixteen users in every slot, each slot's jobs as late as the interface allows."""
     if not SLOT_LENGTH_MIN <= S <= SLOT_LENGTH_MAX:
         raise ValueError(f"sustained: S = {S} outside {SLOT_LENGTH_MIN} to {SLOT_LENGTH_MAX}")
     if not 3 <= checked <= SLOT_MAX:
         raise ValueError(f"sustained: {checked} checked slots, expected 3 to {SLOT_MAX}")
-    case = Case("sustained", 1212, S)
+    case = Case("sustained", 1212, S, revision)
     align = case.start()
     slots = checked + 1
     users = {}
@@ -1115,43 +1343,409 @@ def sustained(S=2560, checked=3):
     return case
 
 
+# ECO A runs
+
+# In the base revision a bank goes to the lowest requesting lane. Aging changes the winner only where a higher
+# lane has been refused four times when a lower one that is not aged asks for the same bank, and the ports show
+# the order of two updates only where both write the same word and a partial result saturates. Lanes waiting at
+# the hold limit all ask for the antenna-0 word of chip c - 2 from phase 1 of the chip period, and with S = 256
+# the readout reads that bank in phase 2. Of lanes 0, 1, 2 and 4 waiting there, the first three are served in
+# phases 1, 3 and 4 and lane 4 is aged in phase 5, so lane 3 is overtaken if it first asks for that word in
+# phases 2 to 5. It does so by catching up with the others from further back, which LaneTiming places.
+AGING_SLOT_LENGTH = 256
+
+
+def aging_jobs(case, align, slot, first_chip, plan, rng):
+    """Jobs of slot - 1 early in slot, in the order of plan, a list of (user, delay, gap before the job). The first
+    job ends in chip first_chip of the slot."""
+    S = case.S
+    cycle = case.job_cycle(align, slot * S + first_chip, 6)
+    for user, delay, gap in plan:
+        job = random_job(rng, user, (slot - 1) % 2, scale=0.8, delay=delay)
+        # SF = 256, so each lane reads the job memories only as it starts
+        job.sf_code = 6
+        cycle += gap
+        case.embed(job, slot - 1, S)
+        case.send(job, cycle)
+        cycle += JOB_WORDS
+
+
+def pile_up(timing, chip):
+    """(phase, lane, user, granted, aged) of every request for the antenna-0 word of chip."""
+    return [((r[0] - timing.epoch.align) % CYCLES_PER_CHIP, r[1], r[2].job.user, r[5], r[6])
+            for r in timing.requests if (r[3], r[4]) == (chip, 0)]
+
+
+def aging_events(case, events):
+    """For each event, its chip and the update orders of the word of that chip on each antenna: the one that the
+    run expects and the one it must tell apart, which is the base revision's where lane 4 overtakes lane 3, and the
+    one with lanes 3 and 4 the other way round where both are aged together."""
+    S = case.S
+    most = case.icu.placement.timings[5][0]
+    base = placed(case.icu, 5, "base")[0]
+    result = []
+    for slot, _, _, kind in events:
+        low, high = slot * S, (slot + 1) * S
+        if kind == "overtake":
+            chips = sorted({chip for _, _, _, chip, antenna in most.grants if low <= chip < high and
+                            most.order(chip, antenna) != base.order(chip, antenna)})
+        else:
+            chips = sorted({r[3] for r in most.requests if low <= r[3] < high and r[1] == 3 and r[6] and
+                            any(q[0] == r[0] and q[1] == 4 and q[6] for q in most.requests)})
+        if not chips:
+            raise ValueError(f"{case.name}: no {kind} in slot {slot}")
+        chip = chips[0]
+        lanes = {r[1]: r[2] for r in most.requests if (r[3], r[4]) == (chip, 0)}
+        for antenna in range(2):
+            order = most.order(chip, antenna)
+            if kind == "overtake":
+                other = base.order(chip, antenna)
+            else:
+                other = [lanes[4] if u is lanes[3] else lanes[3] if u is lanes[4] else u for u in order]
+            result.append((chip, antenna, kind, order, other))
+    return result
+
+
+def best_west(orders):
+    """A west word whose fields end as far apart as possible under the given update orders, each a list of the
+    contributions in turn."""
+    fields = []
+    for index in range(4):
+        def spread(value):
+            ends = [apply_in_order(value, [c[index] for c in order]) for order in orders]
+            return max(ends) - min(ends), -abs(value)
+        fields.append(max(range(-128, 128), key=spread))
+    return pack_fields(fields)
+
+
+def aging_run(name, seed, revision, events, slots, more=None):
+    """A run of aging events, each a (slot, first chip, plan, kind) for aging_jobs, and whatever more adds. The words
+    of the first chip of each event where it shows are checked exactly, with a west word that sets them apart from
+    the other order."""
+    S = AGING_SLOT_LENGTH
+
+    def build(west, exact):
+        case = Case(name, seed, S, revision)
+        align = case.start()
+        rng = random.Random(seed + 1)
+        for slot, first_chip, plan, _ in events:
+            aging_jobs(case, align, slot, first_chip, plan, rng)
+        if more is not None:
+            more(case, align)
+        end = align + CYCLES_PER_CHIP * ((slots + 2) * S + 40)
+
+        def value(chip, antenna):
+            sample = case.sample(chip, antenna, 6)
+            return west.get((chip, antenna), sample)
+
+        case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, value)
+        case.read(end - 200, USERSLOTS)
+        case.read(end - 100, DROPPED_WORDS)
+        case.icu.placement = Placement(revision, [(align, chip, antenna) for chip, antenna in exact])
+        case.solve(end)
+        return case
+
+    case = build({}, [])
+    west = {}
+    for chip, antenna, _, order, other in aging_events(case, events):
+        west[chip, antenna] = best_west([[u.words[antenna][chip - u.first_chip] for u in o] for o in (order, other)])
+    case = build(west, list(west))
+    values = case.icu.placement.check(case)
+    epoch = case.icu.epochs[0]
+    for chip, antenna, kind, order, other in aging_events(case, events):
+        if ordered_value(epoch.buffer[chip, antenna], other, chip, antenna) == values[epoch.align, chip, antenna]:
+            raise ValueError(f"{name}: chip {chip} antenna {antenna} does not show the order of the updates")
+    timing = case.icu.placement.timings[5][0]
+    case.aging = [(chip, kind, pile_up(timing, chip)) for chip, antenna, kind, _, _ in aging_events(case, events)
+                  if antenna == 0]
+    return case
+
+
+def eco_a_starve(revision="eco_a"):
+    """Lane 4 refused by lanes 0 to 2 and the readout at one word, and lane 3 arriving there later."""
+    # users 1, 2, 3 and 5 have D = 62 and wait at the hold limit, user 6 with D = 50 catches up with them
+    plan = [(1, 62, 0), (2, 62, 0), (3, 62, 0), (6, 50, 4), (5, 62, 0)]
+    return aging_run("eco_a_starve", 2101, revision, [(2, 3, plan, "overtake")], 2)
+
+
+def eco_a_io(revision="eco_a"):
+    """Aging where the readout refuses the lanes: lane 3 arriving in the readout's own cycle, and lanes 3 and 4
+    aged together."""
+    # user 6 with D = 48 asks for the word first in phase 2, when the readout takes the bank
+    arriving = [(1, 62, 0), (2, 62, 0), (3, 62, 0), (6, 48, 2), (5, 62, 0)]
+    # all five wait at the hold limit, so lanes 3 and 4 are both aged in phase 5; with three lanes user 10 goes
+    # ahead of user 11 as well
+    together = [(7, 62, 0), (8, 62, 0), (9, 62, 0), (10, 62, 0), (11, 62, 0)]
+    case = aging_run("eco_a_io", 2202, revision, [(2, 2, arriving, "overtake"), (3, 3, together, "tie")], 3)
+    arrival = [entry for entry in case.aging[0][2] if entry[1] == 3][0]
+    assert arrival[0] == 2, case.aging[0]
+    return case
+
+
+def eco_a_clear(revision="eco_a"):
+    """Counts cleared by grants and not raised by drops: lane 3 arriving after refusals at earlier words, and a
+    late lane that drops words before its first request and is refused at the drop limit."""
+    arriving = [(1, 62, 0), (2, 62, 0), (3, 62, 0), (6, 48, 4), (5, 62, 0)]
+
+    def late_pair(case, align):
+        late_pairs(case, random.Random(2304), align, 3, (20,), (12,), (13,))
+
+    case = aging_run("eco_a_clear", 2303, revision, [(2, 3, arriving, "overtake")], 3, late_pair)
+    timing = case.icu.placement.timings[5][0]
+    late = [u for u in case.icu.userslots if u.state == "late"]
+    assert len(late) == 1, late
+    requests = [r for r in timing.requests if r[2] is late[0]]
+    drops = [d for d in timing.drops if d[2] is late[0]]
+    cycle, lane, _, chip, antenna, granted, _ = requests[0]
+    # its first request, at the limit in phase 0, loses to a lower lane and the word is dropped
+    bank = 6 * antenna + chip % 6
+    winners = [r[1] for r in timing.requests if r[0] == cycle and r[5] and 6 * r[4] + r[3] % 6 == bank]
+    assert (cycle - timing.epoch.align) % CYCLES_PER_CHIP == 0 and not granted and winners and winners[0] < lane
+    assert (chip, antenna) in late[0].known_drops and len([d for d in drops if d[0] < cycle]) >= 4, drops[:6]
+    refusals = [r for r in timing.requests if r[2].job.user == 6 and not r[5] and r[3] < case.aging[0][0]]
+    assert len(refusals) >= 4, refusals
+    return case
+
+
+# ECO B runs
+
+def late_words(case, align, arrival, job, slot):
+    """lane_words of a late job of slot - 2 that an idle lane takes: its dropped words, then the first one that
+    requests its bank."""
+    return lane_words(align, case.S, arrival, (slot - 2) * case.S + job.first_word, None, True)
+
+
+def late_job(case, rng, user, slot, delay=20):
+    job = random_job(rng, user, slot % 2, scale=1.0, delay=delay)
+    job.sf_code = 6
+    case.embed(job, slot - 2, case.S)
+    return job
+
+
+def drops_at_once(case, align, rng, slot, users):
+    """An on-time job and two late ones early in slot, on lanes 0, 1 and 2 (users in that order). Lane 1 drops
+    words until its first request, which comes as the drop limit passes its chip and meets lane 0 on the same
+    bank, so that word is dropped in the next cycle. Lane 2 drops its first word in that same cycle. Returns the
+    edge between lane 1's last drop before the request and that pair of drops, which counts no drop, and the edge
+    of the pair."""
+    S = case.S
+    earliest = case.job_cycle(align, slot * S, 8)
+    on_time = random_job(rng, users[0], (slot - 1) % 2, scale=0.9, delay=rng.randrange(16))
+    first = random_job(rng, users[1], slot % 2, scale=1.2, delay=2 * rng.randrange(4, 16))
+    second = random_job(rng, users[2], slot % 2, scale=1.2, delay=0)
+    for job in (on_time, first, second):
+        job.sf_code = 6
+    for arrival in range(earliest + 40, earliest + 40 + 30 * CYCLES_PER_CHIP):
+        words = late_words(case, align, arrival, first, slot)
+        cycle, crossing, antenna = words[-1]
+        limit = (cycle - 1 - align) // CYCLES_PER_CHIP - 2 * S + 2
+        if (cycle - align) % CYCLES_PER_CHIP or antenna or crossing != limit:
+            continue
+        # the second job's words are written after the first lane has read its own, a clear can be performed at
+        # the edge between, and the second lane's first word is below the limit
+        if len(words) - 1 < 32 or (cycle + DROP_COUNT_DELAY - CORE_ACCESS_DELAY) % 2:
+            continue
+        if (slot - 2) * S + second.first_word > limit:
+            continue
+        for lead in range(19, 50):
+            ahead = lane_words(align, S, arrival - lead, (slot - 1) * S + on_time.first_word, cycle, False)
+            chip, head_antenna = ahead[-1][1:]
+            if head_antenna or chip % 6 != crossing % 6:
+                continue
+            if any(6 * a + c % 6 in io_banks(align, S, t) for t, c, a in ahead):
+                continue
+            for job, target in ((on_time, slot - 1), (first, slot - 2), (second, slot - 2)):
+                case.embed(job, target, S)
+            case.send(on_time, arrival - lead)
+            case.send(first, arrival)
+            case.send(second, cycle + 1 - LANE_LEAD)
+            return cycle + DROP_COUNT_DELAY, cycle + 1 + DROP_COUNT_DELAY
+    raise ValueError(f"{case.name}: no placement of two drops at once in slot {slot}")
+
+
+def late_alone(case, align, rng, user, slot, cycle, parity=None):
+    """A late job of slot - 2 for an idle lane, ending in cycle or the one after, so that with parity its last
+    dropped word is counted at an edge of that parity. Returns the job's words from late_words."""
+    job = late_job(case, rng, user, slot)
+    for arrival in (cycle, cycle + 1):
+        words = late_words(case, align, arrival, job, slot)
+        if parity is None or (words[-2][0] + DROP_COUNT_DELAY) % 2 == parity:
+            case.send(job, arrival)
+            return words
+    raise ValueError(f"{case.name}: no placement of user {user}")
+
+
+def drop_edges(case, user):
+    """Edges at which the lanes running user drop words, by the run's placement at the most lanes."""
+    timings = case.icu.placement.timings
+    return [edge for timing in timings[max(timings)] for edge, _, u, _, _ in timing.drops if u.job.user == user]
+
+
+def eco_b_status(revision="eco_ab"):
+    """LATE_CANCEL set by the first drop with its user and held by later ones, writes that change nothing, a clear
+    just before two lanes drop at one edge, and a clear at the edge of a drop."""
+    S = 256
+    case = Case("eco_b_status", 2401, S, revision)
+    # an odd alignment puts the edge before the pair of drops of slot 3 three cycles after an aclk edge
+    align = case.start(301)
+    rng = random.Random(2402)
+    reads = [case.read(case.job_cycle(align, 2 * S + 10, 4), LATE_CANCEL)]
+
+    # user 9 drops words with the other lanes idle, then user 3 while LATE is set
+    for user, chip in ((9, 2 * S + 20), (3, 2 * S + 80)):
+        words = late_alone(case, align, rng, user, 2, case.job_cycle(align, chip, 12))
+        reads.append(case.read(words[-1][0] + 60, LATE_CANCEL))
+    quiet = words[-1][0] + 120
+
+    # data bit 0 clear, bit 0 set without byte 0's strobe, and bit 0 clear with that strobe alone
+    for index, (data, strobe) in enumerate(((0xFFFFFFFE, 0xF), (0x1, 0xE), (0xFFFFFFFE, 0x1))):
+        case.write(quiet + 120 * index, LATE_CANCEL, data, strobe=strobe)
+        reads.append(case.read(quiet + 120 * index + 60, LATE_CANCEL))
+
+    # a clear at the edge just before lanes 1 (user 12) and 2 (user 5) drop at one edge
+    between, pair = drops_at_once(case, align, rng, 3, (2, 12, 5))
+    case.timed_write(between - CORE_ACCESS_DELAY, LATE_CANCEL, 1)
+    reads.append(case.read(pair + 200, LATE_CANCEL))
+
+    # user 7 drops its last word at the edge of a clear, which must leave LATE set and USER at 7
+    words = late_alone(case, align, rng, 7, 4, case.job_cycle(align, 4 * S + 20, 12), parity=1)
+    last = words[-2][0] + DROP_COUNT_DELAY
+    case.timed_write(last - CORE_ACCESS_DELAY, LATE_CANCEL, 1)
+    reads.append(case.read(last + 100, LATE_CANCEL))
+    case.write(last + 200, LATE_CANCEL, 1)
+    reads.append(case.read(last + 300, LATE_CANCEL))
+
+    end = align + CYCLES_PER_CHIP * (5 * S + 60)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.read(end - 200, USERSLOTS)
+    case.read(end - 100, DROPPED_WORDS)
+    case.icu.placement = Placement(revision)
+    case.solve(end)
+
+    # the placement must drop where the run was built to
+    edges = {user: drop_edges(case, user) for user in (12, 5, 7)}
+    assert between not in edges[12] + edges[5] and pair in edges[12] and pair in edges[5], (between, pair)
+    assert between - 1 in edges[12] and max(edges[7]) == last, (edges[12][:3], last)
+    expected = [0] + [1 | 9 << 1] * 5 + [1 | 12 << 1, 1 | 7 << 1, 0]
+    assert [(a.response, a.low) for a in reads] == [(OKAY, value) for value in expected], \
+        [(a.response, a.low) for a in reads]
+    return case
+
+
+def eco_b_reset(revision="eco_ab"):
+    """LATE_CANCEL through a reset of the AXI domain alone, which keeps it while a lane drops words, and a core
+    reset with lanes running, which clears it and refuses every access to it while it lasts."""
+    S = 256
+    case = Case("eco_b_reset", 2501, S, revision)
+    align = case.start()
+    rng = random.Random(2502)
+    for user, cycle in zip(range(4), case.job_times(align, S + 20, S + 60, 4)):
+        job = random_job(rng, user, 0, scale=0.9)
+        case.embed(job, 0, S)
+        case.send(job, cycle)
+    words = late_alone(case, align, rng, 11, 2, case.job_cycle(align, 2 * S + 20, 12))
+    set_value = 1 | 11 << 1
+    before = case.read(words[-1][0] + 60, LATE_CANCEL)
+
+    # aresetn alone between edges while user 4 drops words; the first access after it reads LATE_CANCEL
+    fall = case.job_cycle(align, 2 * S + 80, 10)
+    fall += fall % 2
+    rise = fall + 60
+    case.icu.axi_resets.append(AxiReset(fall, rise))
+    case.param.update(axi_reset=fall, axi_release=rise)
+    job = late_job(case, rng, 4, 2, delay=0)
+    arrival = fall - 20 - LANE_LEAD
+    case.send(job, arrival)
+    words = late_words(case, align, arrival, job, 2)
+    assert words[0][0] < fall and words[-2][0] > fall + 30, (words[0], words[-2], fall)
+    case.special(rise + 2, OP_WAIT_AXI, rise)
+    after_axi = case.read(rise + 8, LATE_CANCEL)
+
+    # rst_n alone just after the aclk edge that takes a read of LATE_CANCEL, which the core still performs, with
+    # three lanes running user-slots of slot 1
+    reset_cycle = case.job_cycle(align, 2 * S + 140, 12)
+    for user, cycle in zip((5, 6, 7), case.job_times(align, 2 * S + 110, 2 * S + 125, 3)):
+        job = random_job(rng, user, 1, scale=0.9)
+        case.embed(job, 1, S)
+        case.send(job, cycle)
+    release = reset_cycle + 200
+    reset = CoreReset(reset_cycle, release)
+    served = case.read(reset_cycle - 2, LATE_CANCEL, kind="reset_read")
+    served.complete = aclk_transfer(served.cycle)
+    assert served.complete == reset.first_low - 1, (served.complete, reset.first_low)
+    case.icu.core_resets.append(reset)
+    case.param.update(core_reset=reset_cycle, core_release=release)
+    # the write leaves bit 0 clear, so that LATE would still show if the reset left it set
+    during = [case.read(reset_cycle + 20, LATE_CANCEL), case.write(reset_cycle + 60, LATE_CANCEL, 0xFFFFFFFE),
+              case.read(reset_cycle + 100, ID), case.read(reset_cycle + 140, LATE_CANCEL)]
+    case.special(release + 1, OP_WAIT_CORE, release)
+    after_core = case.read(release + 4, LATE_CANCEL)
+    case.read(release + 60, CTRL)
+
+    end = release + 600
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.icu.placement = Placement(revision)
+    case.solve(end)
+    edges = drop_edges(case, 4)
+    assert min(edges) < AxiReset(fall, rise).first_low + 6 < max(edges), (min(edges), max(edges), fall)
+    assert sum(u.state == "cut" for u in case.icu.userslots) == 3
+    assert (before.response, before.low, after_axi.response, after_axi.low) == (OKAY, set_value, OKAY, set_value)
+    assert (served.response, served.low) == (OKAY, set_value), (served.response, served.low)
+    assert [a.response for a in during] == [SLVERR, SLVERR, OKAY, SLVERR], [a.response for a in during]
+    assert (after_core.response, after_core.low) == (OKAY, 0), (after_core.response, after_core.low)
+    return case
+
+
 RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
         registers, long_slot]
+ECO_A_RUNS = [eco_a_starve, eco_a_io, eco_a_clear]
+ECO_B_RUNS = [eco_b_status, eco_b_reset]
+
+
+def revision_runs(revision):
+    """Runs of a revision: the base runs, whose register expectations follow the revision's map, and its own."""
+    return RUNS + (ECO_A_RUNS if revision != "base" else []) + (ECO_B_RUNS if revision == "eco_ab" else [])
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*",
-                        help="names of the runs to write (default: all committed runs); sustained is written only "
-                             "when named")
+                        help="names of the runs to write (default: all runs of the revision); sustained is written "
+                             "only when named")
+    parser.add_argument("--revision", choices=REVISIONS, default="base",
+                        help="revision whose behaviour the vectors expect (default: base)")
+    parser.add_argument("--cases", type=Path, default=None,
+                        help="folder of the runs' folders (default: tests/cases)")
     parser.add_argument("--slot-length", type=int, default=2560, help="S of the sustained run (default: 2560)")
     parser.add_argument("--slots", type=int, default=3, help="checked slots of the sustained run (default: 3)")
     parser.add_argument("--out", type=Path, default=SUSTAINED_CASES,
                         help="folder of the sustained run's vectors (default: build/icu/cases)")
     args = parser.parse_args(argv)
-    known = [make.__name__ for make in RUNS] + ["sustained"]
+    cases = args.cases or CASES
+    runs = revision_runs(args.revision)
+    known = [make.__name__ for make in runs] + ["sustained"]
     unknown = [name for name in args.runs if name not in known]
     if unknown:
-        parser.error(f"unknown runs: {' '.join(unknown)}")
+        parser.error(f"unknown runs of revision {args.revision}: {' '.join(unknown)}")
 
     if "sustained" in args.runs:
         # the committed vectors are the default runs' alone
         out = args.out.resolve()
-        if out == CASES.resolve() or CASES.resolve() in out.parents:
-            parser.error(f"the sustained run is not written into {CASES}")
-        case = sustained(args.slot_length, args.slots)
+        if out == cases.resolve() or cases.resolve() in out.parents:
+            parser.error(f"the sustained run is not written into {cases}")
+        case = sustained(args.slot_length, args.slots, args.revision)
         case.write_files(args.out)
         print(case.summary())
         if args.runs == ["sustained"]:
             return 0
 
-    for make in RUNS:
+    for make in runs:
         if args.runs and make.__name__ not in args.runs:
             continue
-        case = make()
-        case.write_files()
+        case = make(args.revision)
+        case.write_files(cases)
         print(case.summary())
-    (CASES / "README").write_text("Every file in these folders is written by model/make_cases.py, whose seeds are "
+    (cases / "README").write_text("Every file in these folders is written by model/make_cases.py, whose seeds are "
                                   "fixed.\nRun python3 model/make_cases.py from the repository's root to write them "
                                   "again.\n")
     return 0

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--source", required=True, help="root of the previous revision's sources")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cases", help="folder of the revision's vectors, which every run reads")
     args = parser.parse_args()
 
     source = pathlib.Path(args.source)
@@ -33,6 +34,9 @@ def main():
         return path[len(prefix):] if prefix and path.startswith(prefix) else path
     design["files"] = [strip(path) for path in design["files"]]
     design["bench"]["files"] = [strip(path) for path in design["bench"]["files"]]
+    if prefix:
+        design["bench"]["data"] = ["tests/cases"]
+        design["bench"]["plusargs"] = [plusargs.split(" +cases=")[0] for plusargs in design["bench"]["plusargs"]]
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
     patch = pathlib.Path(args.patch).resolve()
@@ -50,6 +54,9 @@ def main():
     for path in design["files"] + design["bench"]["files"]:
         if not pathlib.Path(path).is_file():
             raise SystemExit(f"eco copy: {path} is missing")
+    if args.cases:
+        design["bench"]["data"] = [args.cases]
+        design["bench"]["plusargs"] = [f"{plusargs} +cases={args.cases}" for plusargs in design["bench"]["plusargs"]]
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
 
 

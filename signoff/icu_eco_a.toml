@@ -24,6 +24,29 @@ figure = "eco_disturbance"
 value = "cells_resized + cells_moved + cells_removed"
 max = 200
 
+
+# The ECO's own runs, beside the twelve of the base. ECO A shows only at five
+# lanes, so they run there too, with the workload.
+[[extra_bench]]
+top = "icu_tb"
+files = ["build/icu/eco_a/src/tb/icu_tb.sv"]
+plusargs = [
+  "+test=eco_a_starve +cases=build/icu/eco_a/src/tests/cases",
+  "+test=eco_a_io +cases=build/icu/eco_a/src/tests/cases",
+  "+test=eco_a_clear +cases=build/icu/eco_a/src/tests/cases",
+]
+
+[[extra_bench]]
+top = "icu_tb"
+files = ["build/icu/eco_a/src/tb/icu_tb.sv"]
+defines = ["ICU_LANES=5"]
+plusargs = [
+  "+test=workload +cases=build/icu/eco_a/src/tests/cases",
+  "+test=eco_a_starve +cases=build/icu/eco_a/src/tests/cases",
+  "+test=eco_a_io +cases=build/icu/eco_a/src/tests/cases",
+  "+test=eco_a_clear +cases=build/icu/eco_a/src/tests/cases",
+]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
