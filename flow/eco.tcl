@@ -179,7 +179,12 @@ dict for {net_name pins} $nets {
   } elseif {[dict exists $port_dir $net_name] && [dict get $port_dir $net_name] eq "input"} {
     error "eco: input $net_name of the added logic is not bound"
   } else {
-    set net [odb::dbNet_create $block $net_name]
+    # Output ports of the added logic are bus bits; their nets get plain names
+    set name [string map {[ _ ] ""} $net_name]
+    if {![string match "$::env(ICU_ECO_NAME)_*" $name]} {
+      set name "$::env(ICU_ECO_NAME)_$name"
+    }
+    set net [odb::dbNet_create $block $name]
     dict set new_net $net_name $net
   }
   foreach pin $pins {

@@ -265,13 +265,15 @@ handoff-views: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_DEF) 
 
 # Every check from a clean checkout: the layout to GDS, the project's own
 # checks on it, then the sign-off command
+# SIGNOFF_ARGS=--record writes the figures of each run to runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: route
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS)
-	signoff run signoff/icu.toml -j $(THREADS)
+	signoff run signoff/icu.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco_a-checks THREADS=$(THREADS)
-	signoff run signoff/icu_eco_a.toml -j $(THREADS)
+	signoff run signoff/icu_eco_a.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco_ab-checks THREADS=$(THREADS)
-	signoff run signoff/icu_eco_ab.toml -j $(THREADS)
+	signoff run signoff/icu_eco_ab.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-bench eco-sustained THREADS=$(THREADS)
 
 # Views of the base revision and of the revision with both ECOs, each in a

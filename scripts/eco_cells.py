@@ -43,7 +43,8 @@ def main():
             return raw
         if raw in ("1'b0", "1'b1"):
             raise SystemExit(f"{args.netlist}: constant {raw} on a pin is not handled")
-        return f"{args.cell_prefix}{raw}"
+        # A bracket in a net name reads as a bus bit in DEF and SPEF
+        return f"{args.cell_prefix}{raw}".replace("[", "_").replace("]", "")
 
     cells = []
     pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
@@ -51,7 +52,9 @@ def main():
         master, name, pins = match.groups()
         name = name.lstrip("\\").strip()
         if "$_DFF" in name or "$_SDFF" in name:
-            name = f"{args.register_prefix}{name}"
+            # Register names keep their bits escaped, as the layout's own
+            # instances do, so that they read the same in every view
+            name = f"{args.register_prefix}{name}".replace("[", "\\[").replace("]", "\\]")
         else:
             name = f"{args.cell_prefix}{name}"
         connections = []
