@@ -19,3 +19,4 @@ sustained-02-lanes4,2026-12-20,48d82f0,sim,,,,,,,,LANES=4 on the RTL of the sync
 sustained-02-lanes5,2026-12-20,48d82f0,sim,,,,,,,,LANES=5 on the RTL of the synchronized resets; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 80.0%
 fill-01,2026-12-20,e31cc04,route,,,,,0,,46114,fill with sg13g2_fill_8/4/2/1 widest first: 334922 fill instances against 1244925; DEF 77.3 MB against 152.4 MB; GDS 74.3 MB against 135.0 MB; drc ended after 886 s against 1706 s
 signoff-06,2026-12-20,e31cc04,signoff,1.121,0.000,0.084,0,0,4238468,46114,SIGNOFF PASS on the refilled base from a clean checkout with the outline goal (die 9115362 um2); every own check passes; without the kit's extra DRC rules; 17 min 46 s with layout and own checks
+drc-extra-01,2026-12-20,e31cc04,drc,,,,,0,,46114,the kit's extra DRC rules on the refilled base: 862 KLayout rules and 0 markers in 1 h 36 min; the earlier attempt with narrow fill had not ended after 5 h 28 min
