@@ -88,7 +88,7 @@ $(1): $(call eco_results,$(1))/6_final.gds
 
 # The project's own checks on the revision's layout and sources
 $(1)-checks: $(1)
-	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) CHECKS=$(CHECKS)/$(1) \
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) CHECKS=build/checks/$(1) \
 	  SCAN_NETLIST=$(BUILD)/$(1)/final/icu.v \
 	  RESET_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
 	  LATENCY_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \

@@ -523,10 +523,13 @@ proc eco_net_centre {net} {
   }
 }
 
-# A leaf is scored by the clock arrival at its present sinks plus the wire
-# to the new flop, so that the flop lands early in the nominal spread, not
-# only on the nearest leaf. The arrivals come from the start database's own
-# parasitics; the clock nets have not changed since.
+# Leaves with room lie 100 um to 1.3 mm from the crossbar. A clock wire of
+# that length from the leaf to a new flop broke the clock slew limit (294 ps
+# against 150 at the typical corner) and put flops after the nominal spread.
+# So each new flop takes the nearest leaf with room and is placed among that
+# leaf's sinks, and its data wires, which have time to spare, take the
+# distance. The arrival at the leaf's sinks, from the start database's own
+# parasitics, is noted.
 proc eco_leaf_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -541,56 +544,45 @@ proc eco_leaf_arrival {net} {
   }
   return ""
 }
-set leaf_arrival [dict create]
-foreach net $leaves {
-  set arrival [eco_leaf_arrival $net]
-  if {$arrival ne ""} {
-    dict set leaf_arrival [$net getName] $arrival
+proc eco_sinks_centre {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isPlaced]} {
+      lassign [eco_centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
   }
-}
-# The wire to a new flop costs about 0.25 ps/um behind a leaf buffer of
-# size 4, and in inverse proportion to the buffer's size: a size 1 leaf
-# took a flop 440 um away 0.26 ns late, a size 8 one 400 um away in time
-set wire_ns_per_dbu [expr {0.00025 / [$block getDbUnitsPerMicron]}]
-proc eco_leaf_drive {net} {
-  set driver [eco_driver $net]
-  if {$driver ne "NULL" && [regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> size]} {
-    return $size
-  }
-  return 1
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 foreach flop $flops {
-  lassign [eco_centre $flop] x y
+  lassign [dict get $place [$flop getName]] x y
   set best ""
-  set best_score 0
   set best_distance 0
   foreach net $leaves {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads >= $fanout_limit || ![dict exists $leaf_arrival [$net getName]]} {
+    if {[eco_input_loads $net] >= $fanout_limit} {
       continue
     }
-    lassign [eco_net_centre $net] u v
+    lassign [eco_sinks_centre $net] u v
     set distance [expr {abs($x - $u) + abs($y - $v)}]
-    set score [expr {[dict get $leaf_arrival [$net getName]] + $wire_ns_per_dbu * $distance * 4.0 / [eco_leaf_drive $net]}]
-    if {$best eq "" || $score < $best_score} {
+    if {$best eq "" || $distance < $best_distance} {
       set best $net
-      set best_score $score
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     error "eco: no clk leaf with room for [$flop getName]"
   }
+  set arrival [eco_leaf_arrival $best]
+  lassign [eco_sinks_centre $best] u v
   [$flop findITerm CLK] connect $best
+  $flop setLocation $u $v
+  dict set place [$flop getName] [list $u $v]
   eco_touch $best
-  eco_note [format "%s clocked by leaf %s (%.1f um away, sinks at %.3f ns on estimated wires)" [$flop getName] \
-    [$best getName] [expr {$best_distance / 1000.0}] [dict get $leaf_arrival [$best getName]]]
+  eco_note [format "%s clocked by leaf %s, placed among its sinks %.1f um from its fan-in (sinks at %s ns)" \
+    [$flop getName] [$best getName] [expr {$best_distance / 1000.0}] $arrival]
 }
 
 # Scan: each new flop goes into the nearest clk chain ahead of an existing
