@@ -521,3 +521,28 @@ separate chains, so no lockup latch is needed. Clock gates are
 In revisions ``eco_a`` and ``eco_ab`` the new flip-flops are scan flip-flops on
 ungated ``clk`` leaves at nominal latency, never under a clock gate or a bank's
 delayed leaf, and each joins a nearby ``clk`` chain.
+
+ECO layout
+----------
+
+An ECO's added logic is written as its own small module (``eco/eco_a_logic.sv``,
+``eco/eco_b_logic.sv``) with the patched RTL's expressions, synthesized alone,
+and joined to the previous revision's routed database by a script that finds
+its nets by query (``eco/eco_a_join.tcl``, ``eco/eco_b_join.tcl``,
+``flow/eco.tcl``). Before that, an equivalence run of the previous netlist
+against the patched one lists every compare point that differs, and the
+join re-drives them at their common source: for ECO A the loads of the three
+lane request registers move to the masked requests (4 pins), and for ECO B the
+slave's decode net is driven by the wider decode and the core's read data and
+error registers take the new index through a gate in front of their data pins
+(7 pins). Nothing is copied or swept, and the final netlist is proved equal to
+the patched RTL.
+
+Gates are placed beside their fan-in with every existing cell locked. The
+leaves with room under the fanout limit lie 60 to 450 um from the added logic,
+and a long clock wire to a flip-flop broke the clock slew limit, so each new
+flip-flop is placed among the sinks of the nearest such leaf instead, and its
+data wires take the distance. The changed nets are routed again from the
+present wires, and the routed repair aims at 1 ns of setup, because sign-off's
+extraction reads about 10% more on the long lane to bank paths than the
+flow's. Each revision may move, resize or remove at most 200 existing cells.
