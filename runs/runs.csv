@@ -20,3 +20,6 @@ sustained-02-lanes5,2026-12-20,48d82f0,sim,,,,,,,,LANES=5 on the RTL of the sync
 fill-01,2026-12-20,e31cc04,route,,,,,0,,46114,fill with sg13g2_fill_8/4/2/1 widest first: 334922 fill instances against 1244925; DEF 77.3 MB against 152.4 MB; GDS 74.3 MB against 135.0 MB; drc ended after 886 s against 1706 s
 signoff-06,2026-12-20,e31cc04,signoff,1.121,0.000,0.084,0,0,4238468,46114,SIGNOFF PASS on the refilled base from a clean checkout with the outline goal (die 9115362 um2); every own check passes; without the kit's extra DRC rules; 17 min 46 s with layout and own checks
 drc-extra-01,2026-12-20,e31cc04,drc,,,,,0,,46114,the kit's extra DRC rules on the refilled base: 862 KLayout rules and 0 markers in 1 h 36 min; the earlier attempt with narrow fill had not ended after 5 h 28 min
+signoff-07-base,2026-12-20,cc1a8c7,signoff,1.121,0.000,0.084,0,0,,46114,make signoff from a clean checkout: SIGNOFF PASS on the base with every own check; 56 min for the three revisions
+signoff-07-eco_a,2026-12-20,cc1a8c7,signoff,0.794,0.000,0.084,0,0,,46264,SIGNOFF PASS on eco_a with every own check; 150 cells added 18 resized 5 moved 0 removed (disturbance 23); 548 nets rerouted
+signoff-07-eco_ab,2026-12-20,cc1a8c7,signoff,0.794,0.000,0.083,0,0,,46335,SIGNOFF PASS on eco_ab with every own check; 71 cells added 0 resized 0 moved 0 removed; 197 nets rerouted; eco-bench and eco-sustained pass

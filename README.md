@@ -11,38 +11,50 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed block of run `signoff-05`: the antenna-0 banks along
-the north edge, the antenna-1 banks along the south edge, the logic and its
-wiring in the spine between them, the west and east stream pins at the ends
-and the other pins at the top.
+The picture is the routed base block of run `signoff-05`: the antenna-0 banks
+along the north edge, the antenna-1 banks along the south edge, the logic and
+its wiring in the spine between them, the west and east stream pins at the
+ends and the other pins at the top.
 
 ## Status
 
-The base revision is **signed off**. On the layout rebuilt from a clean
-checkout of commit `b76a0f2`, the project's own checks passed and a whole run
-of the sign-off command gave SIGNOFF PASS (`runs/signoff-05.rst`), without the
-kit's extra DRC rules, which a release run of a block of this size leaves out
-too. `signoff/pending` is empty. The two functional ECOs (a lane refused four
-cycles in a row wins its next request, and a sticky late-cancel flag) have
-not been started. Figures come from commit `b76a0f2` and the runs named;
-later commits add the hand-off target and documents and leave the layout as
-it is.
+Three revisions are built from one checkout. The base is the frozen design.
+`eco_a` adds request aging in the bank arbitration (a lane refused four
+cycles in a row wins over lanes that are not aged) and `eco_ab` adds the
+late-cancel register at 0x028; each is a patch of the previous revision's RTL
+(`eco/`) and a scripted change of its routed database (`flow/eco.tcl`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.121 ns | `signoff-05` |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.084 ns | `signoff-05` |
-| Slew, load, fanout | Liberty and 8 | no miss | `signoff-05` |
-| Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each, S = 256 and S = 2560 | `sustained-02`, bench `workload` |
-| East latency error | 0 cycles | 0 (exactly 2 S 28 + 7 cycles) | bench `workload`, own checks, `signoff-05` |
-| Bank update, readout | at most 4 and 5 cycles | 4 and 4 cycles | own checks, `signoff-05` |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -27.7 ps slow, -11.2 ps fast | own checks, `signoff-05` |
-| Placed cells | about 32,000 as first estimated, about 46,000 at 3 lanes as corrected | 46,114 routed, 3 lanes, fill and macros aside | `signoff-05` |
-| Outline | about 2:1 at 46% utilization | die 4,392.5 x 2,075.2 um, 2.12:1, 45.85% at the floorplan | `signoff-05` (frozen since `place-02`) |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, nothing above Metal5 | `signoff-05` |
-| Static IR drop | 2% per rail | 0.104% VDD, 0.168% VSS, fed over every TopMetal1 strap | `signoff-05` |
-| Antennas | none | no violation | `signoff-05` |
-| DRC, LVS | clean | 0 markers of 590 main rules; LVS 11 of 11 | `signoff-05` |
+| Revision | State | Run |
+|---|---|---|
+| base | **signed off**: SIGNOFF PASS on the layout rebuilt from a clean checkout, every own check passing | `signoff-06` (`e31cc04`), again in `signoff-07` (`cc1a8c7`) |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 23 cells disturbed | `signoff-07` (`cc1a8c7`), `eco-a` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no cell disturbed | `signoff-07` (`cc1a8c7`), `eco-ab` |
+
+All three come from one `make signoff` of a clean checkout of `cc1a8c7`
+(`runs/signoff-07.rst`). `signoff/pending` is empty. The figures below come
+from that run unless another is named; the base layout has not changed since
+`e31cc04`, and later commits change documents and records only.
+
+| Target | Specification | Base | `eco_a` | `eco_ab` |
+|---|---|---|---|---|
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.121 ns | +0.794 ns | +0.794 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.084 ns | +0.084 ns | +0.083 ns |
+| Slew, load, fanout; clock slew | Liberty and 8 | no miss; 63 ps | no miss; 63 ps | no miss; 63 ps |
+| Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
+| East latency error | 0 cycles | 0 | 0 | 0 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -27.7 ps slow, -11.2 ps fast | -28.0 ps, -11.3 ps | -25.8 ps, -10.4 ps |
+| Placed cells | about 32,000 as first estimated, about 46,000 at 3 lanes as corrected | 46,114, fill and macros aside | 46,264 | 46,335 |
+| Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 23 | 0 |
+| Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
+| Power at the workload | not specified | 52.0 mW | 52.1 mW | 52.1 mW |
+| Static IR drop | 2% per rail | 0.104% VDD, 0.168% VSS | 0.104%, 0.170% | 0.104%, 0.170% |
+| DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers, once, in 1 h 36 min (`drc-extra-01`) | not run | not run |
+
+Users per slot are from the bench's `workload` run and the sustained runs at
+3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
+revisions).
 
 LANES is 3. The first synthesis gave 32,894 cells at three lanes and 40,844
 at four, and three lanes come nearest the first estimate of 32,000 placed
@@ -52,10 +64,13 @@ Planned size), because a lane synthesizes to about 5,900 cells against the
 pins), 4,600 clock tree and hold cells and 4,400 buffers. The sustained runs
 show 16 users per slot at three lanes with 11% of lane time to spare.
 
-Not checked by any run: the kit's extra DRC rules (wells from NW.a on and
-latch-up), which a release run of a block of this size leaves out and which
-ran for over five hours without ending on this die (`signoff-01`); the
-density rules, since the block carries no metal fill; and the drop with the
+ECO A changes a winner only at five lanes, so its runs also go at five lanes
+(`make eco-bench`); the sign-off command counts them for coverage and mutants
+as extra benches but leaves them out of a release, so that target is the
+project's own check of them.
+
+Not checked by any run: the density rules, since the block carries no metal
+fill; the kit's extra DRC rules on the two ECO layouts; the drop with the
 chip top's real supply grid, since the block is fed over every TopMetal1
 strap. The SRAMs are the kit's black boxes in LVS.
 
@@ -77,25 +92,32 @@ test that calls for it.
 ## Using it
 
 `make ci` is the test command; `.ci/run` calls it. It runs the model's
-tests, the function sign-off (design, bench, coverage and mutants), the flow
-from RTL through placement, the equivalence of the placed netlist with the
-RTL, the early sign-off of the placed design and the check of the floorplan
-and scan targets, in about 4 minutes on 4 threads.
+tests, the function sign-off of the base (design, bench, coverage and
+mutants), the flow from RTL through placement, the equivalence of the placed
+netlist with the RTL, the early sign-off of the placed design, the check of
+the floorplan, scan targets and pin order, the patched sources of both ECO
+revisions, their runs at 3 and 5 lanes, and the function sign-off of each
+(lock, design, bench), in about 6 minutes on 4 threads.
 
-`make signoff` rebuilds the level from a clean checkout to GDS (about 4
-minutes on 8 threads), runs the project's own checks on it (`make
-own-checks`: scan shift through every chain, a four-state simulation from an
-unknown start, the latencies, and utilization, insertion delay and skew from
-the layout) and then the whole sign-off, which takes about 35 minutes on 8
-threads without the kit's extra DRC rules.
+`make signoff` rebuilds the base from a clean checkout to GDS, runs the
+project's own checks on it (`make own-checks`: scan shift through every
+chain, a four-state simulation from an unknown start, the latencies, and
+utilization, insertion delay and skew from the layout) and the whole sign-off;
+then builds `eco_a` on the base's routed database and `eco_ab` on `eco_a`'s,
+with the own checks and the whole sign-off of each (`signoff/icu_eco_a.toml`,
+`signoff/icu_eco_ab.toml`), and last the ECO runs and the sustained load of
+both revisions. It took 56 minutes on 8 threads (`signoff-07`), without the kit's
+extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone).
 
 `make handoff` writes the views that chip integration takes (GDS, LEF,
-Liberty at three corners, netlist, DEF, SPEF, SDC and the pin list; see
-`doc/integration.rst`).
+Liberty at three corners, netlist, DEF, SPEF, stand-alone SDC of each mode,
+pin list and pin order) for the base and for `eco_ab`, each in a folder of
+its own (`doc/integration.rst`).
 
 Other targets: `make sim` (every bench run in Verilator), `make sustained`
 (the sustained workload at 3, 4 and 5 lanes and at S = 2560), `make synth`,
-`make place`, `make route`, `make picture`.
+`make place`, `make route`, `make eco_a`, `make eco_ab`, `make eco-bench`,
+`make eco-sustained`, `make picture`.
 
 The project needs the `signoff` command, which judges every level and is
 configured in `signoff/`, with the limits of the specification in
@@ -110,11 +132,12 @@ KLayout.
 | Folder | What |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (the base, frozen) |
+| `eco/` | the ECO patches, their added logic and how it joins the routed layout |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | top-level testbench, generated vectors, model tests |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | floorplan generator and layout hooks |
 | `tools/` | synthesis script and the tool layer |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configurations of the three revisions and locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
