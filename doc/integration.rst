@@ -129,10 +129,10 @@ clock tree are those of the base. For the chip top the differences are:
    * - Port timing in the views
      - worst setup 2.381 ns (``job_data[16]``), worst hold 0.318 ns
        (``s_axi_awaddr[5]``), slow corner with the SPEF
-     - the same ports within 2 ps; single ports moved by up to 0.18 ns
-       (``out_data[11]``, 0.18 ns less setup slack and as much more hold)
-       where the ECOs' hold repair and rerouting touched their paths
+     - the same ports within 4 ps; single ports moved by up to 0.12 ns
+       (``in_data[14]``, 0.12 ns less setup slack) where the ECOs' repairs
+       and rerouting touched their paths
 
-The port figures are those that ``make handoff`` measures with the project's
-constraints in each folder's ``checks``.
+The port figures are those that ``make handoff`` measured with the project's
+constraints in each folder's ``checks``, on the views of run ``signoff-07``.
 

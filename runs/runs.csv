@@ -23,3 +23,6 @@ drc-extra-01,2026-12-20,e31cc04,drc,,,,,0,,46114,the kit's extra DRC rules on th
 signoff-07-base,2026-12-20,cc1a8c7,signoff,1.121,0.000,0.084,0,0,,46114,make signoff from a clean checkout: SIGNOFF PASS on the base with every own check; 56 min for the three revisions
 signoff-07-eco_a,2026-12-20,cc1a8c7,signoff,0.794,0.000,0.084,0,0,,46264,SIGNOFF PASS on eco_a with every own check; 150 cells added 18 resized 5 moved 0 removed (disturbance 23); 548 nets rerouted
 signoff-07-eco_ab,2026-12-20,cc1a8c7,signoff,0.794,0.000,0.083,0,0,,46335,SIGNOFF PASS on eco_ab with every own check; 71 cells added 0 resized 0 moved 0 removed; 197 nets rerouted; eco-bench and eco-sustained pass
+release-1.0-base,2026-12-20,cc1a8c7,release,1.121,0.000,0.084,0,0,,46114,signoff --release: SIGNOFF PASS 30 checks in 15 min 33 s
+release-1.0-eco_a,2026-12-20,cc1a8c7,release,0.794,0.000,0.084,0,0,,46264,signoff --release: SIGNOFF PASS 31 checks in 17 min 50 s
+release-1.0-eco_ab,2026-12-20,cc1a8c7,release,0.794,0.000,0.083,0,0,,46335,signoff --release: SIGNOFF PASS 31 checks in 18 min 24 s

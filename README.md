@@ -74,6 +74,34 @@ fill; the kit's extra DRC rules on the two ECO layouts; the drop with the
 chip top's real supply grid, since the block is fed over every TopMetal1
 strap. The SRAMs are the kit's black boxes in LVS.
 
+## Release 1.0
+
+Release 1.0 is commit `cc1a8c7`. One `make signoff` of a clean checkout built
+and signed off all three revisions (`runs/signoff-07.rst`), and then
+`signoff run --release` gave SIGNOFF PASS on each configuration in the same
+build folder (`runs/release-1.0.rst`):
+
+| Revision | Configuration | Release run | Setup, hold | Disturbance | Views |
+|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.121 ns, +0.084 ns | | `build/icu/handoff/base` |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +0.794 ns, +0.084 ns | 23 of 200 | not handed off |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks | +0.794 ns, +0.083 ns | 0 of 200 | `build/icu/handoff/eco_ab` |
+
+The views come from `make handoff` on that build: GDS, LEF abstract,
+Liberty at the slow, typical and fast corners (each from a session of its
+own), final netlist, DEF, SPEF, the stand-alone SDC of each mode and the pin
+order, for the base and for `eco_ab`; `doc/integration.rst` says what differs
+between the two for the chip top.
+
+Not run in the release, and why: the kit's extra DRC rules, which a release
+of over 10,000 cells leaves out (run once on the base, no marker:
+`drc-extra-01`; not run on the ECO layouts); the ECO runs, which are extra
+benches and which a release leaves out (judged by `make eco-bench` and `make
+eco-sustained` in `signoff-07`); the density rules (no metal fill); the drop
+with the chip top's supply grid. The `rtl` check proves every compare point
+but 16 of the counters of discarded user-slots, which rest on 20,000 random
+cycles, as its note says.
+
 ## RTL freeze
 
 The RTL was frozen at commit `3f903e0`, the last change to `rtl/` before the
