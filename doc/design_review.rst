@@ -333,3 +333,83 @@ did not reach the routed slack of the grant round trip, scan balance and shift
 hold after the new flip-flops join the chains, the number of clock leaves with
 room, congestion from the added cells, the changes to the testbench and model,
 or the hand-off views.
+
+Release 1.1
+-----------
+
+The clock gating and the layout changes of release 1.1 were reviewed in the
+same way. Rows R11-1 to R11-3 come from the power and placement figures of
+release 1.0. Row R11-4 comes from a reading of the gating specification and
+the plan, before the gated RTL was written, by a reader who had only the
+requirements, the plan and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - The 1.0 tie grouping took an SRAM pin's position as the macro's
+       origin, so the eight tied pins of a group lay anywhere along the
+       685 um pin edge. The repair after placement split those nets again,
+       which left 3,741 tie cells along the crowded pin edges for about
+       470 shared ones.
+     - medium
+     - Tied SRAM pins are grouped by the pin's own position, eight
+       neighbours to a tie cell just outside the macro. Grouped so, the
+       repair still gave every macro input a tie cell of its own, also for
+       pairs of pins with the tie cell 1 um away, so those nets are kept
+       from it, and a flow check holds them to the fanout limit and a
+       reach of 150 um.
+     - The ``ties-01`` record; the tie count and overflow at placement; the
+       tie check in the placement and tree steps, seen to fail with a reach
+       of 10 um; the ``electrical`` check
+   * - R11-2
+     - The plan named the bank's kind flags as leaves for ECO flip-flops,
+       but they sit behind the bank's delayed clock root, which the ECO's
+       leaf choice rejects.
+     - medium
+     - The crossbar, the port handshake registers and the lanes' ungated
+       control flip-flops are named instead, and each ECO reports its leaves
+       and the latency band of its flip-flops again.
+     - The ECO records' table of new flip-flops; the latency band check on
+       each ECO revision
+   * - R11-3
+     - The 1.0 bank offset step put one buffer in front of every
+       sequential clock pin of a bank. With gates in the bank those pins
+       sit on several gated nets, so the step either fails or joins them to
+       one delayed net and bypasses the gates.
+     - medium
+     - The step buffers the pins that the bank takes straight from ``clk``
+       (its gates and its ungated flip-flops), the tree is built below that
+       buffer and below each gate, and the offset's delay cells go in front
+       of the buffer.
+     - The bank offset and skew of each bank in the tree step's log; the
+       clock pin power of the bank flip-flops in the ``power`` check
+   * - R11-4
+     - The readout's E3 and E4 registers, with the antenna and slot start
+       of the word, load only with a valid word in the stage before. A
+       reset or disable between the two reads of a slot's first chip can
+       leave a slot start of 1 in E4, which a port register that copied it
+       would show with ``out_valid`` low.
+     - medium
+     - The specification states that the east port registers take the
+       word, its antenna and its slot start only with ``send`` and are zero
+       otherwise, as the RTL does.
+     - ``test=reset_core`` and ``test=west_gaps`` check that
+       ``out_slot_start`` is 0 whenever ``out_valid`` is low; the four-state
+       reset run checks that no output is unknown after reset
+
+The reader also worked through, and found sound, bank forwarding against one
+or two earlier writes of the same row, a readout read, an input write, reset
+in mid-traffic and the first cycle after it, counter clear, a register access
+on ``aclk``, scan shift, the ECO leaves and the flip-flop counts. Two risks
+were named for measurement rather than as faults: the latency of the newly
+gated input timer, which launches the slowest path of 1.0, and the capture
+register of each bank, which lies up to 2 mm from the rest of its bank. The
+review did not cover the tie cells beyond their arithmetic, the power target,
+the tree builder or the ECO scripts.

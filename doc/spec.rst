@@ -509,6 +509,265 @@ ones, within 100 ps on the routed layout. They are placed after the tree on
 estimated wires, where ``aclk`` is left 0.11 ns ahead, because the real wires
 favour the long ``clk`` tree by about that much.
 
+Clock gating
+------------
+
+Release 1.1 gates every group of at least eight flip-flops that holds its
+value in most cycles. The power check's instance table of release 1.0 put
+21.3 of its 52.0 mW in the flip-flops, mostly at their clock pins, and 12.4 mW
+in the clock tree. Only the lanes were gated there, and a bank flip-flop took
+5.11 uW against 1.18 uW for a gated lane flip-flop, while a bank is accessed
+in about one cycle in nine.
+
+Every gate is ``icu_clock_gate`` (``sg13g2_slgcp_1``): a latch samples the
+enable while the clock is low, and the gated clock follows the next high
+phase. Each gate's test enable is ``scan_en``, so scan shift clocks every
+flip-flop. A register goes behind a gate by one of two rules:
+
+* it has a load enable in the RTL (it keeps its value unless a condition
+  holds), and at least eight flip-flops share that condition; a synchronous
+  clear is part of the condition, so the clear still reaches the register;
+* it is a data register of a pipeline stage whose value is read only when
+  the stage's valid or kind flag was set in the cycle that loaded it; the
+  gate's enable is then the flag of the stage before, so the register loads
+  exactly when its stage holds an access.
+
+The flags themselves, the one-hot selects, every register with an
+asynchronous reset, the port registers (``in_data_q``, ``job_data_q``, the
+ready and valid registers of the ports) and groups of fewer than eight
+flip-flops stay ungated. The lanes' four gates are unchanged.
+
+Banks
+~~~~~
+
+Each bank has five gates. Their enables are registered flags of the bank
+itself, never the grant of the cycle, so no path from the arbitration to a
+select or enable gets longer. A readout read needs a registered read flag,
+``e1_read``, set at E1 by every port A read (a readout read and an update).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 38 8
+
+   * - Gate
+     - Enable (register it comes from)
+     - Registers behind it
+     - Flops
+   * - ``u_capture_gate``
+     - ``e1_read`` (E1)
+     - ``rdata``, the capture register
+     - 32
+   * - ``u_e2_gate``
+     - ``e1_write || e1_update`` (E1)
+     - ``e2_row``, ``e2_data``
+     - 42
+   * - ``u_result_gate``
+     - ``e2_write || e2_update`` (E2)
+     - ``result_row``, ``result_data``
+     - 42
+   * - ``u_delayed_gate``
+     - ``result_write`` (E3)
+     - ``delayed_row``, ``delayed_data``
+     - 42
+   * - ``u_delayed_twice_gate``
+     - ``delayed_write`` (first copy)
+     - ``delayed_twice_data``
+     - 32
+
+That is 190 of a bank's 211 flip-flops, 2,280 in the twelve banks. The 21
+left ungated are the kind flags ``e1_read``, ``e1_write``, ``e1_update``,
+``e2_write``, ``e2_update``, ``result_write`` and ``delayed_write``, the four
+operand selects and ``e1_row`` (10).
+
+A stale data register is never selected. A register is read only through the
+operand select, the port B inputs or the readout, and each of those is
+qualified by a flag that was set in the cycle that loaded the register:
+
+* the operand select at E2 is one-hot and reset, and each of its bits is set
+  only by a row match that needs the flag of the same stage one edge earlier
+  (``e2_from_result`` needs ``e2_write || e2_update``, which loads the result
+  register at that edge; ``e2_from_delayed`` needs ``result_write``, which
+  loads the first copy; ``e2_from_delayed_twice`` needs ``delayed_write``,
+  which loads the second copy); ``e2_from_sram`` is set for an update, whose
+  read set ``e1_read`` and so loaded the capture register at E2;
+* port B writes only with ``result_write``, which was set at the edge that
+  loaded ``result_row`` and ``result_data``;
+* the row compares at E1 use ``e2_row`` only with ``e2_write || e2_update``,
+  ``result_row`` only with ``result_write`` and ``delayed_row`` only with
+  ``delayed_write``;
+* the readout takes a bank's ``rdata`` at E2 of its own read, which set
+  ``e1_read``. In release 1.0 the capture register loaded the macro's output
+  in every cycle, and the macro holds its output between reads, so the gated
+  register holds the same word in every cycle after the first read.
+
+``e1_row`` stays ungated: it loads the row of every request, and gating it
+would need the grant of the cycle as the enable.
+
+The gates sit at the root of the bank's delayed clock. The layout inserts one
+clock buffer per bank in front of the bank's five gates and its ungated
+flip-flops together, the tree is built below it and below each gate, and the
+bank offset's delay cells go in front of that buffer. So the whole bank keeps
+its offset against the SRAM clock pins, and the tree below a closed gate does
+not toggle.
+
+Other units
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 28 30 6 6
+
+   * - Unit
+     - Gate
+     - Enable
+     - Registers behind it
+     - Flops
+     - Clock
+   * - input
+     - ``u_timer_gate``
+     - ``!rst_n || !enable || chip_end``
+     - ``chip``, ``slot_chip``, write and read bank and row, ``filled``
+     - 55
+     - ``clk``
+   * - input
+     - ``u_slot_gate``
+     - ``!rst_n || !enable || align_now || chip_end``
+     - ``slot_count``, the slot base chip, bank and row, ``hold_limit``,
+       ``drop_limit``
+     - 77
+     - ``clk``
+   * - input
+     - ``u_request_gate``
+     - ``access`` (the access of this chip phase)
+     - the request's antenna, write and read bank and row, slot start, and
+       ``store_data``
+     - 60
+     - ``clk``
+   * - input
+     - ``u_write_data_gate``
+     - ``io_valid`` (registered request)
+     - ``io_write_data``
+     - 32
+     - ``clk``
+   * - input
+     - ``u_errors_gate``
+     - ``!rst_n || counter_clear || timing_error || slot_error``
+     - ``input_errors``, ``slot_errors``
+     - 32
+     - ``clk``
+   * - readout
+     - ``u_e3_gate``
+     - ``valid_e2`` (E2)
+     - ``data_e3``, ``antenna_e3``, ``slot_start_e3``
+     - 34
+     - ``clk``
+   * - readout
+     - ``u_e4_gate``
+     - ``valid_e3`` (E3)
+     - ``data_e4``, ``antenna_e4``, ``slot_start_e4``
+     - 34
+     - ``clk``
+   * - job receiver
+     - ``u_parser_gate``
+     - ``!rst_n || job_valid_q``
+     - ``word``, the header's user, parity and overrun
+     - 11
+     - ``clk``
+   * - job receiver
+     - ``u_write_gate``
+     - ``job_valid_q`` (port register)
+     - ``write_addr``, ``write_data``, ``write_user``, ``write_parity``
+     - 77
+     - ``clk``
+   * - job receiver
+     - ``g_mem[m].u_capture_gate`` (three)
+     - ``read_d1[m]`` (read one cycle earlier)
+     - ``capture[m]``
+     - 3 x 64
+     - ``clk``
+   * - job receiver
+     - ``u_errors_gate``
+     - ``!rst_n || counter_clear || job_error``
+     - ``job_errors``
+     - 16
+     - ``clk``
+   * - scheduler
+     - ``u_record_gate``
+     - ``slot_tick`` (input unit's register)
+     - the three slot-start records
+     - 87
+     - ``clk``
+   * - scheduler
+     - ``u_assign_gate``
+     - ``assign_now``
+     - ``lane_user``, ``lane_parity``, the lane base chip, bank and row,
+       ``running_slot`` of every lane (each still loads only for its own lane)
+     - 34 + 5 a lane
+     - ``clk``
+   * - scheduler
+     - ``u_counts_gate``
+     - ``!rst_n || counter_clear`` or any finished, dropped or discarded
+       user-slot or dropped word in the cycle
+     - the three user-slot counts, ``dropped_words``
+     - 80
+     - ``clk``
+   * - registers
+     - ``u_read_addr_gate``
+     - ``read_fire``
+     - ``read_addr``
+     - 12
+     - ``aclk``
+   * - registers
+     - ``u_write_addr_gate``
+     - ``write_addr_fire``
+     - ``write_addr``
+     - 12
+     - ``aclk``
+   * - registers
+     - ``u_write_data_gate``
+     - ``write_data_fire``
+     - ``write_data``, ``write_strobe``
+     - 36
+     - ``aclk``
+   * - registers
+     - ``u_request_gate``
+     - ``handover``
+     - ``request_write``, ``request_index``, ``request_data``,
+       ``request_strobe``
+     - 41
+     - ``aclk``
+   * - registers
+     - ``u_answer_gate``
+     - ``!core_rst_n || strobe``
+     - ``core_error``, ``core_rdata``
+     - 33
+     - ``clk``
+   * - registers
+     - ``u_length_gate``
+     - ``!core_rst_n`` or an accepted ``SLOT_LENGTH`` write
+     - ``slot_length``
+     - 12
+     - ``clk``
+
+The counters' enables are exactly the cycles in which a count could change:
+with no finished, dropped or discarded user-slot and no error the saturating
+sums add zero. The input's request fields are read by the crossbar and the
+readout only with ``io_valid``, which is set at the edge that loads them.
+``store_data`` is written into the buffer by every access (zero for a missing
+word), so its enable is the access itself, not the store. The job receiver's
+write stage is read only with ``write_mem`` or ``write_done``, both set from
+``job_valid_q`` at the edge that loads it. The readout's E3 and E4 registers
+may hold a word after a reset or a disable has cleared the valid flags, so
+the east port registers take the word, its antenna and its slot start only
+with ``send`` (``valid_e4``, the logic out of reset and the unit enabled), and
+are zero otherwise.
+
+Every gated register keeps its own load condition in the RTL, so a gate that
+is always open changes power and no port.
+
+The crossbar's registers, the port registers, the reset synchronizers and
+the register file's handshake flags stay ungated.
+
 Scan
 ----
 
