@@ -100,6 +100,7 @@ module icu
     .LANES (LANES)
   ) u_regs (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .core_rst_n          (core_rst_n),
     .aclk                (aclk),
     .axi_port_rst_n      (axi_port_rst_n),
@@ -157,6 +158,7 @@ module icu
 
   icu_input u_input (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (core_rst_n),
     .port_rst_n         (core_port_rst_n),
     .enable             (enable),
@@ -206,6 +208,7 @@ module icu
     .LANES (LANES)
   ) u_job_rx (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (core_rst_n),
     .port_rst_n    (core_port_rst_n),
     .counter_clear (counter_clear),
@@ -242,6 +245,7 @@ module icu
     .LANES (LANES)
   ) u_scheduler (
     .clk                 (clk),
+    .scan_en             (scan_en),
     .rst_n               (core_rst_n),
     .enable              (enable),
     .counter_clear       (counter_clear),
@@ -350,6 +354,7 @@ module icu
     icu_bank u_bank (
       .clk       (clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .read      (bank_read[bank]),
       .read_row  (bank_read_row[bank]),
       .write     (bank_write[bank]),
@@ -363,6 +368,7 @@ module icu
   // East port
   icu_readout u_readout (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (core_rst_n),
     .port_rst_n         (core_port_rst_n),
     .enable             (enable),

@@ -10,6 +10,7 @@ module icu_bank
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 read,
   input  logic [ROW_BITS-1:0]  read_row,
   input  logic                 write,
@@ -23,6 +24,7 @@ module icu_bank
 
   logic [WORD_BITS-1:0] sram_rdata;
 
+  logic                 e1_read;
   logic                 e1_write;
   logic                 e1_update;
   logic [ROW_BITS-1:0]  e1_row;
@@ -51,6 +53,12 @@ module icu_bank
   logic [WORD_BITS-1:0] delayed_data;
   logic [WORD_BITS-1:0] delayed_twice_data;
 
+  logic                 capture_clk;
+  logic                 e2_clk;
+  logic                 result_clk;
+  logic                 delayed_clk;
+  logic                 delayed_twice_clk;
+
   // Port A reads in the request cycle, port B writes from the result
   icu_sram_2p u_sram (
     .clk     (clk),
@@ -65,9 +73,11 @@ module icu_bank
   // Access kind and row at E1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      e1_read <= 1'b0;
       e1_write <= 1'b0;
       e1_update <= 1'b0;
     end else begin
+      e1_read <= read;
       e1_write <= write;
       e1_update <= update;
     end
@@ -103,10 +113,52 @@ module icu_bank
     end
   end
 
-  // The capture register has no enable, so nothing but its own flops sits
-  // on the SRAM output path. The macro holds its output between reads.
-  always_ff @(posedge clk) begin
+  // Data registers of each stage, clocked only when the stage holds an
+  // access. Their enables are the bank's own flags, never the grant of the
+  // cycle, and a stale copy is never selected, because each select and each
+  // port B write needs the flag that loaded it.
+  icu_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (e1_read),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  icu_clock_gate u_e2_gate (
+    .clk     (clk),
+    .enable  (e1_write || e1_update),
+    .scan_en (scan_en),
+    .gclk    (e2_clk)
+  );
+
+  icu_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (e2_write || e2_update),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  icu_clock_gate u_delayed_gate (
+    .clk     (clk),
+    .enable  (result_write),
+    .scan_en (scan_en),
+    .gclk    (delayed_clk)
+  );
+
+  icu_clock_gate u_delayed_twice_gate (
+    .clk     (clk),
+    .enable  (delayed_write),
+    .scan_en (scan_en),
+    .gclk    (delayed_twice_clk)
+  );
+
+  // Nothing but the capture flops sits on the SRAM output path, and the
+  // macro holds its output between reads
+  always_ff @(posedge capture_clk) begin
     rdata <= sram_rdata;
+  end
+
+  always_ff @(posedge e2_clk) begin
     e2_row <= e1_row;
     e2_data <= data;
   end
@@ -141,11 +193,17 @@ module icu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     result_row <= e2_row;
     result_data <= e2_update ? difference : e2_data;
+  end
+
+  always_ff @(posedge delayed_clk) begin
     delayed_row <= result_row;
     delayed_data <= result_data;
+  end
+
+  always_ff @(posedge delayed_twice_clk) begin
     delayed_twice_data <= delayed_data;
   end
 

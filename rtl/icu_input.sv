@@ -10,6 +10,7 @@ module icu_input
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 port_rst_n,
+  input  logic                 scan_en,
   input  logic                 enable,
   input  logic [SLOT_BITS-1:0] slot_length,
   input  logic                 counter_clear,
@@ -120,19 +121,37 @@ module icu_input
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
       aligned <= 1'b0;
-      filled <= 1'b0;
       phase <= '0;
+    end else if (align_now) begin
+      aligned <= 1'b1;
+      phase <= 5'd2;
+    end else if (chip_end) begin
+      phase <= '0;
+    end else if (running) begin
+      phase <= phase + 1'b1;
+    end
+  end
+
+  // Chip count and buffer positions, which change only at the end of a chip
+  logic timer_clk;
+
+  icu_clock_gate u_timer_gate (
+    .clk     (clk),
+    .enable  (!rst_n || !enable || chip_end),
+    .scan_en (scan_en),
+    .gclk    (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk) begin
+    if (!rst_n || !enable) begin
+      filled <= 1'b0;
       chip <= '0;
       slot_chip <= '0;
       write_bank <= '0;
       write_row <= '0;
       read_bank <= '0;
       read_row <= '0;
-    end else if (align_now) begin
-      aligned <= 1'b1;
-      phase <= 5'd2;
     end else if (chip_end) begin
-      phase <= '0;
       chip <= chip_next;
       slot_chip <= slot_end ? '0 : slot_chip + 1'b1;
       write_bank <= next_bank;
@@ -144,8 +163,6 @@ module icu_input
       if (chip_next == fill_chip) begin
         filled <= 1'b1;
       end
-    end else if (running) begin
-      phase <= phase + 1'b1;
     end
   end
 
@@ -157,34 +174,47 @@ module icu_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_tick <= 1'b0;
+    end else begin
+      slot_tick <= align_now || slot_begin;
+    end
+  end
+
+  logic slot_clk;
+
+  icu_clock_gate u_slot_gate (
+    .clk     (clk),
+    .enable  (!rst_n || !enable || align_now || chip_end),
+    .scan_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (!rst_n) begin
       slot_count <= '0;
       slot_base_chip <= '0;
       slot_base_bank <= '0;
       slot_base_row <= '0;
       hold_limit <= '0;
       drop_limit <= '0;
-    end else begin
-      slot_tick <= align_now || slot_begin;
-      if (!enable) begin
-        slot_count <= '0;
-      end else if (align_now) begin
-        slot_count <= 16'd1;
-        slot_base_chip <= '0;
-        slot_base_bank <= '0;
-        slot_base_row <= '0;
-        hold_limit <= '1;
-        drop_limit <= 16'd2 - fill_chip;
-      end else if (chip_end) begin
-        hold_limit <= chip;
-        drop_limit <= drop_limit + 1'b1;
-        if (slot_end) begin
-          // Past 0xFFFE the count goes on at 3: the parity still alternates
-          // and the count never again looks like the first two slots.
-          slot_count <= slot_count == 16'hFFFE ? 16'd3 : slot_count + 1'b1;
-          slot_base_chip <= chip_next;
-          slot_base_bank <= next_bank;
-          slot_base_row <= next_row;
-        end
+    end else if (!enable) begin
+      slot_count <= '0;
+    end else if (align_now) begin
+      slot_count <= 16'd1;
+      slot_base_chip <= '0;
+      slot_base_bank <= '0;
+      slot_base_row <= '0;
+      hold_limit <= '1;
+      drop_limit <= 16'd2 - fill_chip;
+    end else if (chip_end) begin
+      hold_limit <= chip;
+      drop_limit <= drop_limit + 1'b1;
+      if (slot_end) begin
+        // Past 0xFFFE the count goes on at 3: the parity still alternates
+        // and the count never again looks like the first two slots.
+        slot_count <= slot_count == 16'hFFFE ? 16'd3 : slot_count + 1'b1;
+        slot_base_chip <= chip_next;
+        slot_base_bank <= next_bank;
+        slot_base_row <= next_row;
       end
     end
   end
@@ -217,7 +247,26 @@ module icu_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Request fields and write data load only for an access, and the crossbar
+  // reads them only with io_valid
+  logic request_clk;
+  logic write_data_clk;
+
+  icu_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (access),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  icu_clock_gate u_write_data_gate (
+    .clk     (clk),
+    .enable  (io_valid),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     io_antenna <= expect_second;
     io_write_bank <= write_bank;
     io_write_row <= write_row;
@@ -225,11 +274,23 @@ module icu_input
     io_read_row <= read_row;
     io_read_slot_start <= !expect_second && slot_chip == '0;
     store_data <= store ? in_data_q : '0;
+  end
+
+  always_ff @(posedge write_data_clk) begin
     io_write_data <= store_data;
   end
 
   // Error counters
-  always_ff @(posedge clk) begin
+  logic errors_clk;
+
+  icu_clock_gate u_errors_gate (
+    .clk     (clk),
+    .enable  (!rst_n || counter_clear || timing_error || slot_error),
+    .scan_en (scan_en),
+    .gclk    (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk) begin
     if (!rst_n || counter_clear) begin
       input_errors <= '0;
       slot_errors <= '0;

@@ -11,6 +11,7 @@ module icu_job_rx
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  port_rst_n,
+  input  logic                                  scan_en,
   input  logic                                  counter_clear,
   input  logic                                  aligned,
   input  logic [15:0]                           slot_count,
@@ -106,7 +107,25 @@ module icu_job_rx
   assign good = word == LAST_WORD && !overrun && aligned && !early;
   assign tap_word = 2'(word - FIRST_TAP_WORD);
 
-  always_ff @(posedge clk) begin
+  // Parser state and the write stage load only with a word
+  logic parser_clk;
+  logic write_clk;
+
+  icu_clock_gate u_parser_gate (
+    .clk     (clk),
+    .enable  (!rst_n || job_valid_q),
+    .scan_en (scan_en),
+    .gclk    (parser_clk)
+  );
+
+  icu_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (job_valid_q),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge parser_clk) begin
     if (!rst_n) begin
       word <= '0;
       header_user <= '0;
@@ -145,11 +164,14 @@ module icu_job_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_addr <= word < FIRST_TAP_WORD ? {user, word[3:0]} : {parity, user, 1'b0, tap_word};
     write_data <= job_data_q;
     write_user <= user;
     write_parity <= parity;
+  end
+
+  always_ff @(posedge clk) begin
     job_user <= write_user;
     job_parity <= write_parity;
   end
@@ -159,7 +181,16 @@ module icu_job_rx
 
   assign job_error = job_valid_q && job_last_q && !good;
 
-  always_ff @(posedge clk) begin
+  logic errors_clk;
+
+  icu_clock_gate u_errors_gate (
+    .clk     (clk),
+    .enable  (!rst_n || counter_clear || job_error),
+    .scan_en (scan_en),
+    .gclk    (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk) begin
     if (!rst_n || counter_clear) begin
       job_errors <= '0;
     end else if (job_error && job_errors != '1) begin
@@ -238,7 +269,7 @@ module icu_job_rx
   logic [LANES-1:0]                    grant_d1;
   logic [MEMS-1:0]                     read_d1;
   logic [MEMS-1:0]                     read_d2;
-  logic [MEMS-1:0][JOB_DATA_BITS-1:0]  capture;
+  logic [JOB_DATA_BITS-1:0]            capture [MEMS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,8 +285,17 @@ module icu_job_rx
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int mem = 0; mem < MEMS; mem++) begin
+  for (genvar mem = 0; mem < MEMS; mem++) begin : g_capture
+    logic capture_clk;
+
+    icu_clock_gate u_capture_gate (
+      .clk     (clk),
+      .enable  (read_d1[mem]),
+      .scan_en (scan_en),
+      .gclk    (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
       if (read_d1[mem]) begin
         capture[mem] <= sram_rdata[mem];
       end

@@ -4,6 +4,7 @@ module icu_readout
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
   input  logic                             port_rst_n,
   input  logic                             enable,
 
@@ -84,10 +85,32 @@ module icu_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  // E3 and E4 load only with a word in the stage before. The east port
+  // registers take them only with send, so a held word never leaves.
+  logic e3_clk;
+  logic e4_clk;
+
+  icu_clock_gate u_e3_gate (
+    .clk     (clk),
+    .enable  (valid_e2),
+    .scan_en (scan_en),
+    .gclk    (e3_clk)
+  );
+
+  icu_clock_gate u_e4_gate (
+    .clk     (clk),
+    .enable  (valid_e3),
+    .scan_en (scan_en),
+    .gclk    (e4_clk)
+  );
+
+  always_ff @(posedge e3_clk) begin
     data_e3 <= selected;
     antenna_e3 <= antenna_e2;
     slot_start_e3 <= slot_start_e2;
+  end
+
+  always_ff @(posedge e4_clk) begin
     data_e4 <= data_e3;
     antenna_e4 <= antenna_e3;
     slot_start_e4 <= slot_start_e3;

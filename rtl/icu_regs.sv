@@ -9,6 +9,7 @@ module icu_regs
   parameter int LANES = 4
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 core_rst_n,
   input  logic                 aclk,
   input  logic                 axi_port_rst_n,
@@ -161,13 +162,44 @@ module icu_regs
     end
   end
 
-  always_ff @(posedge aclk) begin
+  logic read_addr_clk;
+  logic write_addr_clk;
+  logic write_data_clk;
+
+  icu_clock_gate u_read_addr_gate (
+    .clk     (aclk),
+    .enable  (read_fire),
+    .scan_en (scan_en),
+    .gclk    (read_addr_clk)
+  );
+
+  icu_clock_gate u_write_addr_gate (
+    .clk     (aclk),
+    .enable  (write_addr_fire),
+    .scan_en (scan_en),
+    .gclk    (write_addr_clk)
+  );
+
+  icu_clock_gate u_write_data_gate (
+    .clk     (aclk),
+    .enable  (write_data_fire),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge read_addr_clk) begin
     if (read_fire) begin
       read_addr <= s_axi_araddr;
     end
+  end
+
+  always_ff @(posedge write_addr_clk) begin
     if (write_addr_fire) begin
       write_addr <= s_axi_awaddr;
     end
+  end
+
+  always_ff @(posedge write_data_clk) begin
     if (write_data_fire) begin
       write_data <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;
@@ -269,7 +301,16 @@ module icu_regs
     end
   end
 
-  always_ff @(posedge aclk) begin
+  logic request_clk;
+
+  icu_clock_gate u_request_gate (
+    .clk     (aclk),
+    .enable  (handover),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (handover) begin
       request_write <= start_write;
       request_index <= access_addr[5:2];
@@ -325,7 +366,16 @@ module icu_regs
   end
 
   // In core reset every access that arrives is answered with SLVERR
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  icu_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (!core_rst_n || strobe),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (!core_rst_n) begin
       core_error <= 1'b1;
       core_rdata <= '0;
@@ -338,16 +388,32 @@ module icu_regs
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       enable <= 1'b0;
-      slot_length <= SLOT_BITS'(SLOT_LENGTH_RESET);
       counter_clear <= 1'b0;
     end else begin
       counter_clear <= strobe && request_write && request_index == INDEX_COUNTER_CLEAR;
       if (strobe && request_write && request_index == INDEX_CTRL && request_strobe[0]) begin
         enable <= request_data[0];
       end
-      if (strobe && request_write && request_index == INDEX_SLOT_LENGTH && !write_refused) begin
-        slot_length <= length_value;
-      end
+    end
+  end
+
+  logic length_load;
+  logic length_clk;
+
+  assign length_load = strobe && request_write && request_index == INDEX_SLOT_LENGTH && !write_refused;
+
+  icu_clock_gate u_length_gate (
+    .clk     (clk),
+    .enable  (!core_rst_n || length_load),
+    .scan_en (scan_en),
+    .gclk    (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    if (!core_rst_n) begin
+      slot_length <= SLOT_BITS'(SLOT_LENGTH_RESET);
+    end else if (length_load) begin
+      slot_length <= length_value;
     end
   end
 

@@ -9,6 +9,7 @@ module icu_scheduler
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
   input  logic                       enable,
   input  logic                       counter_clear,
   input  logic                       aligned,
@@ -63,7 +64,16 @@ module icu_scheduler
   logic [2:0]           older_bank;
   logic [ROW_BITS-1:0]  older_row;
 
-  always_ff @(posedge clk) begin
+  logic record_clk;
+
+  icu_clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (slot_tick),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     if (slot_tick) begin
       older_chip <= previous_chip;
       older_bank <= previous_bank;
@@ -157,7 +167,17 @@ module icu_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The assignment's records, for the lane and for its running user-slot
+  logic assign_clk;
+
+  icu_clock_gate u_assign_gate (
+    .clk     (clk),
+    .enable  (assign_now),
+    .scan_en (scan_en),
+    .gclk    (assign_clk)
+  );
+
+  always_ff @(posedge assign_clk) begin
     if (assign_now) begin
       lane_user <= pick_slot[3:0];
       lane_parity <= pick_slot[4];
@@ -196,7 +216,7 @@ module icu_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge assign_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (assign_now && pick_lane[lane]) begin
         running_slot[lane] <= pick_slot;
@@ -231,7 +251,18 @@ module icu_scheduler
 
   assign word_sum = {1'b0, dropped_words} + 33'(word_count);
 
-  always_ff @(posedge clk) begin
+  // The sums add zero in a cycle without a finished, dropped or discarded
+  // user-slot, so the counts are clocked only in the others
+  logic counts_clk;
+
+  icu_clock_gate u_counts_gate (
+    .clk     (clk),
+    .enable  (!rst_n || counter_clear || |finished || |lane_dropped || |discarded || late_done),
+    .scan_en (scan_en),
+    .gclk    (counts_clk)
+  );
+
+  always_ff @(posedge counts_clk) begin
     if (!rst_n || counter_clear) begin
       userslots_clean <= '0;
       userslots_dropped <= '0;
