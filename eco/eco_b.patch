@@ -11,7 +11,7 @@ diff -ruN a/rtl/icu.sv b/rtl/icu.sv
  
    icu_regs #(
      .LANES (LANES)
-@@ -140,7 +143,10 @@
+@@ -141,7 +144,10 @@
      .userslots_dropped   (userslots_dropped),
      .userslots_discarded (userslots_discarded),
      .dropped_words       (dropped_words),
@@ -23,7 +23,7 @@ diff -ruN a/rtl/icu.sv b/rtl/icu.sv
    );
  
    // Chip timer, west port and buffer accesses of input and readout
-@@ -273,7 +279,10 @@
+@@ -277,7 +283,10 @@
      .userslots_clean     (userslots_clean),
      .userslots_dropped   (userslots_dropped),
      .userslots_discarded (userslots_discarded),
@@ -38,7 +38,7 @@ diff -ruN a/rtl/icu.sv b/rtl/icu.sv
 diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
 --- a/rtl/icu_regs.sv
 +++ b/rtl/icu_regs.sv
-@@ -49,7 +49,10 @@
+@@ -50,7 +50,10 @@
    input  logic [15:0]          userslots_dropped,
    input  logic [15:0]          userslots_discarded,
    input  logic [31:0]          dropped_words,
@@ -50,7 +50,7 @@ diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
  );
  
    localparam logic [31:0] ID_VALUE = 32'h4943_5501;
-@@ -64,6 +67,7 @@
+@@ -65,6 +68,7 @@
    localparam logic [3:0] INDEX_DROPPED_WORDS = 4'd7;
    localparam logic [3:0] INDEX_SLOT_COUNT = 4'd8;
    localparam logic [3:0] INDEX_COUNTER_CLEAR = 4'd9;
@@ -58,7 +58,7 @@ diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
  
    // AXI side (aclk)
    typedef enum logic [1:0] {
-@@ -123,7 +127,7 @@
+@@ -124,7 +128,7 @@
    assign start_write = state == IDLE && !read_held && write_addr_held && write_data_held;
    assign access_addr = read_held ? read_addr : write_addr;
    assign access_id = access_addr == 12'h000;
@@ -67,7 +67,7 @@ diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
    assign core_answered = state == CORE && acknowledge == request;
  
    assign read_held_next = (read_held && !read_taken) || read_fire;
-@@ -306,6 +310,7 @@
+@@ -347,6 +351,7 @@
        INDEX_USERSLOTS: read_value = {userslots_dropped, userslots_clean};
        INDEX_DROPPED_WORDS: read_value = dropped_words;
        INDEX_SLOT_COUNT: read_value = {16'd0, slot_count};
@@ -75,7 +75,7 @@ diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
        default: read_value = '0;
      endcase
    end
-@@ -315,10 +320,14 @@
+@@ -356,10 +361,14 @@
        INDEX_CTRL: write_refused = 1'b0;
        INDEX_SLOT_LENGTH: write_refused = enable || !length_valid;
        INDEX_COUNTER_CLEAR: write_refused = 1'b0;
@@ -93,7 +93,7 @@ diff -ruN a/rtl/icu_regs.sv b/rtl/icu_regs.sv
 diff -ruN a/rtl/icu_scheduler.sv b/rtl/icu_scheduler.sv
 --- a/rtl/icu_scheduler.sv
 +++ b/rtl/icu_scheduler.sv
-@@ -41,7 +41,12 @@
+@@ -42,7 +42,12 @@
    output logic [15:0]                userslots_clean,
    output logic [15:0]                userslots_dropped,
    output logic [15:0]                userslots_discarded,
@@ -107,7 +107,7 @@ diff -ruN a/rtl/icu_scheduler.sv b/rtl/icu_scheduler.sv
  );
  
    localparam int SLOTS = 2 * USERS;
-@@ -247,4 +252,34 @@
+@@ -278,4 +283,34 @@
      end
    end
  
