@@ -5,3 +5,4 @@ icu_check_macros
 icu_check_supply
 icu_check_constrained
 icu_check_sdc $::env(ICU_SDC)
+icu_check_ties

@@ -180,3 +180,66 @@ proc icu_check_fanout {} {
   }
   icu_fail fanout $faults
 }
+
+# The shared tie nets of the SRAM pins, which the repair leaves whole: at
+# most 8 loads, every pin within ICU_TIE_REACH um of its tie cell, and the
+# tie cell outside the macro
+proc icu_check_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(ICU_TIE_REACH) * $dbu}]
+  set faults {}
+  set nets 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      continue
+    }
+    set driver [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set net [$driver getNet]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} {
+      continue
+    }
+    incr nets
+    lassign [$driver getAvgXY] found x y
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      incr loads
+      set macro [$iterm getInst]
+      if {[[$macro getMaster] getType] ne "BLOCK"} {
+        lappend faults "[$net getName] drives [$macro getName], which is no macro"
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $reach} {
+        lappend faults [format "%s: %s/%s lies %.1f um from its tie cell" [$net getName] \
+          [$macro getName] [[$iterm getMTerm] getName] [expr {double($distance) / $dbu}]]
+      }
+      set outline [$macro getBBox]
+      set cell [$inst getBBox]
+      if {[$cell xMax] > [$outline xMin] && [$cell xMin] < [$outline xMax] &&
+          [$cell yMax] > [$outline yMin] && [$cell yMin] < [$outline yMax]} {
+        lappend faults "[$inst getName] overlaps [$macro getName]"
+      }
+    }
+    if {$loads > 8} {
+      lappend faults "[$net getName] drives $loads loads"
+    }
+  }
+  if {$nets == 0} {
+    lappend faults "no shared tie net of the SRAM pins found"
+  }
+  puts [format "check: %d shared SRAM tie nets, farthest pin %.1f um from its tie cell (bound %s um)" \
+    $nets [expr {double($farthest) / $dbu}] $::env(ICU_TIE_REACH)]
+  icu_fail "SRAM tie nets" $faults
+}

@@ -97,3 +97,20 @@ proc icu_report_latencies {} {
     }
   }
 }
+
+# Bank offset and skew, bank by bank: the bank's flops, gated and ungated,
+# against its SRAM's clock pins
+proc icu_report_banks {scene} {
+  foreach sram [get_cells -filter "ref_name =~ RM_IHPSG13_2P_*" g_bank*] {
+    regexp {^g_bank\[(\d+)\]} [get_full_name $sram] -> bank
+    set macro [icu_mean_latency [get_pins -of_objects $sram -filter "is_clock"] $scene]
+    set values [lsort -real [icu_latencies [icu_register_clock_pins clk "g_bank\\\[$bank\\\].u_bank.*"] $scene]]
+    if {[llength $values] == 0} {
+      error "clock latency: bank $bank has no flops with a clock arrival"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "bank clock: %-5s bank %2d  %3d flops  offset %6.3f ns  skew %5.1f ps  (SRAM %6.3f, flops %6.3f to %6.3f ns)" \
+      $scene $bank [llength $values] [expr {$mean - $macro}] \
+      [expr {1000.0 * ([lindex $values end] - [lindex $values 0])}] $macro [lindex $values 0] [lindex $values end]]
+  }
+}

@@ -50,6 +50,11 @@ export LOAD_ADDITIONAL_FILES = 0
 # Scan flops in, then macros, rows and grid. Tie cells are shared after the
 # first global placement, by flow/ties.tcl.
 export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Eight neighbouring SRAM pins of one kind span up to about 70 um of the pin
+# edge, and their tie cell sits a halo and a row outside it. The repair
+# accepted tie nets of flop pins up to 1.07 mm long in the same placement.
+export ICU_TIE_REACH = 150
 export POST_FLOORPLAN_TCL = $(ICU_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ICU_FLOW)/macros.tcl
 export TAPCELL_TCL = $(ICU_FLOW)/rows.tcl

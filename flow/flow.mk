@@ -138,7 +138,8 @@ route: $(LAYOUT_RESULTS)/6_final.gds
 
 # Placed design against the floorplan and scan targets, and its pins against
 # the committed pin order. A bank turned over on purpose must be caught too,
-# and so must two pins swapped in a copy of the pin order.
+# and so must two pins swapped in a copy of the pin order, and the shared
+# SRAM tie nets under a reach of 10 um.
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --plan $(LAYOUT_PLAN)/floorplan.json \
   --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def \
   --config flow/config.mk --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS))
@@ -154,6 +155,9 @@ place-check: place
 	  { print }' constraints/icu_pin_order.csv > $(LAYOUT_DIR)/pins_swapped.csv
 	! $(PIN_ORDER_CHECK) $(LAYOUT_DIR)/pins_swapped.csv > $(LAYOUT_DIR)/pins_swapped.log
 	grep "differs .* in 2 rows" $(LAYOUT_DIR)/pins_swapped.log
+	! $(ORFS) run RUN_SCRIPT=$(abspath flow/check_ties.tcl) RUN_LOG_NAME_STEM=3_ties_short \
+	  ICU_TIE_REACH=10 > $(LAYOUT_DIR)/ties_short.log 2>&1
+	grep -m 1 "lies .* from its tie cell" $(LAYOUT_DIR)/ties_short.log
 
 # The committed pin order, written afresh from the placed DEF
 .PHONY: pin-order

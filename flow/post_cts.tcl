@@ -89,6 +89,9 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 icu_report_latencies
+foreach scene [sta::scenes] {
+  icu_report_banks [$scene name]
+}
 
 source $::env(ICU_FLOW)/checks.tcl
 global_connect
@@ -96,3 +99,4 @@ check_placement -verbose
 icu_check_supply
 icu_check_constrained
 icu_check_fanout
+icu_check_ties
