@@ -46,7 +46,8 @@
   "bench": {
     "top": "icu_tb",
     "files": [
-      "tb/icu_tb.sv"
+      "tb/icu_tb.sv",
+      "tb/icu_east_idle.sv"
     ],
     "inc": [],
     "data": [
