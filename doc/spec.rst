@@ -680,9 +680,9 @@ Other units
      - 77
      - ``clk``
    * - job receiver
-     - ``g_mem[m].u_capture_gate`` (three)
+     - ``g_capture[m].u_capture_gate`` (three)
      - ``read_d1[m]`` (read one cycle earlier)
-     - ``capture[m]``
+     - ``g_capture[m].word``, the capture register of memory m
      - 3 x 64
      - ``clk``
    * - job receiver

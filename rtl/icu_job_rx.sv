@@ -269,7 +269,7 @@ module icu_job_rx
   logic [LANES-1:0]                    grant_d1;
   logic [MEMS-1:0]                     read_d1;
   logic [MEMS-1:0]                     read_d2;
-  logic [JOB_DATA_BITS-1:0]            capture [MEMS];
+  logic [MEMS-1:0][JOB_DATA_BITS-1:0]  capture;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -286,7 +286,8 @@ module icu_job_rx
   end
 
   for (genvar mem = 0; mem < MEMS; mem++) begin : g_capture
-    logic capture_clk;
+    logic                     capture_clk;
+    logic [JOB_DATA_BITS-1:0] word;
 
     icu_clock_gate u_capture_gate (
       .clk     (clk),
@@ -297,9 +298,11 @@ module icu_job_rx
 
     always_ff @(posedge capture_clk) begin
       if (read_d1[mem]) begin
-        capture[mem] <= sram_rdata[mem];
+        word <= sram_rdata[mem];
       end
     end
+
+    assign capture[mem] = word;
   end
 
   always_comb begin
