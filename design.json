@@ -44,10 +44,11 @@
     }
   ],
   "bench": {
-    "top": "icu_tb",
+    "top": "icu_bench",
     "files": [
       "tb/icu_tb.sv",
-      "tb/icu_east_idle.sv"
+      "tb/icu_east_idle.sv",
+      "tb/icu_bench.sv"
     ],
     "inc": [],
     "data": [

@@ -14,7 +14,7 @@ $(BUILD)/$(1)/bench$(2)/obj/$(BENCH_TOP): $(call content,$(1)-src) $(BUILD)/$(1)
 	@mkdir -p $$(@D)
 	@echo "verilator: $(1), LANES=$(2), $(THREADS) threads"
 	@verilator $(VERILATOR_FLAGS) -DICU_LANES=$(2) --Mdir $$(@D) -o $(BENCH_TOP) $(BENCH_MODELS) \
-	  $(addprefix $(BUILD)/$(1)/src/,$(RTL)) $(BUILD)/$(1)/src/tb/icu_tb.sv > $$(@D)/../build.log 2>&1 \
+	  $(addprefix $(BUILD)/$(1)/src/,$(RTL) $(BENCH_FILES)) > $$(@D)/../build.log 2>&1 \
 	  || { grep -m 20 -E '%Error|error' $$(@D)/../build.log; exit 1; }
 endef
 

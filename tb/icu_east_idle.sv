@@ -1,4 +1,4 @@
-// East port outside its words, bound into every icu
+// East port outside its words
 module icu_east_idle (
   input logic clk,
   input logic rst_n,
@@ -42,10 +42,3 @@ module icu_east_idle (
   final if (misses > 8) $display("east port: %0d misses in all", misses);
 
 endmodule
-
-bind icu icu_east_idle east_idle (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .out_valid      (out_valid),
-  .out_slot_start (out_slot_start)
-);
