@@ -66,10 +66,14 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ICU_FLOW)/place_skip_io.tcl
 export POST_DETAIL_PLACE_TCL = $(ICU_FLOW)/repair_place.tcl
 export PLACE_DENSITY = 0.50
 
-# Every repair of slew and load keeps a tenth of the limit in hand, since
-# sign-off extracts the slow corner with maximum RC
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# Every repair of slew and load keeps 15% of the limit in hand. Sign-off
+# times the slow corner with the nominal extraction's capacitance times 1.12,
+# which gives a net that its wire dominates up to 12% more load and slew
+# (a margin of 10.7%), and the flow's extraction reads up to 4% below
+# sign-off's nominal one. The routed repairs judge the same margins
+# (flow/routed_limits.tcl).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # Clock tree, with fanout 8 at the leaves and buffers along the long wires from
 # the north pins. The tool's own options for the tree come from tools/.
@@ -86,10 +90,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ICU_FLOW)/post_cts.tcl
 export ICU_BANK_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.05
-# aclk ahead of clk at the port registers after the tree, on estimated wires:
-# routing moved the clk port registers 0.126 ns earlier against the aclk ones
-# (runs/signoff-04.rst), and this leaves the routed gap near zero
-export ICU_ALIGN_LEAD = 0.11
+# aclk ahead of clk at the port registers after the tree, on estimated wires.
+# With the gated tree, routing moved the clk port registers 0.035 ns earlier
+# against the aclk ones (aclk 0.147 ns ahead after the tree, 0.112 ns routed,
+# in the first layout of release 1.1). The last alignment cell leaves up to
+# 0.05 ns above this lead, so the routed gap should fall within 25 ps of zero.
+export ICU_ALIGN_LEAD = 0.01
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_PIN_SWAP = 1
 

@@ -23,7 +23,7 @@ eco_functions_eco_ab := eco/eco_b_functions.py
 eco_source = $(if $(filter base,$(1)),.,$(BUILD)/$(1)/src)
 eco_synth = $(if $(filter base,$(1)),$(SYNTH_NETLIST),$(BUILD)/$(1)/synth/icu.v)
 eco_results = $(LAYOUT_DIR)/results/ihp-sg13g2/icu/$(1)
-eco_design_files = $(if $(filter base,$(1)),$(RTL) tb/icu_tb.sv design.json,\
+eco_design_files = $(if $(filter base,$(1)),$(RTL) $(wildcard tb/*.sv) design.json,\
   $(BUILD)/$(1)/src/design.json)
 
 ECO_LIBS := $(SYNTH_LIBS)
@@ -60,7 +60,7 @@ endif
 # The change on the previous revision's routed database, then its final
 # database, netlist, parasitics and GDS
 $(eval $(call digest_rule,$(1)-layout,$(call eco_results,$(eco_previous_$(1)))/6_final.odb \
-  $(BUILD)/$(1)/logic/cells.tcl $(eco_join_$(1)) flow/eco.tcl tools/eco_route.tcl flow/config.mk \
+  $(BUILD)/$(1)/logic/cells.tcl $(eco_join_$(1)) flow/eco.tcl tools/eco_route.tcl flow/routed_limits.tcl flow/config.mk \
   $(if $(eco_functions_$(1)),$(BUILD)/$(1)/logic/found.tcl)))
 $(call content,$(1)-layout): $(call eco_results,$(eco_previous_$(1)))/6_final.gds $(BUILD)/$(1)/logic/cells.tcl \
   $$(eco_found_$(1))

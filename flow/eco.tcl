@@ -9,8 +9,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_start.odb 5_eco_start.sdc
 
-# The project's constraints as sign-off reads them: the written SDC of the
-# start database has lost the derates, and the repairs would see 5% less
+# The project's constraints as sign-off reads them, with the tree built. The
+# start database's written SDC carries the same derates and gives the same
+# slack; the repairs see less delay than sign-off because sign-off times the
+# slow corner with 12% more wire capacitance (tools/eco_route.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(ICU_SDC)
 set_propagated_clock [all_clocks]
