@@ -12,12 +12,18 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 }
 
-# Sign-off reads about 10% more delay than this extraction on the long,
-# slow-slewed paths from the lanes to the far banks' address pins: the ECO's
-# mask put one at -0.22 ns there while this repair saw +0.59 ns. So the
-# repair aims at a setup margin of 1 ns, which only the paths the change
-# lengthened lack, and leaves the clock tree alone (no last gasp).
-set setup_margin 1.0
+# Sign-off times the slow corner with this extraction's capacitance times
+# 1.12. On the release 1.0 layouts that cost the paths that weak cells drive
+# over long wires up to 6.2% of their arrival (runs/correlation-01.rst), and
+# an earlier ECO A state 0.81 ns on a lane to bank address path arriving near
+# 11.7 ns, 6.9% (runs/eco-a.rst). At a latest required time of 12.29 ns a
+# path that the repair leaves at margin M needs M >= 0.069 x 12.29 / 1.069 =
+# 0.79 ns. With 0.1 ns for the rest (this extraction up to 0.07 ns optimistic
+# once scaled, 12 ps between the timers, the share held for fill) the repair
+# aims at 0.9 ns of setup slack, which only the paths the change lengthened
+# lack, and leaves the clock tree alone (no last gasp).
+set setup_margin 0.9
+source $::env(ICU_FLOW)/routed_limits.tcl
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args {-skip_pin_swap -skip_last_gasp} -hold_args -skip_pin_swap
