@@ -12,7 +12,8 @@ if __package__ in (None, ""):
 from model.icu_model import (  # noqa: E402
     CORE_ACCESS_DELAY, CTRL, COUNTER_CLEAR, CYCLES_PER_CHIP, DROPPED_WORDS, ID, ID_VALUE, INPUT_ERRORS, JOB_ERRORS,
     JOB_WORDS, LATE_CANCEL, REVISIONS,
-    SLOT_COUNT, SLOT_LENGTH, LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLVERR, STATUS, USERSLOTS, Access,
+    SLOT_COUNT, SLOT_LENGTH, LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLOT_LENGTH_RESET, SLVERR, STATUS,
+    USERSLOTS, Access,
     AxiReset, BankArbitration, CoreReset, Icu, Job, JobWord, UserSlot, WestWord, apply_in_order,
     contribution_words, pack_fields, saturate, unpack_fields)
 
@@ -1343,6 +1344,154 @@ def sustained(S=2560, checked=3, revision="base"):
     return case
 
 
+# Runs of the extra bench
+
+# Two lanes on the same words, the second three cycles behind, meet every word of the slot three cycles apart with
+# no write of it between, so the later update takes its operand from the bank's second delayed result. The lane
+# that asks for antenna-0 words in the input's phase is refused within six chip periods, which ends the pattern, so
+# these placements were chosen by LaneTiming for the most such updates: (slot, user, D, user, D, phase of the first
+# job's end in chip 40 of the next slot, cycles to the second job's end).
+SECOND_COPY_PAIRS = [(0, 1, 4, 2, 28, 19, 27), (1, 3, 4, 4, 34, 13, 27)]
+
+# Fields of the word before such an update, taken in turn on each bank: 0x15 and its complement 0xEA
+SECOND_COPY_FIELDS = (21, -22)
+
+
+def second_copy_updates(timing):
+    """(chip, antenna, index) of every update whose operand is its bank's second delayed result: the word was
+    updated three cycles earlier and not in the two cycles between. index counts the word's updates from 0."""
+    words = {}
+    for cycle, _, _, chip, antenna in timing.grants:
+        words[6 * antenna + chip % 6, cycle] = chip, antenna
+    result = []
+    for cycle, _, u, chip, antenna in timing.grants:
+        bank = 6 * antenna + chip % 6
+        between = [words.get((bank, cycle - step)) for step in (1, 2)]
+        if words.get((bank, cycle - 3)) == (chip, antenna) and (chip, antenna) not in between:
+            result.append((chip, antenna, timing.order(chip, antenna).index(u)))
+    return result
+
+
+def operand_flipped(west, order, chip, antenna, index, mask):
+    """A word after the updates of order, with the operand of update index inverted under mask."""
+    fields = unpack_fields(west)
+    for position, u in enumerate(order):
+        if position == index:
+            fields = unpack_fields(pack_fields(fields) ^ mask)
+        contribution = u.words[antenna][chip - u.first_chip]
+        fields = [saturate(value - c) for value, c in zip(fields, contribution)]
+    return pack_fields(fields)
+
+
+def second_copy(revision="base"):
+    """Updates of one word by two lanes three cycles apart, with no write of it between, on every bank. The word
+    before each such update takes two complementary values in turn, so that every bit of each bank's second delayed
+    result is seen as 0 and as 1 at the east port."""
+    S = 256
+
+    def build(west):
+        case = Case("second_copy", 1515, S, revision)
+        align = case.start()
+        rng = random.Random(1516)
+        for slot, first_user, first_delay, second_user, second_delay, phase, gap in SECOND_COPY_PAIRS:
+            jobs = [random_job(rng, user, slot % 2, scale=0.5, delay=delay)
+                    for user, delay in ((first_user, first_delay), (second_user, second_delay))]
+            for job in jobs:
+                case.embed(job, slot, S)
+            last = case.send(jobs[0], case.job_cycle(align, (slot + 1) * S + 40, phase))
+            case.send(jobs[1], last + gap)
+        end = align + CYCLES_PER_CHIP * (4 * S + 40)
+
+        def value(chip, antenna):
+            sample = case.sample(chip, antenna, 6)
+            return west.get((chip, antenna), sample)
+
+        case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, value)
+        case.read(end - 200, USERSLOTS)
+        case.read(end - 100, DROPPED_WORDS)
+        case.icu.placement = Placement(revision)
+        case.solve(end)
+        return case
+
+    # west words from the word wanted before each update, plus the contributions applied ahead of it
+    case = build({})
+    timing = case.icu.placement.timings[3][0]
+    updates = sorted(second_copy_updates(timing), key=lambda update: (6 * update[1] + update[0] % 6, update[0]))
+    west = {}
+    turns = {}
+    for chip, antenna, index in updates:
+        order = timing.order(chip, antenna)
+        bank = 6 * antenna + chip % 6
+        before = [SECOND_COPY_FIELDS[turns.get(bank, 0) % 2]] * 4
+        turns[bank] = turns.get(bank, 0) + 1
+        for u in order[:index]:
+            before = [b + c for b, c in zip(before, u.words[antenna][chip - u.first_chip])]
+        if not all(-128 <= b <= 127 for b in before):
+            raise ValueError(f"second_copy: no west word for chip {chip} antenna {antenna}")
+        west[chip, antenna] = pack_fields(before)
+
+    case = build(west)
+    timing = case.icu.placement.timings[3][0]
+    if sorted(second_copy_updates(timing)) != sorted(updates):
+        raise ValueError("second_copy: the west words moved the updates")
+
+    # every bit of every bank's second delayed result must show at the east port as 0 and as 1
+    epoch = case.icu.epochs[0]
+    east = {(entry["chip"], entry["antenna"]): entry for entry in case.east}
+    seen = {}
+    for chip, antenna, index in updates:
+        order = timing.order(chip, antenna)
+        entry = east[chip, antenna]
+        value = ordered_value(epoch.buffer[chip, antenna], order, chip, antenna)
+        assert entry["low"] == entry["high"] == value and entry["alt"] is None, (chip, antenna)
+        before = ordered_value(epoch.buffer[chip, antenna], order[:index], chip, antenna)
+        for bit in range(32):
+            flipped = operand_flipped(epoch.buffer[chip, antenna], order, chip, antenna, index, 1 << bit)
+            if flipped != value:
+                seen.setdefault(6 * antenna + chip % 6, set()).add((bit, before >> bit & 1))
+    missing = [bank for bank in range(12) if len(seen.get(bank, ())) != 64]
+    assert not missing, f"second_copy: banks {missing} do not show every bit of the second delayed result"
+    return case
+
+
+def length_hold(revision="base"):
+    """SLOT_LENGTH kept through reads of it while the unit is disabled, each after a write of another core register
+    with a legal slot length in its data, and then used by the next alignment."""
+    S = 300
+    case = Case("length_hold", 1616, S, revision)
+    cycle = 20
+
+    def step(gap=60):
+        nonlocal cycle
+        cycle += gap
+        return cycle
+
+    case.read(step(), SLOT_LENGTH)
+    case.write(step(), SLOT_LENGTH, S)
+    case.read(step(), SLOT_LENGTH)
+
+    # a read-only register, the counter clear, and CTRL with byte 1 alone, which leaves ENABLE as it is
+    for addr, data, strobe in ((STATUS, 500, 0xF), (COUNTER_CLEAR, SLOT_LENGTH_MAX, 0xF), (CTRL, 0x400, 0x2)):
+        case.write(step(), addr, data, strobe=strobe)
+        for _ in range(3):
+            case.read(step(), SLOT_LENGTH)
+    case.read(step(), CTRL)
+
+    enable = step()
+    case.write(enable, CTRL, 1)
+    align = enable + 200
+    case.read(align + 100, SLOT_LENGTH)
+    end = align + CYCLES_PER_CHIP * (3 * S + 8)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 20))
+    case.read(end - 300, SLOT_COUNT)
+    case.read(end - 200, INPUT_ERRORS)
+    case.read(end - 100, SLOT_LENGTH)
+    case.solve(end)
+    lengths = [a.low for a in case.ops if isinstance(a, Access) and not a.write and a.addr == SLOT_LENGTH]
+    assert lengths == [SLOT_LENGTH_RESET] + [S] * 12, lengths
+    return case
+
+
 # ECO A runs
 
 # In the base revision a bank goes to the lowest requesting lane. Aging changes the winner only where a higher
@@ -1698,13 +1847,16 @@ def eco_b_reset(revision="eco_ab"):
 
 RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
         registers, long_slot]
+EXTRA_RUNS = [second_copy, length_hold]
 ECO_A_RUNS = [eco_a_starve, eco_a_io, eco_a_clear]
 ECO_B_RUNS = [eco_b_status, eco_b_reset]
 
 
 def revision_runs(revision):
     """Runs of a revision: the base runs, whose register expectations follow the revision's map, and its own."""
-    return RUNS + (ECO_A_RUNS if revision != "base" else []) + (ECO_B_RUNS if revision == "eco_ab" else [])
+    if revision == "base":
+        return RUNS + EXTRA_RUNS
+    return RUNS + ECO_A_RUNS + (ECO_B_RUNS if revision == "eco_ab" else [])
 
 
 def main(argv=None):

@@ -10,6 +10,13 @@ synth = "build/icu/synth/icu.v"
 def = "build/icu/final/icu.def"
 gds = "build/icu/final/icu.gds"
 
+# Updates that take their operand from a bank's second delayed result, on every
+# bank, and SLOT_LENGTH kept through reads that follow writes of other registers.
+[[extra_bench]]
+top = "icu_tb"
+files = ["tb/icu_tb.sv"]
+plusargs = ["+test=second_copy", "+test=length_hold"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
