@@ -91,12 +91,16 @@ export POST_CTS_TCL = $(ICU_FLOW)/post_cts.tcl
 export ICU_BANK_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13g2_buf_2 0.05
 # aclk ahead of clk at the port registers after the tree, on estimated wires.
-# With the gated tree, routing moved the clk port registers 0.035 ns earlier
-# against the aclk ones (aclk 0.147 ns ahead after the tree, 0.112 ns routed,
-# in the first layout of release 1.1). The last alignment cell leaves up to
-# 0.05 ns above this lead, so the routed gap should fall within 25 ps of zero.
+# Routing has moved aclk 35 to 131 ps later against that estimate, so the
+# routed layout is aligned again to within ICU_ALIGN_ROUTED_PS on its own
+# extraction (flow/align_routed.tcl), which trims this coarse start.
 export ICU_ALIGN_LEAD = 0.01
+export ICU_ALIGN_ROUTED_PS = 40
 export HOLD_SLACK_MARGIN = 0.1
+
+# Hold aimed at on the scan chain inputs in shift, on top of the margin
+# (flow/shift_hold.tcl)
+export ICU_SCAN_IN_HOLD = 0.5
 export SKIP_PIN_SWAP = 1
 
 # Fill cells alone after routing, since decap cells break the deck's rule M1.b.

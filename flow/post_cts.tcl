@@ -23,6 +23,26 @@ if {[llength $delay_cells] == 0} {
   error "post cts: no bank clock buffers"
 }
 
+# clk port registers later
+#
+# Port budgets count from the mean clock arrival over all registers, and
+# sign-off holds every port register within 0.5 ns of that mean. The banks'
+# offset lifts the mean about 0.35 ns above the other flops, and on the gated
+# tree the earliest port register came out 0.51 ns before it. A buffer in
+# front of the clk port registers of each leaf moves them all about 0.1 ns
+# later; the port budgets follow, since they count from the mean.
+set lifted 0
+set by_leaf [dict create]
+foreach pin [icu_port_register_clock_pins clk] {
+  dict lappend by_leaf [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {leaf pins} $by_leaf {
+  lappend delay_cells [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+    -buffer_name port_clock_lift -net_name port_clock_lifted]
+  incr lifted [llength $pins]
+}
+puts "port registers: $lifted clk port registers behind [dict size $by_leaf] buffers"
+
 # aclk beside clk
 #
 # Every path between the two clocks is timed as synchronous, but aclk has a

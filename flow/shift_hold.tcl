@@ -51,6 +51,14 @@ foreach port [get_ports scan_in*] {
     puts "shift hold: [get_full_name $port] delayed at [get_full_name $pin]"
   }
 }
+# A chain input's hold rests on the absolute clock arrival at its first flop
+# against the mean arrival at the clk registers, which moves by tenths of a
+# ns between these estimated wires and sign-off's extraction: a chain that
+# started on a gated aclk flop, repaired to the margin here, missed hold by
+# 0.20 to 0.24 ns at sign-off. The repair therefore takes the chain inputs
+# ICU_SCAN_IN_HOLD earlier for hold; shift has 40 ns for setup.
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -min [expr {-$::env(ICU_SCAN_IN_HOLD)}] [get_ports scan_in*]
 estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
