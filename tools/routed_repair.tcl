@@ -5,6 +5,7 @@
 # margin. The router's own repair times the extracted layout, inserts the
 # delay cells, routes them, extracts again and undoes a round that makes
 # anything worse. Setup already has about 1 ns in hand, so it only keeps it.
+source $::env(ICU_FLOW)/align_routed.tcl
 source $::env(ICU_FLOW)/routed_limits.tcl
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
