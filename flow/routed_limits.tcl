@@ -54,3 +54,18 @@ if {$limited == 0} {
 }
 puts "routed limits: $limited outputs at most [expr {100 - $::env(CAP_MARGIN)}]% of their load limit"
 puts [format "routed limits: slew at most %.3f ns" [expr {$cell_slew * (1 - $::env(SLEW_MARGIN) / 100.0)}]]
+
+# Slew and load repaired on the extracted wires against these limits, with
+# the changed nets routed again. The router's own routed repair judges the
+# library's limits alone and left a buffer at 266.6 fF against 255 here.
+proc icu_repair_routed_limits {} {
+  set spef $::env(RESULTS_DIR)/5_limits.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+  global_route -start_incremental
+  repair_design -slew_margin 0 -cap_margin 0 -match_cell_footprint
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+}
