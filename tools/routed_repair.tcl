@@ -7,6 +7,7 @@
 # anything worse. Setup already has about 1 ns in hand, so it only keeps it.
 source $::env(ICU_FLOW)/align_routed.tcl
 source $::env(ICU_FLOW)/routed_limits.tcl
+icu_repair_routed_limits
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args -skip_pin_swap -hold_args -skip_pin_swap
