@@ -11,3 +11,6 @@ icu_repair_routed_limits
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args -skip_pin_swap -hold_args -skip_pin_swap
+
+# Nets that the timing repair rerouted may pass the margined limits again
+icu_repair_routed_limits
