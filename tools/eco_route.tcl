@@ -27,6 +27,7 @@ source $::env(ICU_FLOW)/routed_limits.tcl
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -repair_args {-skip_pin_swap -skip_last_gasp} -hold_args -skip_pin_swap
+icu_repair_routed_limits
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
