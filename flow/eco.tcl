@@ -468,7 +468,9 @@ set place $::place
 
 # Clock leaves: nets whose loads are all flop clock pins, driven by the tree
 # from the clk port through buffers and inverters alone, so never under a
-# clock gate or a bank's delayed root, with room under the fanout limit
+# clock gate or a bank's delayed root, with room under the fanout limit. The
+# port registers' leaves are left out too: their own buffer puts them at the
+# top of the nominal band, and flops added there arrived a few fs past it.
 proc eco_clock_path_free {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -479,7 +481,8 @@ proc eco_clock_path_free {net} {
       return 0
     }
     set cell [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] || [string match *clock_root* [$cell getName]]} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] || [string match *clock_root* [$cell getName]] ||
+        [string match port_clock_lift* [$cell getName]]} {
       return 0
     }
     set net [[$cell findITerm A] getNet]
