@@ -388,45 +388,54 @@ lanes and the far banks instead.
 Planned size
 ~~~~~~~~~~~~
 
-The requirements estimate about 32,000 placed cells. The routed layout of run
-``signoff-05`` holds 46,114 at three lanes, fill and the 15 SRAMs aside, and
-about 46,000 is the planned size at three lanes from now on. The logic figure
-is from the synthesis report of that run, and we counted the other parts in
-its routed DEF by cell and instance name.
+The requirements estimate about 32,000 placed cells. Release 1.0 placed
+46,114 at three lanes, fill and the 15 SRAMs aside. Release 1.1 shares the
+SRAMs' tie cells and gates the banks, and its base places 44,697, against a
+plan of at most 43,500. The table counts the routed DEFs of both releases by
+kind (``scripts/cell_kinds.py``, which tells the kinds by master and by the
+names that the layout steps give the cells they add).
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Cells
-     - Counted as
-   * - Logic after synthesis
-     - 32,595
-     - 32,610 cells less the 15 SRAMs
+   * - Kind
+     - Release 1.0
+     - Release 1.1
+   * - Logic from synthesis, clock gates included
+     - 30,691
+     - 31,032
    * - Tie cells
      - 4,566
-     - ``sg13g2_tiehi`` and ``sg13g2_tielo``
-   * - Clock tree and hold buffers
-     - 4,561
-     - 2,035 cells that drive clock nets and 2,526 named ``hold``
-   * - Buffers and repair, net
-     - 4,392
-     - 6,307 buffers, inverters and delay cells and 64 antenna diodes added,
-       less 1,979 synthesized buffers, inverters and ties removed
+     - 1,295
+   * - Clock tree, bank offset, ``aclk`` alignment and port-register buffers
+     - 2,035
+     - 2,413
+   * - Hold cells
+     - 2,532
+     - 3,175
+   * - Buffers of the other repairs and antenna diodes
+     - 6,290
+     - 6,782
    * - Placed cells
      - 46,114
-     -
+     - 44,697
 
-The tie cells are not where we expected them. Every flip-flop of the kit has
-a reset pin, and the 6,224 flip-flops without a reset tie theirs, but those
-pins share 823 tie cells, up to eight each. Most tie cells, 3,741 of them,
-hold the SRAMs' tied pins (BIST inputs, bit masks and unused port controls)
-one pin each, because the layout tool's repair after global placement splits
-the shared cells again (3,342 added, by its log). The last two drive the two
-AXI response bits that are always 0. The clock tree is 1,990 cells from tree
-synthesis, 36 bank offset delays and 9 ``aclk`` alignment cells. The hold
-buffers come from four repairs: 1,031 after the tree, 67 on shift paths, 963
-after global routing and 465 on the routed layout.
+Every flip-flop of the kit has a reset pin, and the 6,224 flip-flops without
+a reset tie theirs, but those pins share about 820 tie cells, up to eight
+each. In release 1.0 the layout tool's repair after global placement gave
+each of the 3,741 tied SRAM pins (BIST inputs, bit masks and unused port
+controls) a tie cell of its own. Release 1.1 groups them by the pin's
+position, eight neighbours of one kind to a tie cell just outside the
+macro, 477 tie cells in all, and keeps those nets whole (``ties-01``).
+
+The plan of 43,500 took 46,114 less about 3,200 tie cells plus about 100
+gates. The ties came out as planned (3,271 fewer), but the gated tree and the
+new margins added cells elsewhere: 378 in the clock tree (the trees below 130
+gates and 33 buffers in front of the port registers), 643 hold cells (1,187
+after the tree against 1,031, 128 on the shift paths against 67, 1,260 after
+global routing against 963) and 492 repair buffers, most from the 15% slew
+and load margins. The block is 1,197 cells over that plan and 1,417 under
+release 1.0.
 
 Power grid
 ----------
@@ -506,8 +515,16 @@ between the clocks (0.58 ns for setup, 0.35 ns for hold), so hold repair
 leaves at least that margin on the crossings. Inside the block, delay cells on the ``aclk``
 root bring the ``aclk`` port registers to the mean arrival of the ``clk``
 ones, within 100 ps on the routed layout. They are placed after the tree on
-estimated wires, where ``aclk`` is left 0.11 ns ahead, because the real wires
-favour the long ``clk`` tree by about that much.
+estimated wires, and the routed layout is aligned again on its own
+extraction to within 40 ps, by taking out the quickest alignment cell or
+adding a buffer, because the routed gap moved 35 to 131 ps from the estimate
+on the gated tree.
+
+Port budgets count from the mean clock arrival over all ``clk`` registers,
+and the banks' offset lifts that mean about 0.35 ns above the other flops.
+So one buffer goes in front of the ``clk`` port registers of each leaf, which
+moves them about 0.1 ns later and keeps each within 0.5 ns of the mean (0.41
+ns at the slow corner in release 1.1).
 
 Clock gating
 ------------
@@ -801,7 +818,10 @@ Gates are placed beside their fan-in with every existing cell locked. The
 leaves with room under the fanout limit lie 60 to 450 um from the added logic,
 and a long clock wire to a flip-flop broke the clock slew limit, so each new
 flip-flop is placed among the sinks of the nearest such leaf instead, and its
-data wires take the distance. The changed nets are routed again from the
-present wires, and the routed repair aims at 1 ns of setup, because sign-off's
-extraction reads about 10% more on the long lane to bank paths than the
-flow's. Each revision may move, resize or remove at most 200 existing cells.
+data wires take the distance. The leaves of the port registers are not
+taken, since their own buffer puts them at the top of the nominal band. The
+changed nets are routed again from the present wires, and the routed repair
+aims at 0.9 ns of setup, because sign-off times the slow corner with 12% more
+wire capacitance than the flow's extraction, which cost the long lane to
+bank paths up to 6.9% of their arrival (``correlation-01``). Each revision
+may move, resize or remove at most 200 existing cells.

@@ -1,16 +1,18 @@
-# The kit's extra DRC rules (wells from NW.a on, latch-up) on the base
+# The kit's extra DRC rules (wells from NW.a on, latch-up) on a handed-off
 # layout, run once on their own with --only drc, since they take hours on
 # this die. LAYOUT may name a copy of the final folder, so that the run can
-# go on while the build folder is rebuilt.
+# go on while the build folder is rebuilt, and SYNTH the revision's netlist
+# (build/icu/eco_ab/synth/icu.v for eco_ab).
 include = "signoff/icu.limits.toml"
 design = "design.json"
 patience = 40
 
 [vars]
 layout = "build/icu/final"
+synth = "build/icu/synth/icu.v"
 
 [files]
-synth = "build/icu/synth/icu.v"
+synth = "$synth"
 def = "$layout/icu.def"
 gds = "$layout/icu.gds"
 

@@ -117,6 +117,16 @@ the sign-off crossing check that followed are named in the commits that
 changed `rtl/`. Every further RTL change names the report, review or failing
 test that calls for it.
 
+For release 1.1 the RTL changed again, for the power table of release 1.0:
+the `power` check's instance table of a clean `make signoff` put 21.3 of the
+52.0 mW in the flip-flops, mostly at their clock pins, and 12.4 mW in the
+clock tree, with only the lanes gated. A bank flip-flop took 5.11 uW against
+1.18 uW for a gated lane flip-flop. The banks' data registers and the
+load-enabled groups of the other units now sit behind clock gates
+(specification, Clock gating; review rows R11-1 to R11-4), and the job
+receiver's capture registers became one register per memory so that the RTL
+equivalence check can model them.
+
 ## Using it
 
 `make ci` is the test command; `.ci/run` calls it. It runs the model's
