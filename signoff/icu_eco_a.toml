@@ -47,6 +47,14 @@ plusargs = [
   "+test=eco_a_clear +cases=build/icu/eco_a/src/tests/cases",
 ]
 
+# The base's two extra runs on this revision's bench. Their vectors hold here
+# too: at three lanes no lane is aged, and they touch no register that the
+# ECOs add.
+[[extra_bench]]
+top = "icu_tb"
+files = ["build/icu/eco_a/src/tb/icu_tb.sv"]
+plusargs = ["+test=second_copy", "+test=length_hold"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
