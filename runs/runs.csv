@@ -26,3 +26,12 @@ signoff-07-eco_ab,2026-12-20,cc1a8c7,signoff,0.794,0.000,0.083,0,0,,46335,SIGNOF
 release-1.0-base,2026-12-20,cc1a8c7,release,1.121,0.000,0.084,0,0,,46114,signoff --release: SIGNOFF PASS 30 checks in 15 min 33 s
 release-1.0-eco_a,2026-12-20,cc1a8c7,release,0.794,0.000,0.084,0,0,,46264,signoff --release: SIGNOFF PASS 31 checks in 17 min 50 s
 release-1.0-eco_ab,2026-12-20,cc1a8c7,release,0.794,0.000,0.083,0,0,,46335,signoff --release: SIGNOFF PASS 31 checks in 18 min 24 s
+ties-01,2026-12-20,723e129,place,,,,949,,,41818,1.0 RTL at placement: tie cells 4569 (1.0 grouping) 4565 (grouped by pin position with the repair on them) 1301 (grouped and kept whole); overflow 949 / 86 / 8 tracks; placed cells 41818 / 41804 / 38540
+signoff-08,2026-12-20,0e75a61,signoff,1.079,0.000,0.094,,0,,44697,seven layouts of the gated base; failures in turn: bench bound into the design; rtl memory; slew 2.664 ns and SRAM load 65.9 fF; shift hold -0.24 ns at a gated aclk chain head; port skew 0.510 ns; gate loads 312.9 fF; last layout every check but record passing; power 34.50 to 34.77 mW
+correlation-01,2026-12-20,cc1a8c7,analysis,,,,,,,,flow routed slack against sign-off on the ten worst endpoints of base and eco_a of release 1.0: gap up to 0.65 ns from sign-off's 12% slow-corner capacitance; derates not lost; ECO repair margin 0.9 ns
+sustained-03-lanes3,2026-12-20,38ba42c,sim,,,,,,,,LANES=3 gated RTL; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 88.9%
+sustained-03-lanes4,2026-12-20,38ba42c,sim,,,,,,,,LANES=4 gated RTL; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 100.0%
+sustained-03-lanes5,2026-12-20,38ba42c,sim,,,,,,,,LANES=5 gated RTL; S=256 workload users_per_slot 16 latency_error_cycles 0; S=2560 sustained users_per_slot 16 latency_error_cycles 0 lane use 80.0%
+signoff-09-base,2026-12-20,38ba42c,signoff,1.079,0.000,0.094,353,0,,44697,make signoff from a clean checkout: SIGNOFF PASS on the gated base with every own check; power 34.77 mW (goal 42.0); 56 min 44 s for the three revisions
+signoff-09-eco_a,2026-12-20,38ba42c,signoff,1.065,0.000,0.094,,0,,44843,SIGNOFF PASS on eco_a with every own check; 146 cells added 11 resized 4 moved 0 removed (disturbance 15); 639 nets rerouted; power 34.84 mW
+signoff-09-eco_ab,2026-12-20,38ba42c,signoff,0.963,0.000,0.094,,0,,44921,SIGNOFF PASS on eco_ab with every own check; 78 cells added 6 resized 0 moved 0 removed (disturbance 6); 297 nets rerouted; power 34.88 mW; eco-bench and eco-sustained pass
