@@ -127,12 +127,48 @@ clock tree are those of the base. For the chip top the differences are:
      - ``constraints/icu_pin_order.csv``
      - the same, checked by ``make handoff``
    * - Port timing in the views
-     - worst setup 2.381 ns (``job_data[16]``), worst hold 0.318 ns
-       (``s_axi_awaddr[5]``), slow corner with the SPEF
-     - the same ports within 4 ps; single ports moved by up to 0.12 ns
-       (``in_data[14]``, 0.12 ns less setup slack) where the ECOs' repairs
-       and rerouting touched their paths
+     - worst setup 1.958 ns (``job_data[19]``), worst hold 0.263 ns
+       (``in_slot_start``), slow corner with the SPEF
+     - worst setup 1.964 ns (``job_data[19]``), worst hold 0.322 ns
+       (``s_axi_rready``), where the ECOs' repairs and rerouting touched the
+       paths
 
 The port figures are those that ``make handoff`` measured with the project's
-constraints in each folder's ``checks``, on the views of run ``signoff-07``.
+constraints in each folder's ``checks``, on the views of release 1.1 (run
+``signoff-09``).
 
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of the banks and of every other group of
+registers that holds its value in most cycles (specification, Clock gating),
+and shares the SRAMs' tie cells. For the chip top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Power on the workload (base, typical corner)
+     - 52.0 mW
+     - 34.8 mW
+   * - Pins, pin order, outline, macros, supply straps
+     - as above
+     - unchanged; ``make handoff`` checks the pin order
+   * - ``clk`` arrival at the port registers, slow corner (mean)
+     - 2.80 ns
+     - 3.42 ns, with a tree that now balances the gated branches and a buffer in front of the port registers
+   * - Port timing in the views (base)
+     - worst setup 2.381 ns, worst hold 0.318 ns
+     - worst setup 1.958 ns (``job_data[19]``), worst hold 0.263 ns
+       (``in_slot_start``)
+   * - Test
+     - ``scan_en`` shifts every chain
+     - ``scan_en`` also opens every clock gate, so shift still clocks every
+       flip-flop
+
+The Liberty views of release 1.1 must replace those of 1.0: the clock now
+reaches the port registers later, through gates and the buffers in front of
+the port registers, and every port's timing arc moves with it. Nothing
+changes at the pins.

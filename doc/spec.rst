@@ -16,8 +16,9 @@ integration notes are in ``integration.rst``.
 
 The block is one flat level, ``icu``, in IHP SG13G2, at 107.52 MHz.
 
-The base revision is signed off, and its RTL and scripts are frozen. Two
-revisions follow it. ``eco_a`` adds aging to the bank arbitration (ECO A), and
+The base revision is signed off, and its RTL and scripts are frozen for each
+release; release 1.1 changed them once more, for clock gating throughout and
+shared SRAM tie cells. Two revisions follow the base. ``eco_a`` adds aging to the bank arbitration (ECO A), and
 ``eco_ab`` adds the late-cancel status register to ``eco_a`` (ECO B). Each is
 built from the routed database of the revision before it. Its RTL and
 testbench change is a patch (``eco/eco_a.patch``, then ``eco/eco_b.patch``)
