@@ -35,3 +35,6 @@ sustained-03-lanes5,2026-12-20,38ba42c,sim,,,,,,,,LANES=5 gated RTL; S=256 workl
 signoff-09-base,2026-12-20,38ba42c,signoff,1.079,0.000,0.094,353,0,,44697,make signoff from a clean checkout: SIGNOFF PASS on the gated base with every own check; power 34.77 mW (goal 42.0); 56 min 44 s for the three revisions
 signoff-09-eco_a,2026-12-20,38ba42c,signoff,1.065,0.000,0.094,,0,,44843,SIGNOFF PASS on eco_a with every own check; 146 cells added 11 resized 4 moved 0 removed (disturbance 15); 639 nets rerouted; power 34.84 mW
 signoff-09-eco_ab,2026-12-20,38ba42c,signoff,0.963,0.000,0.094,,0,,44921,SIGNOFF PASS on eco_ab with every own check; 78 cells added 6 resized 0 moved 0 removed (disturbance 6); 297 nets rerouted; power 34.88 mW; eco-bench and eco-sustained pass
+release-1.1-base,2026-12-20,38ba42c,release,1.079,0.000,0.094,,0,,44697,signoff --release: SIGNOFF PASS 30 checks in 16 min 11 s; power 34.77 mW
+release-1.1-eco_a,2026-12-20,38ba42c,release,1.065,0.000,0.094,,0,,44843,signoff --release: SIGNOFF PASS 31 checks in 15 min 32 s; power 34.84 mW
+release-1.1-eco_ab,2026-12-20,38ba42c,release,0.963,0.000,0.094,,0,,44921,signoff --release: SIGNOFF PASS 31 checks in 16 min 0 s; power 34.88 mW

@@ -11,46 +11,48 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of run `signoff-05`: the antenna-0 banks
-along the north edge, the antenna-1 banks along the south edge, the logic and
-its wiring in the spine between them, the west and east stream pins at the
-ends and the other pins at the top.
+The picture is the routed base block of release 1.1 (run `signoff-09`): the
+antenna-0 banks along the north edge, the antenna-1 banks along the south
+edge, the logic and its wiring in the spine between them, the west and east
+stream pins at the ends and the other pins at the top.
 
 ## Status
 
-Three revisions are built from one checkout. The base is the frozen design.
-`eco_a` adds request aging in the bank arbitration (a lane refused four
-cycles in a row wins over lanes that are not aged) and `eco_ab` adds the
-late-cancel register at 0x028; each is a patch of the previous revision's RTL
-(`eco/`) and a scripted change of its routed database (`flow/eco.tcl`).
+Three revisions are built from one checkout. The base is the design of
+release 1.1, with clock gating throughout. `eco_a` adds request aging in the
+bank arbitration (a lane refused four cycles in a row wins over lanes that
+are not aged) and `eco_ab` adds the late-cancel register at 0x028; each is a
+patch of the previous revision's RTL (`eco/`) and a scripted change of its
+routed database (`flow/eco.tcl`).
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS on the layout rebuilt from a clean checkout, every own check passing | `signoff-06` (`e31cc04`), again in `signoff-07` (`cc1a8c7`) |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 23 cells disturbed | `signoff-07` (`cc1a8c7`), `eco-a` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no cell disturbed | `signoff-07` (`cc1a8c7`), `eco-ab` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `signoff-09` (`38ba42c`) |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 15 cells disturbed | `signoff-09` (`38ba42c`), `eco-11` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 6 cells disturbed | `signoff-09` (`38ba42c`), `eco-11` |
 
-All three come from one `make signoff` of a clean checkout of `cc1a8c7`
-(`runs/signoff-07.rst`). `signoff/pending` is empty. The figures below come
-from that run unless another is named; the base layout has not changed since
-`e31cc04`, and later commits change documents and records only.
+All three come from one `make signoff` of a clean checkout of `38ba42c`
+(`runs/signoff-09.rst`). One item stands open in `tb/pending`: the base
+places 44,697 cells against the plan's 43,500 (specification, Planned size).
+The figures below come from that run unless another is named; later commits
+change documents and records only.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.121 ns | +0.794 ns | +0.794 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.084 ns | +0.084 ns | +0.083 ns |
-| Slew, load, fanout; clock slew | Liberty and 8 | no miss; 63 ps | no miss; 63 ps | no miss; 63 ps |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.079 ns | +1.065 ns | +0.963 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.094 ns | +0.094 ns | +0.094 ns |
+| Slew, load, fanout; clock slew | Liberty and 8 | no miss; 102 ps | no miss; 102 ps | no miss; 105 ps |
+| Power at the workload (locked goal) | at most 42.0 mW | 34.77 mW | 34.84 mW | 34.88 mW |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -27.7 ps slow, -11.2 ps fast | -28.0 ps, -11.3 ps | -25.8 ps, -10.4 ps |
-| Placed cells | about 32,000 as first estimated, about 46,000 at 3 lanes as corrected | 46,114, fill and macros aside | 46,264 | 46,335 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -28.1 ps slow, -49.4 ps fast | -27.5 ps, -49.1 ps | -30.4 ps, -50.3 ps |
+| Placed cells, fill and SRAMs aside | at most 43,500 (release 1.1 plan) | **44,697, open** | 44,843 | 44,921 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 23 | 0 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 15 | 6 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
-| Power at the workload | not specified | 52.0 mW | 52.1 mW | 52.1 mW |
-| Static IR drop | 2% per rail | 0.104% VDD, 0.168% VSS | 0.104%, 0.170% | 0.104%, 0.170% |
+| Static IR drop | 2% per rail | 0.075% VDD, 0.089% VSS | 0.075%, 0.089% | 0.075%, 0.089% |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers, once, in 1 h 36 min (`drc-extra-01`) | not run | not run |
+| DRC, the kit's extra rules (862 rules) | clean | running on the release GDS (`drc-extra-02`) | not run | running on the release GDS (`drc-extra-03`) |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -58,49 +60,70 @@ revisions).
 
 LANES is 3. The first synthesis gave 32,894 cells at three lanes and 40,844
 at four, and three lanes come nearest the first estimate of 32,000 placed
-cells. The specification now plans about 46,000 at three lanes (Floorplan,
-Planned size), because a lane synthesizes to about 5,900 cells against the
-4,500 planned and the layout adds about 4,600 tie cells (most on tied SRAM
-pins), 4,600 clock tree and hold cells and 4,400 buffers. The sustained runs
-show 16 users per slot at three lanes with 11% of lane time to spare.
+cells. Release 1.0 placed 46,114 at three lanes, because a lane synthesizes
+to about 5,900 cells against the 4,500 planned and the layout added about
+4,600 tie cells, 4,600 clock tree and hold cells and 6,300 buffers. Release
+1.1 shares the SRAMs' tie cells (3,271 fewer), but its gated tree, hold
+repairs and wider margins add 1,513, so the base places 44,697, over the plan
+of 43,500 that the tie saving alone was to give (specification, Planned size).
+The sustained runs show 16 users per slot at three lanes with 11% of lane
+time to spare.
 
 ECO A changes a winner only at five lanes, so its runs also go at five lanes
 (`make eco-bench`); the sign-off command counts them for coverage and mutants
 as extra benches but leaves them out of a release, so that target is the
-project's own check of them.
+project's own check of them. The same holds for the two extra runs of the
+base (`second_copy`, `length_hold`), which answer two mutants that the twelve
+runs of the bench let survive (`tb/README.rst`).
 
 Not checked by any run: the density rules, since the block carries no metal
-fill; the kit's extra DRC rules on the two ECO layouts; the drop with the
-chip top's real supply grid, since the block is fed over every TopMetal1
-strap. The SRAMs are the kit's black boxes in LVS.
+fill; the drop with the chip top's real supply grid, since the block is fed
+over every TopMetal1 strap. The SRAMs are the kit's black boxes in LVS.
+
+## Release 1.1
+
+Release 1.1 is commit `38ba42c`: clock gating throughout and shared SRAM tie
+cells, with both ECOs rebuilt on the new base by the same patches and
+scripts. One `make signoff` of a clean checkout built and signed off all
+three revisions (`runs/signoff-09.rst`, 56 min 44 s on 8 threads), and then
+`signoff run --release` ran on each configuration in the same build folder
+(`runs/release-1.1.rst`):
+
+| Revision | Configuration | Release run | Setup, hold | Power (goal 42.0 mW) | Disturbance | Views |
+|---|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.079 ns, +0.094 ns | 34.77 mW | | `build/icu/handoff/base` |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +1.065 ns, +0.094 ns | 34.84 mW | 15 of 200 | not handed off |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checksB | +0.963 ns, +0.094 ns | 34.88 mW | 6 of 200 | `build/icu/handoff/eco_ab` |
+
+Against release 1.0 the base takes 34.77 mW on the workload against 52.00
+(flip-flops 8.02 against 21.32 mW, clock tree 8.81 against 12.79 mW), a bank
+flip-flop's clock pin switches at 17.7% of the clock's rate against 100%, and
+the base places 44,697 cells against 46,114. The plan of at most 43,500
+placed cells is missed by 1,197 and stands open (specification, Planned
+size). Pins, pin order, outline and macros are those of release 1.0;
+`doc/integration.rst` gives what changed for the chip top.
+
+Not run in the release, and why: the kit's extra DRC rules, which a release
+of over 10,000 cells leaves out, ran once on each handed-off GDS on their
+own (`drc-extra-02`, `drc-extra-03`; both still running at this commit); the ECO runs and the base's two extra runs, which are
+extra benches and which a release leaves out (judged by `make eco-bench` and
+`make eco-sustained` in `signoff-09`, and by the mutant checks); the density
+rules (no metal fill); the drop with the chip top's supply grid. The `rtl`
+check proves every compare point but 12 of the counters of discarded
+user-slots, which rest on 20,000 random cycles, as its note says.
+
+Release 1.0 stays buildable from its commit: `git checkout cc1a8c7` and
+`make signoff` rebuild it, and `make handoff` writes its views
+(`runs/signoff-07.rst`, `runs/release-1.0.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit `cc1a8c7`. One `make signoff` of a clean checkout built
 and signed off all three revisions (`runs/signoff-07.rst`), and then
 `signoff run --release` gave SIGNOFF PASS on each configuration in the same
-build folder (`runs/release-1.0.rst`):
-
-| Revision | Configuration | Release run | Setup, hold | Disturbance | Views |
-|---|---|---|---|---|---|
-| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.121 ns, +0.084 ns | | `build/icu/handoff/base` |
-| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +0.794 ns, +0.084 ns | 23 of 200 | not handed off |
-| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks | +0.794 ns, +0.083 ns | 0 of 200 | `build/icu/handoff/eco_ab` |
-
-The views come from `make handoff` on that build: GDS, LEF abstract,
-Liberty at the slow, typical and fast corners (each from a session of its
-own), final netlist, DEF, SPEF, the stand-alone SDC of each mode and the pin
-order, for the base and for `eco_ab`; `doc/integration.rst` says what differs
-between the two for the chip top.
-
-Not run in the release, and why: the kit's extra DRC rules, which a release
-of over 10,000 cells leaves out (run once on the base, no marker:
-`drc-extra-01`; not run on the ECO layouts); the ECO runs, which are extra
-benches and which a release leaves out (judged by `make eco-bench` and `make
-eco-sustained` in `signoff-07`); the density rules (no metal fill); the drop
-with the chip top's supply grid. The `rtl` check proves every compare point
-but 16 of the counters of discarded user-slots, which rest on 20,000 random
-cycles, as its note says.
+build folder (`runs/release-1.0.rst`): the base at +1.121 ns setup, +0.084 ns
+hold and 52.0 mW, `eco_a` and `eco_ab` at +0.794 ns and 52.1 mW, with 23 and
+0 cells disturbed.
 
 ## RTL freeze
 
@@ -135,7 +158,8 @@ mutants), the flow from RTL through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed design, the check of
 the floorplan, scan targets and pin order, the patched sources of both ECO
 revisions, their runs at 3 and 5 lanes, and the function sign-off of each
-(lock, design, bench), in about 6 minutes on 4 threads.
+(lock, design, bench), in about 6 minutes on 4 threads (6 min 16 s on
+`8770247`, with an empty HOME).
 
 `make signoff` rebuilds the base from a clean checkout to GDS, runs the
 project's own checks on it (`make own-checks`: scan shift through every
@@ -144,8 +168,9 @@ utilization, insertion delay and skew from the layout) and the whole sign-off;
 then builds `eco_a` on the base's routed database and `eco_ab` on `eco_a`'s,
 with the own checks and the whole sign-off of each (`signoff/icu_eco_a.toml`,
 `signoff/icu_eco_ab.toml`), and last the ECO runs and the sustained load of
-both revisions. It took 56 minutes on 8 threads (`signoff-07`), without the kit's
-extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone).
+both revisions. It took 56 min 44 s on 8 threads (`signoff-09`), without the
+kit's extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone, on a
+copy of a revision's final folder given as `-D layout=`).
 
 `make handoff` writes the views that chip integration takes (GDS, LEF,
 Liberty at three corners, netlist, DEF, SPEF, stand-alone SDC of each mode,
@@ -170,10 +195,10 @@ KLayout.
 | Folder | What |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file (the base, frozen) |
+| `rtl/` | SystemVerilog, one module per file (the base of release 1.1) |
 | `eco/` | the ECO patches, their added logic and how it joins the routed layout |
 | `model/` | bit-exact reference model and the vector generator |
-| `tb/`, `tests/` | top-level testbench, generated vectors, model tests |
+| `tb/`, `tests/` | top-level testbench and its checks, generated vectors, model tests, open items (`tb/pending`) |
 | `constraints/` | SDC of the functional and scan-shift modes |
 | `flow/` | floorplan generator and layout hooks |
 | `tools/` | synthesis script and the tool layer |
