@@ -93,7 +93,7 @@ three revisions (`runs/signoff-09.rst`, 56 min 44 s on 8 threads), and then
 |---|---|---|---|---|---|---|
 | base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.079 ns, +0.094 ns | 34.77 mW | | `build/icu/handoff/base` |
 | `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +1.065 ns, +0.094 ns | 34.84 mW | 15 of 200 | not handed off |
-| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checksB | +0.963 ns, +0.094 ns | 34.88 mW | 6 of 200 | `build/icu/handoff/eco_ab` |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks | +0.963 ns, +0.094 ns | 34.88 mW | 6 of 200 | `build/icu/handoff/eco_ab` |
 
 Against release 1.0 the base takes 34.77 mW on the workload against 52.00
 (flip-flops 8.02 against 21.32 mW, clock tree 8.81 against 12.79 mW), a bank
@@ -105,8 +105,9 @@ size). Pins, pin order, outline and macros are those of release 1.0;
 
 Not run in the release, and why: the kit's extra DRC rules, which a release
 of over 10,000 cells leaves out, ran once on each handed-off GDS on their
-own (`drc-extra-02`, `drc-extra-03`; both still running at this commit); the ECO runs and the base's two extra runs, which are
-extra benches and which a release leaves out (judged by `make eco-bench` and
+own (`drc-extra-02`, `drc-extra-03`; both still running at this commit);
+the ECO runs and the base's two extra runs, which are extra benches and
+which a release leaves out (judged by `make eco-bench` and
 `make eco-sustained` in `signoff-09`, and by the mutant checks); the density
 rules (no metal fill); the drop with the chip top's supply grid. The `rtl`
 check proves every compare point but 12 of the counters of discarded
