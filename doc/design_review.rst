@@ -400,9 +400,10 @@ requirements, the plan and the specification.
      - The specification states that the east port registers take the
        word, its antenna and its slot start only with ``send`` and are zero
        otherwise, as the RTL does.
-     - ``test=reset_core`` and ``test=west_gaps`` check that
-       ``out_slot_start`` is 0 whenever ``out_valid`` is low; the four-state
-       reset run checks that no output is unknown after reset
+     - The east-port check beside the bench (``tb/icu_east_idle.sv``) in
+       every run: ``out_slot_start`` 0 whenever ``out_valid`` is low, and
+       both known after reset; it stopped a run on a copy without the
+       qualification once a reset met that word (``tb/README.rst``)
 
 The reader also worked through, and found sound, bank forwarding against one
 or two earlier writes of the same row, a readout read, an input write, reset
