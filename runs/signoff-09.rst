@@ -143,6 +143,19 @@ flow's global route (before detailed routing) and wire length sign-off's.
      - 11, 4, 0
      - 6, 0, 0
 
+Where the added cells went
+--------------------------
+
+The base places 1,417 cells fewer than release 1.0, but 1,197 more than the
+plan of 43,500, which counted the tie saving alone. By the first endpoint
+that each hold cell's chain reaches in the routed DEF, release 1.1 has 955
+hold cells on scan inputs (811 in 1.0: the chain inputs are now repaired for
+0.5 ns more hold, and the gated flops' scan paths see the gates' skew), 580
+on data inputs of other flops (403), 485 on bank flops (438), 381 on SRAM
+inputs (281) and 228 on port registers (155, which sit 0.1 ns later behind
+their own buffer). The rest feed logic. No further attempt was made to bring
+the count to the plan.
+
 Bank offset and skew
 --------------------
 
