@@ -38,3 +38,4 @@ signoff-09-eco_ab,2026-12-20,38ba42c,signoff,0.963,0.000,0.094,,0,,44921,SIGNOFF
 release-1.1-base,2026-12-20,38ba42c,release,1.079,0.000,0.094,,0,,44697,signoff --release: SIGNOFF PASS 30 checks in 16 min 11 s; power 34.77 mW
 release-1.1-eco_a,2026-12-20,38ba42c,release,1.065,0.000,0.094,,0,,44843,signoff --release: SIGNOFF PASS 31 checks in 15 min 32 s; power 34.84 mW
 release-1.1-eco_ab,2026-12-20,38ba42c,release,0.963,0.000,0.094,,0,,44921,signoff --release: SIGNOFF PASS 31 checks in 16 min 0 s; power 34.88 mW
+drc-extra-02,2026-12-20,38ba42c,drc,,,,,0,,44697,the kit's extra DRC rules on the handed-off base GDS of release 1.1: 862 KLayout rules and 0 markers in 3 h 25 min (extra rules as one process with two jobs)
