@@ -39,3 +39,4 @@ release-1.1-base,2026-12-20,38ba42c,release,1.079,0.000,0.094,,0,,44697,signoff 
 release-1.1-eco_a,2026-12-20,38ba42c,release,1.065,0.000,0.094,,0,,44843,signoff --release: SIGNOFF PASS 31 checks in 15 min 32 s; power 34.84 mW
 release-1.1-eco_ab,2026-12-20,38ba42c,release,0.963,0.000,0.094,,0,,44921,signoff --release: SIGNOFF PASS 31 checks in 16 min 0 s; power 34.88 mW
 drc-extra-02,2026-12-20,38ba42c,drc,,,,,0,,44697,the kit's extra DRC rules on the handed-off base GDS of release 1.1: 862 KLayout rules and 0 markers in 3 h 25 min (extra rules as one process with two jobs)
+drc-extra-03,2026-12-20,38ba42c,drc,,,,,0,,44921,the kit's extra DRC rules on the handed-off eco_ab GDS of release 1.1: 862 KLayout rules and 0 markers in 1 h 40 min (six parts with six jobs; a first one-process run stopped after 1 h 21 min)

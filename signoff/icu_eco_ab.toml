@@ -96,8 +96,10 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
 
-# The kit's extra rules (wells from NW.a on, latch-up) had not ended after
-# 5 h 28 min on this 9.1 mm2 die; a release run of a block over 10,000 cells
-# leaves them out too. They run once on their own (runs/signoff-02.rst).
+# The kit's extra rules (wells from NW.a on, latch-up) take hours on this
+# 9.1 mm2 die, and a release run of a block over 10,000 cells leaves them out
+# too. They run once on their own (signoff/icu_drc_extra.toml): on this
+# revision's GDS of release 1.1 they ended after 1 h 40 min with no marker
+# among 862 rules (runs/drc-extra-03.rst).
 [decks]
 extra_rules = false

@@ -52,7 +52,7 @@ change documents and records only.
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
 | Static IR drop | 2% per rail | 0.075% VDD, 0.089% VSS | 0.075%, 0.089% | 0.075%, 0.089% |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | running on the release GDS (`drc-extra-02`) | not run | running on the release GDS (`drc-extra-03`) |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers, once, in 3 h 25 min (`drc-extra-02`) | not run | 0 markers, once, in 1 h 40 min (`drc-extra-03`) |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -77,7 +77,8 @@ base (`second_copy`, `length_hold`), which answer two mutants that the twelve
 runs of the bench let survive (`tb/README.rst`).
 
 Not checked by any run: the density rules, since the block carries no metal
-fill; the drop with the chip top's real supply grid, since the block is fed
+fill; the kit's extra DRC rules on `eco_a`'s layout, which is not handed off;
+the drop with the chip top's real supply grid, since the block is fed
 over every TopMetal1 strap. The SRAMs are the kit's black boxes in LVS.
 
 ## Release 1.1
@@ -105,7 +106,7 @@ size). Pins, pin order, outline and macros are those of release 1.0;
 
 Not run in the release, and why: the kit's extra DRC rules, which a release
 of over 10,000 cells leaves out, ran once on each handed-off GDS on their
-own (`drc-extra-02`, `drc-extra-03`; both still running at this commit);
+own, with no marker on either (`drc-extra-02`, `drc-extra-03`);
 the ECO runs and the base's two extra runs, which are extra benches and
 which a release leaves out (judged by `make eco-bench` and
 `make eco-sustained` in `signoff-09`, and by the mutant checks); the density
