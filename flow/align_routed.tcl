@@ -55,20 +55,21 @@ for {set step 0} {$step < 6 && abs($gap) > $band} {incr step} {
   global_route -start_incremental
   set touched {}
   if {$gap > 0} {
-    # The quickest alignment cell goes
+    # The alignment cell whose delay leaves the smallest gap goes, if any
+    # makes the gap smaller
     set quickest ""
     set least 1e9
     foreach inst [icu_aclk_align_cells] {
       set pin [get_pins [$inst getName]/X]
       set delay [expr {[icu_mean_latency $pin [$scene name]] -
         [icu_mean_latency [get_pins [$inst getName]/A] [$scene name]]}]
-      if {$delay < $least} {
+      if {abs($gap - $delay) < abs($gap) && ($quickest eq "" || abs($gap - $delay) < abs($gap - $least))} {
         set least $delay
         set quickest [$inst getName]
       }
     }
     if {$quickest eq ""} {
-      error "aclk alignment: aclk late by [format %.1f [expr {1000.0 * $gap}]] ps with no alignment cell left"
+      error "aclk alignment: aclk late by [format %.1f [expr {1000.0 * $gap}]] ps and no alignment cell is quick enough to remove"
     }
     set touched [icu_cell_nets $quickest]
     set inst [[ord::get_db_block] findInst $quickest]
@@ -95,7 +96,17 @@ for {set step 0} {$step < 6 && abs($gap) > $band} {incr step} {
     if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
       set net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]]
     }
+    # The net's driver may be an earlier alignment cell, which the repairs
+    # must keep, so its dont_touch is lifted for the insertion alone
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    set kept [expr {[llength $driver] == 1 && [[[ord::get_db_block] findInst [get_full_name $driver]] isDoNotTouch]}]
+    if {$kept} {
+      unset_dont_touch $driver
+    }
     set added [insert_buffer -buffer_cell sg13g2_buf_2 -net $net -buffer_name aclk_align -net_name aclk_aligned]
+    if {$kept} {
+      set_dont_touch $driver
+    }
     set_dont_touch $added
     set touched [icu_cell_nets [get_full_name $added]]
     puts "aclk alignment: [get_full_name $added] added"

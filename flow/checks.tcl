@@ -192,7 +192,7 @@ proc icu_check_ties {} {
   set nets 0
   set farthest 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+    if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi} || [string match spare_* [$inst getName]]} {
       continue
     }
     set driver [lindex [$inst getITerms] 0]

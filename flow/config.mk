@@ -59,7 +59,7 @@ export POST_FLOORPLAN_TCL = $(ICU_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(ICU_FLOW)/macros.tcl
 export TAPCELL_TCL = $(ICU_FLOW)/rows.tcl
 export PDN_TCL = $(ICU_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(ICU_FLOW)/check_floorplan.tcl
+export POST_PDN_TCL = $(ICU_FLOW)/post_pdn.tcl
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ICU_FLOW)/place_skip_io.tcl
@@ -93,9 +93,11 @@ export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13
 # aclk ahead of clk at the port registers after the tree, on estimated wires.
 # Routing has moved aclk 35 to 131 ps later against that estimate, so the
 # routed layout is aligned again to within ICU_ALIGN_ROUTED_PS on its own
-# extraction (flow/align_routed.tcl), which trims this coarse start.
+# extraction (flow/align_routed.tcl), which trims this coarse start. A
+# buffer at the aclk root moves it about 95 ps there, so the band is half
+# that: at 40 ps the routed gap swung between -55 and +48 ps.
 export ICU_ALIGN_LEAD = 0.01
-export ICU_ALIGN_ROUTED_PS = 40
+export ICU_ALIGN_ROUTED_PS = 50
 export HOLD_SLACK_MARGIN = 0.1
 
 # Hold aimed at on the scan chain inputs in shift, on top of the margin

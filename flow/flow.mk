@@ -32,7 +32,8 @@ $(eval $(call digest_rule,layout-outline,$(LAYOUT_PLAN)/floorplan.mk $(LAYOUT_PL
   flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl))
 $(eval $(call digest_rule,layout-macros,flow/macros.tcl))
 $(eval $(call digest_rule,layout-rows,flow/rows.tcl))
-$(eval $(call digest_rule,layout-grid,flow/pdn.tcl flow/checks.tcl flow/check_floorplan.tcl))
+$(eval $(call digest_rule,layout-grid,flow/pdn.tcl flow/checks.tcl flow/check_floorplan.tcl flow/post_pdn.tcl \
+  flow/spares.tcl))
 $(eval $(call digest_rule,layout-stitch,flow/place_skip_io.tcl flow/scan_stitch.tcl flow/ties.tcl flow/write_sdc.tcl))
 $(eval $(call digest_rule,layout-detail,flow/repair_place.tcl flow/checks.tcl flow/check_place.tcl))
 $(call content,layout-synth): $(LAYOUT_NETLIST) $(LAYOUT_SDC)
@@ -138,8 +139,8 @@ route: $(LAYOUT_RESULTS)/6_final.gds
 
 # Placed design against the floorplan and scan targets, and its pins against
 # the committed pin order. A bank turned over on purpose must be caught too,
-# and so must two pins swapped in a copy of the pin order, and the shared
-# SRAM tie nets under a reach of 10 um.
+# and so must a spare cell moved off its cluster, two pins swapped in a copy
+# of the pin order, and the shared SRAM tie nets under a reach of 10 um.
 LAYOUT_CHECK = python3 scripts/check_floorplan.py --plan $(LAYOUT_PLAN)/floorplan.json \
   --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(LAYOUT_RESULTS)/3_place.def \
   --config flow/config.mk --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS))
@@ -149,6 +150,8 @@ place-check: place
 	$(LAYOUT_CHECK)
 	! $(LAYOUT_CHECK) --flip-bank 0 > $(LAYOUT_DIR)/flipped.log
 	grep "FAIL: .*orientation" $(LAYOUT_DIR)/flipped.log
+	! $(LAYOUT_CHECK) --move-spare spare_c00_nand0 > $(LAYOUT_DIR)/spare_moved.log
+	grep "FAIL: spare_c00_nand0 is not where the floorplan put it" $(LAYOUT_DIR)/spare_moved.log
 	$(PIN_ORDER_CHECK) constraints/icu_pin_order.csv
 	awk -F, 'BEGIN { OFS = "," } NR == 3 { split($$0, first, ","); next } \
 	  NR == 4 { name = $$4; $$4 = first[4]; first[4] = name; print first[1], first[2], first[3], first[4] } \

@@ -77,9 +77,15 @@ foreach {cell above} $::env(ICU_ALIGN_CELLS) {
 puts [format "aclk alignment: aclk %.3f ns before clk at the port registers" \
   [expr {[icu_mean_latency $core_pins slow] - [icu_mean_latency $axi_pins slow]}]]
 
-# The repairs must keep these cells
+# The repairs must keep these cells, and the spare flops too, which the
+# tree builder had to see without dont_touch
 foreach cell $delay_cells {
   set_dont_touch $cell
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 detailed_placement
 estimate_parasitics -placement

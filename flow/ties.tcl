@@ -15,7 +15,9 @@
 # fanout limit and a length that the repair accepts on other tie nets. Other
 # loads are grouped in rows 40 um high, run alternately east and west, with
 # the tie cell at the group's centre. Ports that a tie cell drives keep the
-# original cell.
+# original cell. The spare clusters keep their own tie cells
+# (flow/spares.tcl), which stay out of the regrouping but not out of the
+# fanout check below.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,7 +45,7 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set height [$master getHeight]
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $cell} {
+    if {[[$inst getMaster] getName] eq $cell && ![string match spare_* [$inst getName]]} {
       lappend ties $inst
     }
   }

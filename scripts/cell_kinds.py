@@ -4,7 +4,8 @@
     python3 scripts/cell_kinds.py LABEL:DEF [LABEL:DEF ...]
 
 Kinds are told by master and by the names that the layout steps give the
-cells they add: tie cells by master; the clock tree by the tree builder's
+cells they add: spare cells by name, their tie cells included; tie cells by
+master; the clock tree by the tree builder's
 names and the offset, alignment and port-lift cells of the flow; hold cells
 by the hold repairs' names and the scan-input delays; buffers by the names
 of the other repairs and the antenna diodes. What is left is the
@@ -15,6 +16,7 @@ import sys
 from pathlib import Path
 
 KINDS = [
+    ("spare", lambda name, master: name.startswith("spare_")),
     ("tie", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("clock tree", lambda name, master: re.match(
         r"(clkbuf|clkload|bank\d+_clock_|aclk_align|port_clock_lift)", name)),

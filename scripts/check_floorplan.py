@@ -357,6 +357,194 @@ def check_scan(check, layout, masters, floorplan_layout):
     check.require(len(lengths) >= 2, f"only the clocks {sorted(lengths)} have chains")
 
 
+# Spare clusters: kinds and counts, and the tie cell of each tied pin
+SPARE_KINDS = {
+    "nand": ("sg13g2_nand2_1", 2), "nor": ("sg13g2_nor2_1", 2), "inv": ("sg13g2_inv_1", 2),
+    "aoi": ("sg13g2_a21oi_1", 1), "oai": ("sg13g2_o21ai_1", 1), "mux": ("sg13g2_mux2_1", 1),
+    "xor": ("sg13g2_xor2_1", 1), "buf": ("sg13g2_buf_4", 1), "dly": ("sg13g2_dlygate4sd3_1", 1),
+    "tielo": ("sg13g2_tielo", 2), "tiehi": ("sg13g2_tiehi", 2)}
+SPARE_FLOP = "sg13g2_sdfrbp_1"
+SPARE_FLOP_CLOCKS = {"clkflop": "clk", "aclkflop": "aclk"}
+SPARE_TIES = {
+    "tielo0": ["flop0/D", "flop1/D", "nor0/A", "nor0/B", "nor1/A", "nor1/B", "inv0/A", "inv1/A"],
+    "tiehi0": ["flop0/RESET_B", "flop1/RESET_B", "nand0/A", "nand0/B", "nand1/A", "nand1/B"],
+    "tielo1": ["aoi0/A1", "aoi0/A2", "aoi0/B1", "oai0/A1", "oai0/A2", "oai0/B1", "xor0/A", "xor0/B"],
+    "tiehi1": ["mux0/A0", "mux0/A1", "mux0/S", "buf0/A", "dly0/A"]}
+SPARE_CLUSTER_UM = (60.0, 12.0)
+SPARE_CORRIDOR_UM = 20.0
+# Farthest placed cell of the spine from a cluster's centre, along the
+# routing grid, in the middle third of the core and elsewhere
+SPARE_REACH_UM = {"middle": 300.0, "outer": 450.0}
+# Cells that the clock may pass between a spare flop and its port
+SPARE_CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
+SPARE_CLOCK_BARRED = re.compile(r"clock_root|clock_delay|port_clock_lift")
+
+
+def check_spares(check, layout, floorplan_layout, plan, masters, used=()):
+    components = layout["components"]
+    nets = layout["nets"]
+    net_of = {}
+    for net, terminals in nets.items():
+        for terminal in terminals:
+            net_of[terminal] = net
+    clusters = defaultdict(dict)
+    for name, component in components.items():
+        match = re.match(r"spare_(c\d+)_([a-z]+)(\d+)$", name)
+        if name.startswith("spare_"):
+            if check.require(match, f"spare {name} does not follow spare_<cluster>_<kind><index>"):
+                clusters[match.group(1)][(match.group(2), int(match.group(3)))] = name
+    if not check.require(clusters, "no spare clusters"):
+        return
+    before = floorplan_layout["components"]
+
+    def driver(net):
+        for inst, pin in nets.get(net, []):
+            if inst != "PIN" and masters[components[inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                return inst
+        return None
+
+    # The clock port behind a spare flop, through buffers and inverters alone
+    def clock_source(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(64):
+            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0]
+            inst = driver(net)
+            if inst is None:
+                return "no driver"
+            if not SPARE_CLOCK_CELLS.match(components[inst]["master"]) or SPARE_CLOCK_BARRED.search(inst):
+                return f"{inst} ({components[inst]['master']})"
+            net = net_of.get((inst, "A"))
+        return "a tree deeper than 64"
+
+    halo = plan["halo"]
+    keepouts = [(x - halo, y - halo, x + masters[m]["width"] + halo, y + masters[m]["height"] + halo)
+                for _, m, x, y, _ in plan["macros"]]
+    keepouts += [tuple(box) for box in plan["channels"]]
+    stack = [(x, y, x + masters[m]["width"], y + masters[m]["height"]) for _, m, x, y, _ in plan["macros"]
+             if m == JOB_MASTER]
+    stack = (min(b[0] for b in stack) - halo, min(b[1] for b in stack) - halo,
+             max(b[2] for b in stack) + halo, max(b[3] for b in stack) + halo)
+    keepouts.append(stack)
+    keepouts.append((plan["pins"]["north"][0] - SPARE_CORRIDOR_UM, stack[3],
+                     plan["pins"]["north"][1] + SPARE_CORRIDOR_UM, plan["die"][3]))
+
+    # Scan enable through its buffers and inverter pairs
+    def port_behind(net):
+        inverted = False
+        for _ in range(64):
+            ports = [pin for inst, pin in nets.get(net, []) if inst == "PIN"]
+            if ports:
+                return None if inverted else ports[0]
+            inst = driver(net)
+            if inst is None or not re.match(r"sg13g2_(buf|inv)_", components[inst]["master"]):
+                return None
+            inverted ^= components[inst]["master"].startswith("sg13g2_inv_")
+            net = net_of.get((inst, "A"))
+        return None
+    centres = []
+    counts = defaultdict(int)
+    for cluster, members in sorted(clusters.items()):
+        flop_kinds = {kind for kind, _ in members if kind in SPARE_FLOP_CLOCKS}
+        if not check.require(len(flop_kinds) == 1, f"cluster {cluster} has flop kinds {sorted(flop_kinds)}"):
+            continue
+        flop_kind = flop_kinds.pop()
+        expected = {kind: master for kind, (master, _) in SPARE_KINDS.items()}
+        expected[flop_kind] = SPARE_FLOP
+        wanted = {(kind, index) for kind, (_, count) in SPARE_KINDS.items() for index in range(count)}
+        wanted |= {(flop_kind, 0), (flop_kind, 1)}
+        check.require(set(members) == wanted, f"cluster {cluster} is not whole: "
+                      f"{sorted(f'{k}{i}' for k, i in wanted - set(members))} missing, "
+                      f"{sorted(f'{k}{i}' for k, i in set(members) - wanted)} extra")
+        boxes = []
+        for (kind, index), name in sorted(members.items()):
+            component = components[name]
+            counts[kind] += 1
+            check.require(component["master"] == expected.get(kind),
+                          f"{name} is a {component['master']}, not a {expected.get(kind)}")
+            check.require(component["status"] == "FIXED", f"{name} is {component['status']}, not FIXED")
+            start = before.get(name)
+            check.require(start is not None and (start["x"], start["y"], start["orient"], start["master"]) ==
+                          (component["x"], component["y"], component["orient"], component["master"]),
+                          f"{name} is not where the floorplan put it")
+            box = bbox(component, masters)
+            boxes.append(box)
+            for keepout in keepouts:
+                if box[0] < keepout[2] and keepout[0] < box[2] and box[1] < keepout[3] and keepout[1] < box[3]:
+                    check.require(False, f"{name} lies in a halo, channel or the north corridor")
+                    break
+        width = max(b[2] for b in boxes) - min(b[0] for b in boxes)
+        height = max(b[3] for b in boxes) - min(b[1] for b in boxes)
+        check.require(width <= SPARE_CLUSTER_UM[0] and height <= SPARE_CLUSTER_UM[1],
+                      f"cluster {cluster} spans {width:.1f} x {height:.1f} um")
+        centres.append(((max(b[2] for b in boxes) + min(b[0] for b in boxes)) / 2,
+                        (max(b[3] for b in boxes) + min(b[1] for b in boxes)) / 2))
+
+        # Clocks, scan enable and ties
+        for index in (0, 1):
+            flop = members.get((flop_kind, index))
+            if flop is None:
+                continue
+            source = clock_source(flop)
+            check.require(source == SPARE_FLOP_CLOCKS[flop_kind],
+                          f"{flop} is clocked from {source}, not from {SPARE_FLOP_CLOCKS[flop_kind]} "
+                          f"through buffers and inverters alone")
+            check.require(port_behind(net_of.get((flop, "SCE"))) == "scan_en", f"{flop}/SCE is not on scan_en")
+        member_of = {f"flop{i}": members.get((flop_kind, i)) for i in (0, 1)}
+        member_of.update({f"{kind}{i}": name for (kind, i), name in members.items()})
+        for tie, pins in SPARE_TIES.items():
+            tie_name = member_of.get(tie)
+            if tie_name is None:
+                continue
+            tie_net = net_of.get((tie_name, "L_LO" if tie.startswith("tielo") else "L_HI"))
+            loads = [t for t in nets.get(tie_net, []) if t[0] != tie_name]
+            check.require(len(loads) <= 8, f"{tie_name} drives {len(loads)} pins")
+            for pin in pins:
+                member, pin_name = pin.split("/")
+                name = member_of.get(member)
+                if name is None or name in used:
+                    continue
+                check.require(tie_net is not None and net_of.get((name, pin_name)) == tie_net,
+                              f"{name}/{pin_name} is not on {tie_name}")
+        for (kind, index), name in members.items():
+            if kind in SPARE_KINDS and not kind.startswith("tie") and name not in used:
+                output = [p for p, d in masters[components[name]["master"]]["pins"].items() if d == "OUTPUT"]
+                check.require(all((name, p) not in net_of for p in output), f"spare {name} drives a net")
+
+    check.note(f"{len(clusters)} spare clusters, {sum(counts.values())} cells: " +
+               ", ".join(f"{counts[k]} {k}" for k in sorted(counts)))
+    if used:
+        check.note(f"{len(used)} spares in use")
+
+    # Farthest placed cell from a cluster
+    middle = (plan["core"][0] + (plan["core"][2] - plan["core"][0]) / 3,
+              plan["core"][2] - (plan["core"][2] - plan["core"][0]) / 3)
+    banks = [(y, y + masters[m]["height"]) for _, m, x, y, _ in plan["macros"] if m == BANK_MASTER]
+    spine = (max(top for bottom, top in banks if bottom < plan["core"][1] + 1.0),
+             min(bottom for bottom, top in banks if bottom > plan["core"][1] + 1.0))
+    farthest = {"middle": (0.0, None), "outer": (0.0, None), "gaps between banks": (0.0, None),
+                "job memory stack": (0.0, None)}
+    for name, component in components.items():
+        master = masters.get(component["master"])
+        if (master is None or master["kind"] != "CORE" or name.startswith("spare_") or component["x"] is None
+                or re.match(r"sg13g2_(fill|decap|antenna)", component["master"])):
+            continue
+        box = bbox(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - u) + abs(y - v) for u, v in centres)
+        region = ("gaps between banks" if not spine[0] <= y <= spine[1] else
+                  "job memory stack" if stack[0] <= x <= stack[2] and stack[1] <= y <= stack[3] else
+                  "middle" if middle[0] <= x <= middle[1] else "outer")
+        if distance > farthest[region][0]:
+            farthest[region] = (distance, name)
+    for region, (distance, name) in farthest.items():
+        check.note(f"farthest cell from a spare cluster in the {region}: {name}, {distance:.1f} um")
+        if region in SPARE_REACH_UM:
+            check.require(distance <= SPARE_REACH_UM[region], f"{name} lies {distance:.1f} um from the "
+                          f"nearest spare cluster, over {SPARE_REACH_UM[region]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", required=True, help="floorplan.json from flow/floorplan.py")
@@ -366,6 +554,8 @@ def main():
     parser.add_argument("--limits", required=True, help="the block's limits (TOML)")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flip-bank", type=int, help="turn this bank over before the checks, to see them fail")
+    parser.add_argument("--move-spare", help="move this spare 60 um east before the checks, to see them fail")
+    parser.add_argument("--used", help="file of the spares that an ECO uses, one name a line")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -379,12 +569,17 @@ def main():
             if component["master"] == BANK_MASTER and bank_index(name) == args.flip_bank:
                 component["orient"] = {"N": "FS", "FS": "N"}.get(component["orient"], "N")
 
+    if args.move_spare:
+        placed["components"][args.move_spare]["x"] += 60.0
+    used = set(pathlib.Path(args.used).read_text().split()) if args.used else set()
+
     check = Checker()
     check_outline(check, floorplan, plan, masters)
     check_macros(check, placed, plan, masters)
     check_pins(check, placed, limits)
     check_layers(check, placed, config, limits)
     check_scan(check, placed, masters, floorplan)
+    check_spares(check, placed, floorplan, plan, masters, used)
 
     for message in check.notes:
         print(f"note: {message}")

@@ -13,6 +13,7 @@ import sys
 from pathlib import Path
 
 GROUPS = [
+    ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("flip-flops", lambda name, cell: re.match(r"sg13g2_(s?df|dll|dlh)", cell)),
     ("clock tree", lambda name, cell: re.match(r"(clkbuf|bank\d+_clock_|aclk_align)", name)),
     ("clock gates", lambda name, cell: "lgcp" in cell),

@@ -104,7 +104,8 @@ FIGURES_SDC ?= constraints/icu_func.sdc
 FIGURES_UTILIZATION ?= 46
 FIGURES_UTILIZATION_TOLERANCE ?= 1.0
 FIGURES_ALIGN_MAX_PS ?= 100
-FIGURES_ADDED ?=
+# The spare clk flops must sit there too, for a later change in metal
+FIGURES_ADDED ?= spare_*_clkflop*
 FIGURES_DIR ?= $(CHECKS)/figures
 
 FIGURES_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
