@@ -28,9 +28,11 @@ $(BUILD)/$(1)/diff/points.txt: $(call content,$(1)-diff)
 
 # The added logic, synthesized alone and listed cell by cell
 $$(eval $$(call digest_rule,$(1)-logic,$(eco_logic_$(1)) tools/eco_logic.tcl scripts/eco_cells.py))
-$(BUILD)/$(1)/logic/cells.tcl: $(call content,$(1)-logic)
+$$(eval $$(call value_rule,$(1)-allowed,$(eco_allowed_$(1))))
+$(BUILD)/$(1)/logic/cells.tcl: $(call content,$(1)-logic) $(call content,$(1)-allowed)
 	@mkdir -p $$(@D)
 	gatesyn tools/eco_logic.tcl $$(@D) $$(basename $$(notdir $(eco_logic_$(1)))) $(eco_logic_$(1)) \
+	  "$(eco_allowed_$(1))" \
 	  > $$(@D)/synth.log 2>&1 || { tail -40 $$(@D)/synth.log; exit 1; }
 	python3 scripts/eco_cells.py $$(@D)/logic.v --out $$@ --register-prefix $(eco_prefix_$(1)) \
 	  --cell-prefix $(1)_
