@@ -9,15 +9,31 @@ eco_patch_eco_a := eco/eco_a.patch
 eco_logic_eco_a := eco/eco_a_logic.sv
 eco_join_eco_a := eco/eco_a_join.tcl
 eco_prefix_eco_a := u_xbar.
-eco_flops_eco_a := u_xbar.refused_count*
+eco_flops_eco_a := u_xbar.refused_count* spare_*_clkflop*
 
 eco_previous_eco_ab := eco_a
 eco_patch_eco_ab := eco/eco_b.patch
 eco_logic_eco_ab := eco/eco_b_logic.sv
 eco_join_eco_ab := eco/eco_b_join.tcl
 eco_prefix_eco_ab := u_scheduler.
-eco_flops_eco_ab := u_xbar.refused_count* u_scheduler.late_*
+eco_flops_eco_ab := u_xbar.refused_count* spare_*_clkflop*
 eco_functions_eco_ab := eco/eco_b_functions.py
+
+# ECO B is made of the spares that the base carries, in metal alone
+eco_script_eco_a := flow/eco.tcl
+eco_script_eco_ab := flow/eco_spares.tcl
+eco_allowed_eco_ab := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 \
+  sg13g2_xor2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dfrbp_1 sg13g2_tiehi sg13g2_tielo
+# ECO B's decode lies with the register file near the north pins, where the
+# corridor holds no cluster, and takes 15 nor2 at two a cluster. The nearest
+# free ones then lie up to about 1.2 mm from the decode's inputs.
+ICU_SPARE_REACH := 1400
+# A net of the ECO longer than this gets a spare buffer: a nor2_1 or o21ai_1
+# spare meets the slew limit with the flow's margin up to about 1 mm of wire,
+# and a net's routed length runs up to about twice its span
+ICU_SPARE_BUFFER := 500
+
+$(eval $(call value_rule,eco-spares,$(ICU_SPARE_REACH) $(ICU_SPARE_BUFFER)))
 
 # Sources, netlists and layouts of the previous revision
 eco_source = $(if $(filter base,$(1)),.,$(BUILD)/$(1)/src)
@@ -60,20 +76,22 @@ endif
 # The change on the previous revision's routed database, then its final
 # database, netlist, parasitics and GDS
 $(eval $(call digest_rule,$(1)-layout,$(call eco_results,$(eco_previous_$(1)))/6_final.odb \
-  $(BUILD)/$(1)/logic/cells.tcl $(eco_join_$(1)) flow/eco.tcl tools/eco_route.tcl flow/routed_limits.tcl flow/config.mk \
+  $(BUILD)/$(1)/logic/cells.tcl $(eco_join_$(1)) $(eco_script_$(1)) flow/eco_join.tcl tools/eco_route.tcl \
+  flow/routed_limits.tcl flow/config.mk \
   $(if $(eco_functions_$(1)),$(BUILD)/$(1)/logic/found.tcl)))
 $(call content,$(1)-layout): $(call eco_results,$(eco_previous_$(1)))/6_final.gds $(BUILD)/$(1)/logic/cells.tcl \
   $$(eco_found_$(1))
-$(call eco_results,$(1))/6_final.gds: $(call content,$(1)-layout) $(BUILD)/$(1)/diff/points.txt
+$(call eco_results,$(1))/6_final.gds: $(call content,$(1)-layout) $(call content,eco-spares) $(BUILD)/$(1)/diff/points.txt
 	@echo "layout: $(1) started $$$$(date +%T)"
 	rm -rf $(call eco_results,$(1)) && mkdir -p $(call eco_results,$(1))
 	cp $(call eco_results,$(eco_previous_$(1)))/6_final.odb $(call eco_results,$(1))/5_eco_start.odb
 	cp $(call eco_results,$(eco_previous_$(1)))/6_final.sdc $(call eco_results,$(1))/5_eco_start.sdc
 	cp $(call eco_results,$(eco_previous_$(1)))/6_final.spef $(call eco_results,$(1))/5_eco_start.spef
 	ICU_ECO_CELLS=$(abspath $(BUILD)/$(1)/logic/cells.tcl) ICU_ECO_JOIN=$(abspath $(eco_join_$(1))) \
-	  ICU_ECO_ROUTE=$(abspath tools/eco_route.tcl) ICU_ECO_NAME=$(1) \
+	  ICU_ECO_ROUTE=$(abspath tools/eco_route.tcl) ICU_ECO_NAME=$(1) ICU_SPARE_REACH=$(ICU_SPARE_REACH) \
+	  ICU_SPARE_BUFFER=$(ICU_SPARE_BUFFER) \
 	  ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \
-	  $(ECO_FINISH) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco
+	  $(ECO_FINISH) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath $(eco_script_$(1))) RUN_LOG_NAME_STEM=5_eco
 	$(ECO_FINISH) FLOW_VARIANT=$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_FINISH) FLOW_VARIANT=$(1) do-gds
 	mkdir -p $(BUILD)/$(1)/final
@@ -81,6 +99,8 @@ $(call eco_results,$(1))/6_final.gds: $(call content,$(1)-layout) $(BUILD)/$(1)/
 	cp $(call eco_results,$(1))/6_final.v $(BUILD)/$(1)/final/icu.v
 	cp $(call eco_results,$(1))/6_final.gds $(BUILD)/$(1)/final/icu.gds
 	cp $(LAYOUT_DIR)/reports/ihp-sg13g2/icu/$(1)/eco_changes.txt $(BUILD)/$(1)/final/
+	$(if $(eco_allowed_$(1)),cp $(addprefix $(LAYOUT_DIR)/reports/ihp-sg13g2/icu/$(1)/,eco_spares.txt \
+	  eco_spares_used.txt eco_nets.txt) $(BUILD)/$(1)/final/)
 
 .PHONY: $(1) $(1)-sources $(1)-checks
 $(1)-sources: $(BUILD)/$(1)/src/design.json
@@ -93,7 +113,8 @@ $(1)-checks: $(1)
 	  RESET_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
 	  LATENCY_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
 	  BENCH_FILES=$(BUILD)/$(1)/src/tb/icu_tb.sv FIGURES_DEF=$(BUILD)/$(1)/final/icu.def \
-	  FIGURES_ADDED="$(eco_flops_$(1))"
+	  FIGURES_ADDED="$(eco_flops_$(1))" \
+	  $(if $(eco_allowed_$(1)),SPARES_USED=$(BUILD)/$(1)/final/eco_spares_used.txt)
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))

@@ -283,12 +283,18 @@ signoff: route
 	signoff run signoff/icu_eco_ab.toml -j $(THREADS) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory eco-bench eco-sustained THREADS=$(THREADS)
 
-# Views of the base revision and of the revision with both ECOs, each in a
-# folder of its own
+# Views of each revision, each in a folder of its own. eco_a goes into a
+# stepping with all layers and eco_ab then changes its metal alone, so the
+# chip top needs both.
+HANDOFF_ECO_A = $(LAYOUT_DIR)/results/ihp-sg13g2/icu/eco_a
 HANDOFF_ECO_AB = $(LAYOUT_DIR)/results/ihp-sg13g2/icu/eco_ab
 handoff: route
 	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) HANDOFF=$(BUILD)/handoff/base
 	$(MAKE) --no-print-directory eco_ab THREADS=$(THREADS)
+	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) HANDOFF=$(BUILD)/handoff/eco_a \
+	  HANDOFF_ODB=$(HANDOFF_ECO_A)/6_final.odb HANDOFF_SPEF=$(HANDOFF_ECO_A)/6_final.spef \
+	  HANDOFF_NETLIST=$(BUILD)/eco_a/final/icu.v HANDOFF_DEF=$(BUILD)/eco_a/final/icu.def \
+	  HANDOFF_GDS=$(BUILD)/eco_a/final/icu.gds
 	$(MAKE) --no-print-directory handoff-views THREADS=$(THREADS) HANDOFF=$(BUILD)/handoff/eco_ab \
 	  HANDOFF_ODB=$(HANDOFF_ECO_AB)/6_final.odb HANDOFF_SPEF=$(HANDOFF_ECO_AB)/6_final.spef \
 	  HANDOFF_NETLIST=$(BUILD)/eco_ab/final/icu.v HANDOFF_DEF=$(BUILD)/eco_ab/final/icu.def \

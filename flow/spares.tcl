@@ -2,8 +2,8 @@
 #
 # Each cluster is a fixed group of cells with tied inputs and free outputs,
 # placed before global placement on a grid over the spine: 200 um pitch in
-# the middle third of the core, where most of the logic lies, and 400 um
-# elsewhere. A grid point whose cluster would touch a macro's halo, a
+# the middle third of the core, where most of the logic lies, 400 um
+# elsewhere, and two rows at 100 um pitch above the job memory stack. A grid point whose cluster would touch a macro's halo, a
 # channel between banks, the job memory stack or the corridor from the north
 # pins moves to the nearest clear place, or is dropped when none lies within
 # half a pitch.
@@ -133,6 +133,18 @@ proc spine_rows {low height pitch} {
   }
   return $rows
 }
+# The band between the job memory stack and the north row holds the ends of
+# the register file, the scheduler and the lanes' requests, beside the
+# corridor where no cluster may stand. It gets two rows of its own at 100 um
+# pitch, and the grid below leaves it to them.
+set band_y0 [expr {$stack_y1 + $halo}]
+set band_points {}
+set close [um 100]
+foreach share {0.25 0.75} {
+  for {set x [expr {$stack_x0 + $close / 2}]} {$x < $stack_x1} {incr x $close} {
+    lappend band_points [list $x [expr {round($band_y0 + $share * ($north_bottom - $band_y0))}] [expr {$close / 2}]]
+  }
+}
 set points {}
 set fine [um 200]
 set coarse [um 400]
@@ -169,7 +181,12 @@ proc clear_box {x0 y0 x1 y1 bounds keepouts} {
 set step [um 10]
 set places {}
 set dropped 0
-foreach point $points {
+foreach point [concat $band_points [list band] $points] {
+  if {$point eq "band"} {
+    lappend keepouts [list [expr {$stack_x0 - $halo}] $band_y0 [expr {$stack_x1 + $halo}] $north_bottom]
+    set band_clusters [llength $places]
+    continue
+  }
   lassign $point x y pitch
   set found ""
   for {set reach 0} {$reach <= $pitch / 2 && $found eq ""} {incr reach $step} {
@@ -304,8 +321,8 @@ foreach place $places {
 }
 global_connect
 
-puts [format "spares: %d clusters, %d cells, %d grid points dropped, cluster %.2f x %.2f um, aclk flops in %s" \
-  $index $created $dropped [expr {$cluster_width / double($dbu)}] [expr {$cluster_height / double($dbu)}] \
+puts [format "spares: %d clusters, %d of them above the stack, %d cells, %d grid points dropped, cluster %.2f x %.2f um, aclk flops in %s" \
+  $index $band_clusters $created $dropped [expr {$cluster_width / double($dbu)}] [expr {$cluster_height / double($dbu)}] \
   [join [lmap entry $aclk_clusters {format c%02d $entry}] {, }]]
 if {$index == 0} {
   error "spares: no cluster placed"

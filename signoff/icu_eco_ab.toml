@@ -14,9 +14,8 @@ gds = "build/icu/eco_ab/final/icu.gds"
 
 [frozen]
 start = "build/icu/eco_a/final/icu.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_scheduler.late_*"]
-reason = "a functional ECO on eco_a's routed database: pins, their order, the outline and the clock tree stay; the five late-cancel flops of ECO B are the tree's only added sinks, on existing ungated clk leaves"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "a functional ECO in metal alone on eco_a's routed database: ECO B's logic, its five late-cancel flops included, is made of spare cells that the base carries, so every cell, its place and the clock tree stay"
 
 # Cells moved, resized or removed: the specification's limit for each ECO
 [[goal]]

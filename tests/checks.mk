@@ -5,8 +5,8 @@ CHECKS := build/checks
 PLACED_NETLIST := $(BUILD)/place/icu.v
 FINAL := $(BUILD)/final
 
-.PHONY: own-checks scan-shift reset-x latency layout-figures
-own-checks: scan-shift reset-x latency layout-figures
+.PHONY: own-checks scan-shift reset-x latency layout-figures spares
+own-checks: scan-shift reset-x latency layout-figures spares
 
 # $(call netlist_folder,NETLIST) is the name of the netlist's own folder
 netlist_folder = $(notdir $(patsubst %/,%,$(dir $(1))))
@@ -142,3 +142,17 @@ layout-figures:
 	done; \
 	echo "layout figures: $$failed failed"; \
 	[[ $$failed -eq 0 ]]
+
+# Spare clusters of the final layout: whole, in place and, but for those that
+# an ECO uses, still free, with the floorplan and scan targets of the
+# placement check. SPARES_USED names a file of the spares in use.
+SPARES_DEF ?= $(FIGURES_DEF)
+SPARES_USED ?=
+
+spares:
+	$(call need_file,$(SPARES_DEF),make route writes the final layout)
+	@echo "spares: $(SPARES_DEF)"
+	@python3 scripts/check_floorplan.py --plan $(LAYOUT_PLAN)/floorplan.json \
+	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(SPARES_DEF) --config flow/config.mk \
+	  --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) | sed 's/^/    /'; exit $${PIPESTATUS[0]}
