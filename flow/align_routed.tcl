@@ -126,3 +126,6 @@ for {set step 0} {$step < 6 && abs($gap) > $band} {incr step} {
 if {abs($gap) > $band} {
   error [format "aclk alignment: %.1f ps apart after %d steps" [expr {1000.0 * $gap}] $step]
 }
+
+# Spare flops' leaves, on the same kind of extraction
+source $::env(ICU_FLOW)/spare_clock.tcl

@@ -115,6 +115,21 @@ $(1)-checks: $(1)
 	  BENCH_FILES=$(BUILD)/$(1)/src/tb/icu_tb.sv FIGURES_DEF=$(BUILD)/$(1)/final/icu.def \
 	  FIGURES_ADDED="$(eco_flops_$(1))" \
 	  $(if $(eco_allowed_$(1)),SPARES_USED=$(BUILD)/$(1)/final/eco_spares_used.txt)
+	$(if $(eco_allowed_$(1)),$(MAKE) --no-print-directory $(1)-spares-cut THREADS=$(THREADS))
+
+# A metal-only change must stop when a kind runs out: the same script on a
+# copy of the start whose pool keeps one spare of each kind
+.PHONY: $(1)-spares-cut
+$(1)-spares-cut: $(call eco_results,$(1))/6_final.gds
+	rm -rf $(call eco_results,$(1)_cut) && mkdir -p $(call eco_results,$(1)_cut)
+	$(foreach kind,odb sdc spef,cp $(call eco_results,$(eco_previous_$(1)))/6_final.$(kind) \
+	  $(call eco_results,$(1)_cut)/5_eco_start.$(kind) &&) true
+	! ICU_ECO_CELLS=$(abspath $(BUILD)/$(1)/logic/cells.tcl) ICU_ECO_JOIN=$(abspath $(eco_join_$(1))) \
+	  ICU_ECO_NAME=$(1) ICU_SPARE_REACH=$(ICU_SPARE_REACH) ICU_SPARE_BUFFER=$(ICU_SPARE_BUFFER) \
+	  ICU_SPARE_POOL_CUT=1 ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \
+	  $(ECO_FINISH) FLOW_VARIANT=$(1)_cut run RUN_SCRIPT=$(abspath $(eco_script_$(1))) RUN_LOG_NAME_STEM=5_eco \
+	  > $(LAYOUT_DIR)/$(1)_spares_cut.log 2>&1
+	grep -m 1 "eco: no free .* spare within" $(LAYOUT_DIR)/$(1)_spares_cut.log
 endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))

@@ -43,36 +43,6 @@ dict for {leaf pins} $by_leaf {
 }
 puts "port registers: $lifted clk port registers behind [dict size $by_leaf] buffers"
 
-# Leaves of spare flops alone
-#
-# The tree builder gives a leaf that holds only a cluster's two spare flops
-# less delay than the loaded leaves, and such flops arrived up to 41 ps before
-# every other clk register on the routed layout. A buffer in front of them
-# puts them inside the nominal band, where a later change expects them.
-set spare_leaves 0
-set by_leaf [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_*_clkflop* [$inst getName]]} {
-    set net [[$inst findITerm CLK] getNet]
-    dict lappend by_leaf [$net getName] [get_pins "[$inst getName]/CLK"]
-  }
-}
-dict for {leaf pins} $by_leaf {
-  set net [[ord::get_db_block] findNet $leaf]
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match spare_* [[$iterm getInst] getName]]} {
-      incr others
-    }
-  }
-  if {$others == 0 && [llength [$net getBTerms]] == 0} {
-    lappend delay_cells [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
-      -buffer_name spare_clock_lift -net_name spare_clock_lifted]
-    incr spare_leaves
-  }
-}
-puts "spare flops: $spare_leaves leaves of spare flops alone behind a buffer each"
-
 # aclk beside clk
 #
 # Every path between the two clocks is timed as synchronous, but aclk has a

@@ -16,10 +16,10 @@ import sys
 from pathlib import Path
 
 KINDS = [
-    ("spare", lambda name, master: name.startswith("spare_")),
+    ("spare", lambda name, master: re.match(r"spare_c\d+_", name)),
     ("tie", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("clock tree", lambda name, master: re.match(
-        r"(clkbuf|clkload|bank\d+_clock_|aclk_align|port_clock_lift)", name)),
+        r"(clkbuf|clkload|bank\d+_clock_|aclk_align|port_clock_lift|spare_clock_lift)", name)),
     ("hold", lambda name, master: re.match(r"(hold|scan_delay)", name)),
     ("buffers and repair", lambda name, master: re.match(
         r"(rebuffer|load_slew|fanout|split|wire|input\d|output\d|max_length|ANTENNA)", name)),

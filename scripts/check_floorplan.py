@@ -375,7 +375,8 @@ SPARE_CORRIDOR_UM = 20.0
 # Farthest placed cell of the spine from a cluster's centre, along the
 # routing grid, in the middle third of the core and elsewhere
 SPARE_REACH_UM = {"middle": 300.0, "outer": 450.0}
-# Cells that the clock may pass between a spare flop and its port
+# Cells that the clock may pass between a spare flop and its port, besides
+# the delay cells of the aclk root's alignment
 SPARE_CLOCK_CELLS = re.compile(r"^sg13g2_(buf|inv|clkbuf|clkinv)_")
 SPARE_CLOCK_BARRED = re.compile(r"clock_root|clock_delay|port_clock_lift")
 
@@ -390,7 +391,7 @@ def check_spares(check, layout, floorplan_layout, plan, masters, used=()):
     clusters = defaultdict(dict)
     for name, component in components.items():
         match = re.match(r"spare_(c\d+)_([a-z]+)(\d+)$", name)
-        if name.startswith("spare_"):
+        if name.startswith("spare_c"):
             if check.require(match, f"spare {name} does not follow spare_<cluster>_<kind><index>"):
                 clusters[match.group(1)][(match.group(2), int(match.group(3)))] = name
     if not check.require(clusters, "no spare clusters"):
@@ -413,7 +414,10 @@ def check_spares(check, layout, floorplan_layout, plan, masters, used=()):
             inst = driver(net)
             if inst is None:
                 return "no driver"
-            if not SPARE_CLOCK_CELLS.match(components[inst]["master"]) or SPARE_CLOCK_BARRED.search(inst):
+            master = components[inst]["master"]
+            allowed = SPARE_CLOCK_CELLS.match(master) or (
+                master.startswith("sg13g2_dlygate") and inst.startswith("aclk_align"))
+            if not allowed or SPARE_CLOCK_BARRED.search(inst):
                 return f"{inst} ({components[inst]['master']})"
             net = net_of.get((inst, "A"))
         return "a tree deeper than 64"
@@ -527,7 +531,7 @@ def check_spares(check, layout, floorplan_layout, plan, masters, used=()):
                 "job memory stack": (0.0, None)}
     for name, component in components.items():
         master = masters.get(component["master"])
-        if (master is None or master["kind"] != "CORE" or name.startswith("spare_") or component["x"] is None
+        if (master is None or master["kind"] != "CORE" or name.startswith("spare_c") or component["x"] is None
                 or re.match(r"sg13g2_(fill|decap|antenna)", component["master"])):
             continue
         box = bbox(component, masters)

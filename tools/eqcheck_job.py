@@ -31,6 +31,33 @@ def strip_output(text, port):
     return text
 
 
+def strip_spares(text):
+    """Take the spare cells out of the netlist, with the nets their flops drive held at 0.
+
+    A spare flop's output reaches only the scan input of the next flop of its
+    chain, which scan_en = 0 leaves unread, and eqcheck pairs registers one to
+    one, so the spares, which the RTL lacks, leave points undecided. Any other
+    load of a spare would read a constant here and show as a difference."""
+    pattern = re.compile(r"^\s*(sg13g2_\w+)\s+(spare_c\d+_[a-z]+\d+)\s*\((.*?)\);\s*$", re.S | re.M)
+    held = []
+    count = 0
+    for match in pattern.finditer(text):
+        count += 1
+        for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", match.group(3)):
+            if pin in ("Q", "Q_N", "X", "Y") and net:
+                held.append(net)
+    if count == 0:
+        raise SystemExit("no spare cells in the netlist")
+    text = pattern.sub("", text)
+    held = [net for net in held if re.search(r"(?<![\w\\])" + re.escape(net) + r"(?![\w\[])", text)]
+    assigns = "".join(f" assign {net} = 1'b0;\n" for net in held)
+    text, replaced = re.subn(r"^endmodule", assigns + "endmodule", text, count=1, flags=re.M)
+    if replaced != 1:
+        raise SystemExit("no endmodule in the netlist")
+    print(f"eqcheck job: {count} spare cells taken out, {len(held)} of their nets held at 0")
+    return text
+
+
 def quoted(paths):
     return "[" + ", ".join(f"'{path}'" for path in paths) + "]"
 
@@ -55,7 +82,7 @@ def main():
     (work / "out").mkdir(exist_ok=True)
 
     netlist = pathlib.Path(args.netlist).read_text()
-    (inputs / "net.v").write_text(strip_output(netlist, SCAN_OUT))
+    (inputs / "net.v").write_text(strip_spares(strip_output(netlist, SCAN_OUT)))
     shutil.copytree(args.stages, inputs / "stages")
     libraries = []
     for lib in args.lib:

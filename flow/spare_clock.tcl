@@ -1,0 +1,86 @@
+# Spare flops' leaves, on the routed wires
+#
+# The tree builder gives a leaf that holds only a cluster's spare flops less
+# delay than the loaded leaves, and on the routed layout such flops arrived up
+# to 250 ps before the median of the other clk registers outside the banks,
+# and some before every one of them, where a later change expects them. While
+# the spare flops of a leaf arrive more than half a buffer before that median,
+# at the slow corner on the extracted layout, they get a buffer in front, and
+# the changed nets are routed again. A buffer there moved them about 90 ps.
+source $::env(ICU_FLOW)/clock_latency.tcl
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_spares.spef
+set half_step 0.045
+
+proc icu_spare_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
+}
+
+proc icu_spare_leaves {} {
+  set by_leaf [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_clkflop* [$inst getName]]} {
+      dict lappend by_leaf [[[$inst findITerm CLK] getNet] getName] "[$inst getName]/CLK"
+    }
+  }
+  return $by_leaf
+}
+
+icu_spare_extract $spef
+set others {}
+foreach pin [icu_register_clock_pins clk * g_bank*.u_bank.*] {
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend others $pin
+  }
+}
+set arrivals [lsort -real [icu_latencies $others slow]]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set early {}
+  dict for {leaf pins} [icu_spare_leaves] {
+    if {[icu_mean_latency [get_pins $pins] slow] < $target - $half_step} {
+      lappend early $pins
+    }
+  }
+  puts [format "spare flops: round %d, %d leaves' spare flops arrive over %.0f ps before %.3f ns" \
+    $round [llength $early] [expr {1000 * $half_step}] $target]
+  if {[llength $early] == 0} {
+    break
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach pins $early {
+    # The spare flops are dont_touch, which the insertion must lift
+    set flops [lmap pin $pins {$block findInst [file dirname $pin]}]
+    foreach flop $flops {
+      $flop setDoNotTouch 0
+    }
+    set lift [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
+      -buffer_name spare_clock_lift -net_name spare_clock_lifted]
+    foreach flop $flops {
+      $flop setDoNotTouch 1
+    }
+    set_dont_touch $lift
+    foreach pin [get_pins -of_objects $lift] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend touched [get_full_name $net]
+      }
+    }
+    incr added
+  }
+  detailed_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+  icu_spare_extract $spef
+}
+puts "spare flops: $added buffers in front of spare flops"
