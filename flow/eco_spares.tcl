@@ -709,28 +709,6 @@ foreach spare $used {
 }
 eco_note "[llength $cells] mapped cells on spares, $splits spare buffers for full trees, $buffered for long nets; $moved existing pins re-driven"
 
-# Assignment table
-set table [open $::env(REPORTS_DIR)/eco_spares.txt w]
-puts $table "# cell master spare cluster clock aim_distance_um"
-foreach cell $order {
-  lassign $cell name kind pins
-  set spare [dict get $assigned $name]
-  lassign [dict get $aims $name] x y
-  lassign [eco_centre $spare] u v
-  regexp {^spare_(c\d+)_} [$spare getName] -> cluster
-  set clock [expr {[string match flop_* $kind] ? [eco_spare_clock $spare] : "-"}]
-  puts $table [format "%s %s %s %s %s %.1f" [string map {" " _} $name] [[$spare getMaster] getName] \
-    [$spare getName] $cluster $clock [expr {(abs($x - $u) + abs($y - $v)) / double($dbu)}]]
-}
-dict for {name spare} $assigned {
-  if {[string match split* $name] || [string match buffer_of_* $name]} {
-    lassign [eco_centre $spare] u v
-    regexp {^spare_(c\d+)_} [$spare getName] -> cluster
-    puts $table [format "%s %s %s %s - -" [string map {" " _} $name] [[$spare getMaster] getName] \
-      [$spare getName] $cluster]
-  }
-}
-close $table
 set file [open $::env(REPORTS_DIR)/eco_spares_used.txt w]
 puts $file [join [lsort [lmap spare $used {$spare getName}]] \n]
 close $file
@@ -749,6 +727,40 @@ eco_note "$rerouted nets to route again: [join [lsort [dict keys $::eco_touched]
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 eco_note "antenna violations after routing: [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]"
+
+# Assignment table, with the routed length of the net that each spare drives
+set table [open $::env(REPORTS_DIR)/eco_spares.txt w]
+puts $table "# cell master spare cluster clock aim_distance_um output_wire_um"
+proc eco_output_length {spare} {
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        return [format %.1f [expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+      }
+      return 0.0
+    }
+  }
+  return -
+}
+foreach cell $order {
+  lassign $cell name kind pins
+  set spare [dict get $assigned $name]
+  lassign [dict get $aims $name] x y
+  lassign [eco_centre $spare] u v
+  regexp {^spare_(c\d+)_} [$spare getName] -> cluster
+  set clock [expr {[string match flop_* $kind] ? [eco_spare_clock $spare] : "-"}]
+  puts $table [format "%s %s %s %s %s %.1f %s" [string map {" " _} $name] [[$spare getMaster] getName] \
+    [$spare getName] $cluster $clock [expr {(abs($x - $u) + abs($y - $v)) / double($dbu)}] [eco_output_length $spare]]
+}
+dict for {name spare} $assigned {
+  if {[string match split* $name] || [string match buffer_of_* $name]} {
+    regexp {^spare_(c\d+)_} [$spare getName] -> cluster
+    puts $table [format "%s %s %s %s - - %s" [string map {" " _} $name] [[$spare getMaster] getName] \
+      [$spare getName] $cluster [eco_output_length $spare]]
+  }
+}
+close $table
 
 # Lengths of the rerouted nets
 set file [open $::env(REPORTS_DIR)/eco_nets.txt w]

@@ -59,7 +59,7 @@ for {set round 0} {$round < 4} {incr round} {
       $flop setDoNotTouch 0
     }
     set lift [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
-      -buffer_name spare_clock_lift -net_name spare_clock_lifted]
+      -buffer_name clock_lift_spare -net_name clock_lifted_spare]
     foreach flop $flops {
       $flop setDoNotTouch 1
     }

@@ -94,7 +94,7 @@ def read_def(path):
         if not name:
             continue
         terminals = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
-                     if not inst.lstrip("-").isdigit()]
+                     if not inst.lstrip("-").isdigit() and inst != "*"]
         nets[plain(name.group(1))] = terminals
         routed_layers |= set(re.findall(r"(?:ROUTED|NEW) (\S+)", statement))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "blockages": blockages,
@@ -391,7 +391,7 @@ def check_spares(check, layout, floorplan_layout, plan, masters, used=()):
     clusters = defaultdict(dict)
     for name, component in components.items():
         match = re.match(r"spare_(c\d+)_([a-z]+)(\d+)$", name)
-        if name.startswith("spare_c"):
+        if re.match(r"spare_c\d", name):
             if check.require(match, f"spare {name} does not follow spare_<cluster>_<kind><index>"):
                 clusters[match.group(1)][(match.group(2), int(match.group(3)))] = name
     if not check.require(clusters, "no spare clusters"):
@@ -531,7 +531,7 @@ def check_spares(check, layout, floorplan_layout, plan, masters, used=()):
                 "job memory stack": (0.0, None)}
     for name, component in components.items():
         master = masters.get(component["master"])
-        if (master is None or master["kind"] != "CORE" or name.startswith("spare_c") or component["x"] is None
+        if (master is None or master["kind"] != "CORE" or re.match(r"spare_c\d", name) or component["x"] is None
                 or re.match(r"sg13g2_(fill|decap|antenna)", component["master"])):
             continue
         box = bbox(component, masters)
