@@ -414,3 +414,131 @@ gated input timer, which launches the slowest path of 1.0, and the capture
 register of each bank, which lies up to 2 mm from the rest of its bank. The
 review did not cover the tie cells beyond their arithmetic, the power target,
 the tree builder or the ECO scripts.
+
+Release 1.2
+-----------
+
+The spare cells of release 1.2 and the metal-only change of ``eco_ab`` were
+reviewed in the same way. Rows R12-1 to R12-4 come from a reading of the
+planned clusters, grid and ECO flow, before the first placement of release
+1.2. Rows R12-5 to R12-8 come from a second reading, of the specification's
+spare and metal-only sections, with ECO B's logic mapped to the spare kinds
+and the first placement at hand, before the first ECO layout. The last
+column names the check or run that must show the fix holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12-1
+     - The planned cluster, with its flip-flops' resets on the core reset,
+       had 25 tied pins on one ``tielo`` and one ``tiehi``, so one tie net
+       carried at least 13 against the fanout limit of 8. The tie step
+       regroups every tie net after global placement and deletes the old
+       cell whatever its dont_touch, so the spares' constants would vanish
+       and about 220 ordinary tie cells would take their place. Leaving the
+       spare ties out of the step instead would stop the step on its own
+       fanout limit and fail the fanout check.
+     - high
+     - Four tie cells a cluster, two of each kind, with at most eight pins
+       each and named as spares. The tie step and its reach check leave
+       ``spare_*`` cells alone, and the fanout checks still count them.
+     - The placement check's spare count by kind and tie fanout; the
+       flow's fanout check; the ``electrical`` check
+   * - R12-2
+     - With every spare flip-flop's reset pin on the core reset, a spare
+       that takes one of ECO B's synchronously cleared registers clears one
+       edge earlier than that register, and equivalence fails on all five
+       flip-flops of ``LATE_CANCEL``.
+     - high
+     - The reset pin of every spare flip-flop is on a ``tiehi``, as the
+       resynthesized ECO flip-flops tie theirs.
+     - ``equiv`` and ``rtl`` on ``eco_ab``; the ``eco_b_reset`` run on its
+       netlist
+   * - R12-3
+     - ``aclk`` spare flip-flops beside the AXI slave, with the same master
+       and name pattern as the ``clk`` ones, could give ``late_flag`` an
+       ``aclk`` flip-flop. It would sample every second ``clk`` edge and lose
+       a drop that lasts one cycle, and ``aresetn`` alone would clear it.
+     - high
+     - The clock is part of a spare flip-flop's kind and name (``clkflop``,
+       ``aclkflop``), and a register takes only a spare whose clock pin
+       traces to its own clock port.
+     - The ``eco-ab`` record's table of assigned spares, with each
+       flip-flop's clock; ``equiv`` (its clocks item); the placement
+       check's clock trace of every spare flip-flop
+   * - R12-4
+     - A 200 um pitch and 50 to 60 clusters disagree. A 200 um pitch over
+       the whole spine gives about 118 clusters, about 1,900 cells at the
+       cluster size first planned, and 55 clusters mean a pitch of about
+       300 um. The power estimate of 0.3 to 0.5 mW was low, and the clock
+       pins, leaf wire and leaf buffers of the spare flip-flops come to
+       about 1.1 mW.
+     - medium
+     - 200 um in the middle third and 400 um elsewhere, from the placed
+       density of release 1.1, which gives 60 clusters and 1,080 cells in
+       the first placement. The estimate counts the clock of the spare
+       flip-flops, about 1.1 mW at 60 clusters and 1.2 mW at the 69 of
+       release 1.2 (specification, Spare cells).
+     - The placement check's cluster count and farthest-cell figures; the
+       spares' group in the ``power`` check against the goal of at most
+       42.0 mW
+   * - R12-5
+     - ECO B does not lie wholly in the middle third of the spine. Mapped
+       to the spare kinds it is 101 cells, and the slave's decode (31 of
+       them, 15 ``nor2``) sits with the register file in the gap between
+       the north banks, under the north pins, where no cluster may stand.
+       With the grid alone only one cluster lies within 600 um of the
+       decode's inputs, and the first metal-only run stopped on the twelfth
+       ``o21ai``, 600 um from its connections.
+     - high
+     - Two rows of clusters at 100 um pitch, 12 clusters in all, in the
+       band between the job memory stack and the north row, beside the
+       corridor, where the register file, the scheduler and the lanes'
+       requests meet. The reach is 1,400 um.
+     - The placement check's cluster count; the ``eco_ab`` record's table
+       of assigned spares with each one's distance to its connections
+   * - R12-6
+     - The reach does not bound the load on a weak spare. From the slow
+       Liberty a ``nor2_1`` or ``o21ai_1`` meets the slew limit at 1.1 to
+       1.3 mm of wire, and with the flow's margin at about 1 mm, while a
+       decode net from the band to the slave's readers runs about 1.2 mm.
+       No step made the repair that the specification allows with spare
+       buffers.
+     - medium
+     - Every net that a spare drives and that spans more than 500 um gets
+       the free spare ``buf_4`` nearest its driver, if one lies within
+       150 um, and that buffer takes all the net's loads.
+     - The ``electrical`` check on ``eco_ab``; the record's list of
+       buffered nets
+   * - R12-7
+     - Every ``aclk`` sink lies behind the root's alignment delay cells, so
+       a trace through buffers and inverters alone rejects all four
+       ``aclk`` spare flip-flops, and the placement check, which runs before
+       those cells exist, cannot see it.
+     - medium
+     - The trace also passes the ``aclk`` root's alignment cells, and the
+       spare check runs on each final layout as well as on the placement.
+     - The ``spares`` check of the project's own checks on the base,
+       ``eco_a`` and ``eco_ab``
+   * - R12-8
+     - The chip's stepping takes ``eco_a`` with all layers before ECO B is
+       approved, but only the base and ``eco_ab`` were to be handed off, so
+       the chip top has no ``eco_a`` views when its base layers are
+       committed.
+     - medium
+     - ``make handoff`` writes the views of ``eco_a`` too. The kit's extra
+       DRC rules, which cover the base layers, run on the base and
+       ``eco_ab``; ``eco_ab`` shares every base layer with ``eco_a``.
+     - The hand-off folders of the three revisions; the frozen check's
+       ``base_layers`` item on ``eco_ab``
+
+From release 1.2 rows ECO-2, ECO-6 and R11-2, on the leaf and chain of each
+new flip-flop, and ECO-8, on the fill, hold for ``eco_a`` alone. ``eco_ab``
+adds no cell: its flip-flops are spares already on their leaves and chains,
+and its fill stays (specification, Metal-only change of eco_ab).

@@ -7,7 +7,8 @@ SDC of each mode. This page lists what the chip top must provide and what it
 can rely on.
 
 ``make handoff`` writes the views of the base revision to
-``build/icu/handoff/base`` and those of revision ``eco_ab``, with both ECOs,
+``build/icu/handoff/base``, those of revision ``eco_a`` to
+``build/icu/handoff/eco_a`` and those of revision ``eco_ab``, with both ECOs,
 to ``build/icu/handoff/eco_ab`` (see Revisions below). Each folder holds ``icu.gds``,
 ``icu.lef`` (abstract), ``icu.v`` (final netlist), ``icu.def``, ``icu.spef``
 (extracted with the platform's nominal rules), ``icu_func.sdc`` and
@@ -102,10 +103,12 @@ are listed with the hand-off views.
 Revisions
 ---------
 
-Two revisions are handed off. The base revision is the signed-off frozen
-design. Revision ``eco_ab`` adds two functional changes, made as scripted
-changes of the routed database, so its outline, pins, pin order, macros and
-clock tree are those of the base. For the chip top the differences are:
+The base revision is the signed-off frozen design. Revision ``eco_ab`` adds
+two functional changes, made as scripted changes of the routed database, so
+its outline, pins, pin order, macros and clock tree are those of the base.
+Revision ``eco_a`` carries the first of them, the bank arbitration aging,
+alone, and is handed off as well from release 1.2 (see Release 1.2 below).
+For the chip top the differences between the base and ``eco_ab`` are:
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +175,45 @@ The Liberty views of release 1.1 must replace those of 1.0: the clock now
 reaches the port registers later, through gates and the buffers in front of
 the port registers, and every port's timing arc moves with it. Nothing
 changes at the pins.
+
+Release 1.2
+-----------
+
+Release 1.2 adds 69 clusters of spare cells to the base layout
+(specification, Spare cells) and makes ``eco_ab`` from ``eco_a`` in metal
+alone, by rewiring spares that are already placed. For the chip top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Pins, pin order, outline, macros, supply straps
+     - as above
+     - unchanged
+   * - Scan chains of the base
+     - one ``aclk`` chain of 151 flip-flops and 15 ``clk`` chains of 424 to
+       425
+     - one ``aclk`` chain of 155 flip-flops and 15 ``clk`` chains of 433 to
+       435, the 138 spare flip-flops included
+   * - Revisions handed off
+     - the base and ``eco_ab``
+     - the base, ``eco_a`` and ``eco_ab``
+   * - ``eco_ab`` against ``eco_a``
+     - ECO B adds and places cells, so the base layers differ
+     - every base layer is the same, and ECO B changes only Metal1 to Metal5
+       and the vias between them
+
+The chain figures are those of the placement of release 1.2. The longest
+chain of the base is 10 flip-flops longer than in release 1.1, so a full
+shift takes 435 cycles. The flip-flops that ECO A adds make a few chains of
+``eco_a`` and ``eco_ab`` a little longer. The clock tree and the hold cells
+of the base changed, so the Liberty views and the SPEF of release 1.2 replace
+those of release 1.1 for every revision.
+
+The chip's stepping takes ``eco_a`` with all layers before ECO B is
+approved, so its views are handed off too. All layers below the changed
+metal of ``eco_ab`` are those of ``eco_a``, so a chip that has committed
+``eco_a``'s base layers can take ECO B as a metal change. The spare cells
+add about 1.2 mW by the estimate in the specification.

@@ -690,3 +690,7 @@ through, and with ``scan_en = 1`` every flip-flop shifts from ``scan_in[i]``
 to ``scan_out[i]``. The chains, their lengths and their order are in the
 integration notes. In functional operation ``scan_en`` and ``test_mode`` are
 0.
+
+From release 1.2 the chains also carry the spare flip-flops of the layout,
+134 on the ``clk`` chains and 4 on the ``aclk`` chain, so each chain is a few
+flip-flops longer. Nothing else changes at the ports.

@@ -22,9 +22,12 @@ shared SRAM tie cells. Two revisions follow the base. ``eco_a`` adds aging to th
 ``eco_ab`` adds the late-cancel status register to ``eco_a`` (ECO B). Each is
 built from the routed database of the revision before it. Its RTL and
 testbench change is a patch (``eco/eco_a.patch``, then ``eco/eco_b.patch``)
-that make applies to a copy of the previous sources, and a layout script adds
-the new cells to that database and reconnects existing ones, leaving macros,
-pins and the clock tree in place. Their sign-off configurations are ``signoff/icu_eco_a.toml`` and
+that make applies to a copy of the previous sources, and a layout script joins
+the change to that database, leaving macros, pins and the clock tree in place.
+For ``eco_a`` the script adds and places new cells and reconnects existing
+ones. From release 1.2 ``eco_ab`` adds no cell: ECO B is made in metal alone
+from spare cells that the base already carries (see Spare cells). Their
+sign-off configurations are ``signoff/icu_eco_a.toml`` and
 ``signoff/icu_eco_ab.toml``. Text that names no revision holds for all three.
 
 Units
@@ -438,6 +441,55 @@ global routing against 963) and 492 repair buffers, most from the 15% slew
 and load margins. The block is 1,197 cells over that plan and 1,417 under
 release 1.0.
 
+The plan of 43,500 counted only the tie saving, and none of the cells that
+the gated tree and the new margins added. The plan of release 1.2 therefore
+starts from the routed count of release 1.1 by kind and adds the 69 spare
+clusters (see Spare cells), 44,697 + 1,242 = 45,939 cells in all. The spare
+flip-flops are new sinks of the tree and new ends of scan paths, so the tree
+and hold cells can change a little.
+
+The routed base of release 1.2 places fewer cells than that plan, most of
+the difference in the hold cells, although the clock tree now holds the
+buffers in front of the spare flip-flops' early leaves (see Spare
+flip-flops). The release record gives the count by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.1
+     - Plan of release 1.2
+     - Release 1.2
+   * - Logic from synthesis, clock gates included
+     - 31,032
+     - 31,032
+     - 30,917
+   * - Tie cells
+     - 1,295
+     - 1,295
+     - 1,280
+   * - Spare clusters, their tie cells included
+     - 0
+     - 1,242
+     - 1,242
+   * - Clock tree, bank offset, ``aclk`` alignment, port-register and
+       spare-leaf buffers
+     - 2,413
+     - 2,413
+     - 2,422
+   * - Hold cells
+     - 3,175
+     - 3,175
+     - 2,852
+   * - Buffers of the other repairs and antenna diodes
+     - 6,782
+     - 6,782
+     - 6,723
+   * - Placed cells
+     - 44,697
+     - 45,939
+     - 45,436
+
 Power grid
 ----------
 
@@ -790,32 +842,353 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop. The chains are stitched in the layout by
-location, about 500 flip-flops each, with ``clk`` and ``aclk`` flip-flops on
-separate chains, so no lockup latch is needed. Clock gates are
+location, with ``clk`` and ``aclk`` flip-flops on separate chains, so no
+lockup latch is needed. From release 1.2 there are 15 ``clk`` chains of about
+430 to 435 flip-flops each and one ``aclk`` chain of about 155, the spare
+flip-flops included (see Spare flip-flops). Clock gates are
 ``sg13g2_slgcp_1`` behind ``icu_clock_gate``, with the scan enable on
 ``scan_en``.
 
-In revisions ``eco_a`` and ``eco_ab`` the new flip-flops are scan flip-flops on
-ungated ``clk`` leaves at nominal latency, never under a clock gate or a bank's
-delayed leaf, and each joins a nearby ``clk`` chain.
+The flip-flops that ECO A adds in ``eco_a`` are scan flip-flops on ungated
+``clk`` leaves at nominal latency, never under a clock gate or a bank's
+delayed leaf. Each joins the nearest ``clk`` chain ahead of a flip-flop that
+is not a spare, so a few chains of ``eco_a`` are a little longer. ECO B adds
+no flip-flop in release 1.2. Its five registers take spare flip-flops, which
+are on their chains and clock leaves already.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout carries clusters of spare cells, so that a
+later change can be made in metal alone by rewiring cells that are already
+placed. ECO B is the first such change (see Metal-only change of eco_ab
+below). Every input of a spare is tied, and every output is left open except
+a spare flip-flop's, which drives the next scan input of its chain. In
+functional operation no spare switches but the flip-flops' clock pins.
+
+A cluster is 18 cells in two rows, 48.00 x 7.56 um. Fourteen of them are
+spares and four are the tie cells that hold the spares' inputs. Instances are
+named ``spare_<cluster>_<kind><index>``, with clusters numbered from ``c00``,
+for example ``spare_c12_nand1`` or ``spare_c65_aclkflop0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In 69 clusters
+   * - ``clkflop`` or ``aclkflop``
+     - ``sg13g2_sdfrbp_1``
+     - 2
+     - 138 (134 ``clk``, 4 ``aclk``)
+   * - ``nand``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 138
+   * - ``nor``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 138
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 138
+   * - ``aoi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 69
+   * - ``oai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 69
+   * - ``mux``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 69
+   * - ``xor``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 69
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - 69
+   * - ``dly``
+     - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 69
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 2
+     - 138
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 2
+     - 138
+   * - All
+     -
+     - 18
+     - 1,242
+
+The flip-flop is the base's own scan flop with reset. The buffer and the delay
+cell are there for the timing and hold repairs of a metal-only change.
+
+The clusters are placed after the power grid and before global placement
+(``flow/spares.tcl``). They are fixed, and every spare gate and tie cell is
+dont_touch from the start. The flip-flops get dont_touch only after the clock
+tree is built, because the tree builder does not take a dont_touch sink.
+
+Tie cells
+~~~~~~~~~
+
+A cluster has 27 tied pins, the flip-flops' D and RESET_B pins included. Four
+tie cells hold them within the fanout limit of 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 16
+
+   * - Tie cell
+     - Pins
+     - Count
+   * - ``tielo0``
+     - D of both flip-flops, both inputs of each ``nor2``, the input of each
+       inverter
+     - 8
+   * - ``tiehi0``
+     - RESET_B of both flip-flops, both inputs of each ``nand2``
+     - 6
+   * - ``tielo1``
+     - the three inputs of the ``a21oi`` and of the ``o21ai``, both inputs of
+       the ``xor2``
+     - 8
+   * - ``tiehi1``
+     - the three inputs of the ``mux2``, the input of the buffer and of the
+       delay cell
+     - 5
+
+The tie step regroups the tie nets after global placement and deletes the
+cell each started from (see Planned size). The spares' tie cells carry
+spare names, so the step and its reach check leave them and their nets alone.
+The step's own fanout stop and the fanout checks of the flow and of sign-off
+still count their loads.
+
+Grid
+~~~~
+
+Clusters stand on a grid over the spine, the rows between the halos of the
+two bank rows, and the grid is finer where the logic is dense. In the routed
+base of release 1.1 (run ``signoff-09``), 32,391 of the 44,646 placed cells
+(72.6%, counted by their centres, with fill, antenna diodes and macros aside)
+lie in the middle third of the core, x from 1,467.5 to 2,925.0 um. Over the
+spine that is 681 cells per 0.04 mm2 in the middle third, the job memory
+stack's area included, against 133 in the rest of the spine, about a fifth.
+
+A 200 um pitch gives each cluster one 0.04 mm2 square, about 680 cells, in
+the middle third. Elsewhere the pitch is 400 um, so a cluster's square is
+four times as large and holds about 530 cells at the outer density, not far
+below a middle square. A 200 um pitch throughout would give about 118
+clusters, and most of the added ones would serve about 130 cells each.
+
+In the middle third the columns are 200 um apart, starting 100 um inside it,
+and the rows 200 um apart, centred in the spine. Elsewhere the columns are
+400 um apart, starting 200 um outside the middle third, and the rows 400 um
+apart, centred. A point whose cluster would touch a macro halo, a channel
+blockage, the job memory stack with its halo (the channels between its three
+memories included) or the north corridor moves to the nearest clear place
+within half a pitch, or is dropped when there is none. The north corridor is
+the north pins' span and 20 um on either side, from the top of the stack to
+the top of the core.
+
+The band between the job memory stack and the north row, as wide as the stack
+and about 120 um high, holds the ends of the register file, the scheduler and
+the lanes' requests, beside the north corridor. Much of ECO B's logic lies
+there, and with the grid alone only one cluster stood within 600 um of the
+slave's decode (design review, Release 1.2). The band therefore has two rows
+of its own, at a quarter and three quarters of its height, with points 100 um
+apart from 50 um inside the stack's west edge, eight to a row. A band point
+may move at most 25 um, so the two points of each row that fall in the
+corridor are dropped, which leaves six a row. The band rows are placed first,
+and the grid then keeps out of the whole band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Pitch
+     - Columns x rows
+     - Dropped
+     - Clusters
+     - Spine cells of 1.1
+     - Cells a cluster
+   * - Middle third, grid
+     - 200 um
+     - 7 x 6
+     - 9
+     - 33
+     -
+     -
+   * - Band above the stack
+     - 100 um
+     - 8 x 2
+     - 4
+     - 12
+     -
+     -
+   * - Middle third in all
+     -
+     -
+     - 13
+     - 45
+     - 31,326
+     - 696
+   * - Elsewhere
+     - 400 um
+     - 8 x 3
+     - 0
+     - 24
+     - 12,220
+     - 509
+   * - Spine
+     -
+     -
+     - 13
+     - 69
+     - 43,546
+     - 631
+
+Six of the thirteen dropped points fall in the job memory stack, at x
+1,967.5, 2,167.5 and 2,367.5 um and y 1,137.5 and 1,337.5 um. Three more
+stand in the same columns at y 1,537.5 um, where the only clear places lie in
+the band, which the grid leaves to the band rows. The last four are band
+points in the north corridor, at x 2,153.8 and 2,253.8 um in both rows. The
+placement of release 1.2 has 69 clusters and 1,242 cells, 57 clusters on the
+grid and 12 in the band, and a utilization at floorplan of 46.13%.
+
+The table gives the farthest placed cell from a cluster in the placement of
+release 1.2, measured from the cell's centre to the nearest cluster centre
+along the routing grid. The placement check bounds the two regions of the
+spine. The stack and the north corridor hold no clusters, so the cells there
+are reported only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Farthest cell
+     - Bound
+   * - Middle third of the spine
+     - 280.7 um
+     - 300 um
+   * - Rest of the spine
+     - 427.9 um
+     - 450 um
+   * - Job memory stack with its halo
+     - 415.8 um
+     -
+   * - Gaps between the north banks, under the north pins
+     - 574.8 um
+     -
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop's clock pin is joined to its clock port's root net before
+the tree is built. The tree builder then puts it on an ungated leaf like any
+other sink there, never under a clock gate, a bank's delayed root or the
+buffer in front of the port registers. The two clusters nearest the ``aclk``
+port (``c65`` and ``c66``, in the band) hold ``aclk`` flip-flops, named
+``spare_<cluster>_aclkflop<i>``, and all others hold ``clk`` flip-flops
+(``spare_<cluster>_clkflop<i>``). A register is given only a spare whose clock
+pin traces to its own clock port. The placement check and the spares check
+on each final layout trace every spare flip-flop's clock pin to its port
+through buffers and inverters alone, with the delay cells of the ``aclk``
+root's alignment as the only other cells allowed on the way.
+
+A leaf that holds nothing but spare flip-flops, often one cluster's pair, gets
+less delay from the tree builder than the loaded leaves. On the routed layout
+such flip-flops arrived up to 0.25 ns before the median of the other ``clk``
+registers outside the banks, and some before every one of them, below the
+nominal band of the project's own clock check, while a register that a later
+change puts on a spare is meant to sit in that band like any other. So after
+detailed routing, on the extracted layout, the flow puts a buffer
+(``sg13g2_buf_2``, named ``clock_lift_spare``) in front of the spare
+flip-flops of any leaf whose spares arrive more than half a buffer (45 ps)
+before that median at the slow corner, routes the changed nets again and
+measures again, in up to four rounds (``flow/spare_clock.tcl``). One buffer
+there moves the spares about 90 ps. A buffer for every spare-only leaf after
+the tree overshot on some leaves, and moving the spares onto loaded leaves
+made those leaves late through the long clock wire (``spares-01``).
+
+The scan enable is ``scan_en``, and the stitch by location takes the spares
+like any other flip-flop, so each lands in the nearest chain of its clock. In
+the placement of release 1.2 the ``aclk`` chain holds 155 flip-flops and the
+15 ``clk`` chains 433 to 435 each, against 151 and 424 to 425 in release 1.1.
+
+D is tied low and RESET_B high. The scheduler and the register file clear
+synchronously, and so do the registers that ECO B adds to them, so the ECO's
+resynthesized flip-flops have their reset pins tied off too and fit a spare as
+it stands. A spare with its reset pin on the asynchronous core reset would
+clear one edge earlier than the register it stands for.
+
+Power
+~~~~~
+
+The spare gates and tie cells never switch, and a spare flip-flop keeps Q at
+0 with D tied low, so the cost is in the clock. Our estimate from the typical
+Liberty (1.2 V, 25 C) at 107.52 MHz is about 1.2 mW for the 69 clusters. The
+leaf wire and the leaf buffers are a rough allowance, about 150 um of leaf
+wire for each spare flip-flop and one leaf buffer for every two clusters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Part
+     - Basis
+     - Power
+   * - Clock pins of the 138 flip-flops
+     - 0.0210 pJ a cycle inside each ``sg13g2_sdfrbp_1`` (rise and fall with
+       D low, RESET_B high and SCE low, at 0.1 ns slew)
+     - 0.31 mW
+   * - Clock net at the flip-flops
+     - 138 x (2.94 fF of pin and 150 um of wire at 0.145 fF/um), 3.41 pF
+       charged once a cycle at 1.2 V
+     - 0.53 mW
+   * - Leaf buffers
+     - 35 ``sg13g2_buf_8``, each 0.073 pJ a cycle inside and 23 fF at its
+       input with 100 um of wire
+     - 0.40 mW
+   * - Leakage of the 1,242 cells
+     - sum of the cells' leakage
+     - 0.0002 mW
+   * - All
+     -
+     - 1.2 mW
+
+This is an estimate. The power check's instance table gives the spare cells
+alone as their own group (``scripts/power_groups.py``), and the leaf buffers
+and the ``clock_lift_spare`` buffers within the clock tree's group.
 
 ECO layout
 ----------
 
 An ECO's added logic is written as its own small module (``eco/eco_a_logic.sv``,
 ``eco/eco_b_logic.sv``) with the patched RTL's expressions, synthesized alone,
-and joined to the previous revision's routed database by a script that finds
-its nets by query (``eco/eco_a_join.tcl``, ``eco/eco_b_join.tcl``,
-``flow/eco.tcl``). Before that, an equivalence run of the previous netlist
-against the patched one lists every compare point that differs, and the
-join re-drives them at their common source: for ECO A the loads of the three
-lane request registers move to the masked requests (4 pins), and for ECO B the
-slave's decode net is driven by the wider decode and the core's read data and
-error registers take the new index through a gate in front of their data pins
-(7 pins). Nothing is copied or swept, and the final netlist is proved equal to
-the patched RTL.
+and joined to the previous revision's routed database by a join script that
+finds its nets by query (``eco/eco_a_join.tcl``, ``eco/eco_b_join.tcl``).
+Before that, an equivalence run of the previous netlist against the patched
+one lists every compare point that differs, and the join re-drives them at
+their common source: for ECO A the loads of the three lane request registers
+move to the masked requests (4 pins), and for ECO B the slave's decode net is
+driven by the wider decode and the core's read data and error registers take
+the new index through a gate in front of their data pins (7 pins). Nothing is
+copied or swept, and the final netlist is proved equal to the patched RTL.
+Each revision may move, resize or remove at most 200 existing cells.
 
-Gates are placed beside their fan-in with every existing cell locked. The
+In ``eco_a`` the layout script (``flow/eco.tcl``) removes the fill and places
+the new gates beside their fan-in with every existing cell locked. The
 leaves with room under the fanout limit lie 60 to 450 um from the added logic,
 and a long clock wire to a flip-flop broke the clock slew limit, so each new
 flip-flop is placed among the sinks of the nearest such leaf instead, and its
@@ -824,5 +1197,92 @@ taken, since their own buffer puts them at the top of the nominal band. The
 changed nets are routed again from the present wires, and the routed repair
 aims at 0.9 ns of setup, because sign-off times the slow corner with 12% more
 wire capacitance than the flow's extraction, which cost the long lane to
-bank paths up to 6.9% of their arrival (``correlation-01``). Each revision
-may move, resize or remove at most 200 existing cells.
+bank paths up to 6.9% of their arrival (``correlation-01``). The fill is put
+back after routing. ``eco_a`` uses no spare cell. Its scan stitching passes
+over the spare flip-flops, and the spares check on its final layout requires
+every spare to be free and where the floorplan put it.
+
+Metal-only change of eco_ab
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 ``eco_ab`` is made from ``eco_a``'s routed database in metal
+alone, by rewiring spare cells that are already placed (see Spare cells). No
+cell is added, moved, resized or removed, and the fill stays in place. The
+compare points that differ are found as in release 1.1. The added logic
+(``eco/eco_b_logic.sv``) is synthesized with only the spare kinds and the tie
+cells allowed: ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_tielo``,
+``sg13g2_tiehi`` and the flip-flop ``sg13g2_dfrbp_1``, whose scan twin is the
+spare flip-flop. ECO B then comes to 101 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_nand2_1``
+     - 31
+   * - ``sg13g2_nor2_1``
+     - 25
+   * - ``sg13g2_inv_1``
+     - 18
+   * - ``sg13g2_o21ai_1``
+     - 12
+   * - ``sg13g2_a21oi_1``
+     - 8
+   * - ``sg13g2_xor2_1``
+     - 1
+   * - ``sg13g2_dfrbp_1``
+     - 5
+   * - ``sg13g2_tiehi``
+     - 1
+   * - All
+     - 101
+
+The ``tiehi`` only holds the five flip-flops' reset pins, which the spare's
+own ``tiehi`` holds already, so it takes no spare. The script stops if a tie
+of the added logic reaches any other pin. The other 100 cells each take a
+spare in these steps (``flow/eco_spares.tcl``):
+
+#. Each cell is aimed at the centre of its existing connections, that is
+   the pins on the nets it is bound to and the pins it re-drives, and of the
+   places found so far for its added neighbours.
+#. Flip-flops first, then the gates, each cell takes the nearest free spare
+   of its kind within ``ICU_SPARE_REACH`` of its aim. A flip-flop takes only
+   a spare whose clock pin traces to its own clock port.
+#. The nearest choice leaves chains of gates that zigzag between clusters.
+   Up to four passes then move each cell to a free spare of its kind, or
+   swap it with an assigned cell of the same kind, wherever that shortens
+   the summed spans of its nets.
+#. The spare's pins come off their tie nets and join the cell's nets. The
+   spare and its tie nets are dont_touch against the repairs, so the script
+   lifts that for the one connection it makes and then sets it again. A
+   flip-flop's output joins the spare's existing scan net, and its clock
+   and its tied reset stay as they are.
+#. An input that reads a net of a buffer tree takes the nearest net of that
+   tree with room under the fanout limit. When the whole tree is full, a
+   free spare buffer splits it and takes over the root net's load nearest
+   the input.
+#. Every net driven by a spare that spans more than ``ICU_SPARE_BUFFER``
+   (500 um) gets the nearest free spare ``buf_4`` within 150 um of its
+   driver, and that buffer takes all the net's loads. A ``nor2_1`` or
+   ``o21ai_1`` spare meets the slew limit with the flow's margin up to about
+   1 mm of wire, and a net's routed length runs up to about twice its span.
+   A net with no such buffer near its driver is noted in the log and left
+   to the slew check.
+#. Only the changed nets are routed again, on Metal1 to Metal5, and the
+   rest of the routing stays. The antenna check then runs. No diode may be
+   added, so a violation would be fixed by routing again, and sign-off's
+   antenna check stands as the judge. Setup and hold through the changed
+   nets are reported at each corner, and no repair is run.
+
+``ICU_SPARE_REACH`` is 1,400 um. It is set for the slave's decode, which sits
+with the register file in the gap between the north banks, where no cluster
+may stand, and whose 15 ``nor2`` need eight clusters at two a cluster. The
+script stops with a plain error when a kind has no free spare within the reach
+of a cell's aim, which for a flip-flop includes the case that no spare of its
+clock is free. The ``eco_ab`` checks include ``make eco_ab-spares-cut``, which
+runs the script on a pool cut down to one spare of each kind and passes only
+when the script stops with that error. Sign-off's ``frozen`` check then holds
+the placement and the base layers against ``eco_a``'s final database.

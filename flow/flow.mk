@@ -132,7 +132,7 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/5_route.odb
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL)/icu.v
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL)/icu.gds
 
-.PHONY: floorplan place place-check place-report cts cts-report route route-report picture signoff
+.PHONY: floorplan place place-check place-report cts cts-report route route-report picture spare-map signoff
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 place: $(LAYOUT_RESULTS)/3_place.odb
 cts: $(LAYOUT_RESULTS)/4_cts.odb
@@ -186,6 +186,11 @@ picture: $(LAYOUT_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen ICU_DEF=$(FINAL)/icu.def ICU_LEFS="$(LAYOUT_LEFS)" \
 	  ICU_IMAGE=$(LAYOUT_DIR)/layout.png openroad -no_splash -exit flow/picture.tcl
 	python3 flow/png_palette.py $(LAYOUT_DIR)/layout.png doc/layout.png
+
+# Map of the spare clusters over the macros, with the spares that eco_ab uses
+spare-map: eco_ab
+	python3 scripts/spare_map.py $(BUILD)/eco_ab/final/icu.def doc/spares.png \
+	  --used $(BUILD)/eco_ab/final/eco_spares_used.txt $(addprefix --lef ,$(filter-out %_tech.lef,$(LAYOUT_LEFS)))
 
 # Hand-off views: GDS, netlist, DEF, SPEF, the constraints of both modes, a
 # Liberty model at each corner, the LEF abstract, the pin list and the pin
