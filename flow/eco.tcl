@@ -356,6 +356,11 @@ dict for {port net} $::eco_bound {
 set added $::eco_added
 set place $::place
 
+# A leaf takes new flops up to six sinks. Filled to the fanout limit of 8,
+# five of them on one leaf broke the clock slew limit at the typical corner
+# (151 ps against 150, release 1.2's first clean build).
+set leaf_limit 6
+
 # Clock leaves: nets whose loads are all flop clock pins, driven by the tree
 # from the clk port through buffers and inverters alone, so never under a
 # clock gate or a bank's delayed root, with room under the fanout limit. The
@@ -395,7 +400,7 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {!$clock_loads || $loads == 0 || $loads >= $fanout_limit} {
+  if {!$clock_loads || $loads == 0 || $loads >= $leaf_limit} {
     continue
   }
   if {[$net getName] eq "clk" || ![eco_clock_path_free $net]} {
@@ -457,7 +462,7 @@ foreach flop $flops {
   set best ""
   set best_distance 0
   foreach net $leaves {
-    if {[eco_input_loads $net] >= $fanout_limit} {
+    if {[eco_input_loads $net] >= $leaf_limit} {
       continue
     }
     lassign [eco_sinks_centre $net] u v
