@@ -117,6 +117,12 @@ $(1)-checks: $(1)
 	  $(if $(eco_allowed_$(1)),SPARES_USED=$(BUILD)/$(1)/final/eco_spares_used.txt)
 	$(if $(eco_allowed_$(1)),$(MAKE) --no-print-directory $(1)-spares-cut THREADS=$(THREADS))
 
+# Setup and hold through the nets that a metal-only change routed again
+.PHONY: $(1)-report
+$(1)-report: $(call eco_results,$(1))/6_final.gds
+	ICU_ECO_NETS=$(abspath $(BUILD)/$(1)/final/eco_nets.txt) \
+	  $(ECO_FINISH) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath flow/report_eco.tcl) RUN_LOG_NAME_STEM=6_eco_report
+
 # A metal-only change must stop when a kind runs out: the same script on a
 # copy of the start whose pool keeps one spare of each kind
 .PHONY: $(1)-spares-cut

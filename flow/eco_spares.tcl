@@ -771,8 +771,11 @@ dict for {name net} $::eco_touched {
 }
 close $file
 
-# Timing on the extracted wires, worst of all and through the changed nets
+# Timing on the extracted wires, worst of all and through the changed nets.
+# The timer keeps the start's parasitics until the new extraction is read.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_eco.spef
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 set changed [get_nets -quiet [lmap name [dict keys $::eco_touched] {string map {\\ ""} $name}]]
 foreach scene [sta::scenes] {
   set name [$scene name]
