@@ -40,3 +40,9 @@ release-1.1-eco_a,2026-12-20,38ba42c,release,1.065,0.000,0.094,,0,,44843,signoff
 release-1.1-eco_ab,2026-12-20,38ba42c,release,0.963,0.000,0.094,,0,,44921,signoff --release: SIGNOFF PASS 31 checks in 16 min 0 s; power 34.88 mW
 drc-extra-02,2026-12-20,38ba42c,drc,,,,,0,,44697,the kit's extra DRC rules on the handed-off base GDS of release 1.1: 862 KLayout rules and 0 markers in 3 h 25 min (extra rules as one process with two jobs)
 drc-extra-03,2026-12-20,38ba42c,drc,,,,,0,,44921,the kit's extra DRC rules on the handed-off eco_ab GDS of release 1.1: 862 KLayout rules and 0 markers in 1 h 40 min (six parts with six jobs; a first one-process run stopped after 1 h 21 min)
+spares-01,2026-12-21,6c4b29f,route,1.05,,,,,,45436,spare clusters: 60 then 69 clusters (1242 cells, two rows above the job memory stack); spare clk flops in the nominal band only after a routed buffer step (99 buffers); metal-only eco_ab closed at the fourth base (setup -0.720 then -0.339 then +0.206 ns)
+signoff-10-base,2026-12-21,c14f166,signoff,1.137,0.000,0.090,335,0,,45436,first clean make signoff of release 1.2: SIGNOFF PASS on the base with spares (lock N/A outside the project's folder); power 34.29 mW
+signoff-10-eco_a,2026-12-21,c14f166,signoff,0.489,0.000,0.089,,0,,45546,SIGNOFF FAIL on eco_a: clock slew 151.2 ps against 150 at the typical corner on a leaf that five new flops filled to eight sinks; run stopped after 42 min 12 s
+signoff-11-base,2026-12-21,995d16f,signoff,1.137,0.000,0.090,335,0,,45436,make signoff from a clean checkout: SIGNOFF PASS on the base with 69 spare clusters and every own check; power 34.29 mW (goal 42.0); 61 min 12 s for the three revisions
+signoff-11-eco_a,2026-12-21,995d16f,signoff,0.552,0.000,0.089,,0,,45549,SIGNOFF PASS on eco_a with every own check; 113 cells added 7 resized 0 moved 0 removed (disturbance 7); 429 nets rerouted; no spare used; power 34.35 mW
+signoff-11-eco_ab,2026-12-21,995d16f,signoff,0.552,0.000,0.089,,0,,45549,SIGNOFF PASS on metal-only eco_ab with every own check; 0 cells added resized moved or removed; placement and base_layers frozen; 109 spares used; 242 nets rerouted; power 34.36 mW; eco-bench and eco-sustained pass
