@@ -184,7 +184,7 @@ final DEF::
 ``equiv`` proved all 6,535 registers and 78 outputs equal to the
 resynthesized patched RTL, the five late-cancel registers on their spare
 flops included, and ``rtl`` proved all but the 9 discarded-user counters,
-which rest on 64 random runs of 20,000 cycles (12 such counters in 1.1). ECO B's runs
+which rest on 64 random runs of 20,000 cycles (12 on the base and 14 on ``eco_a``). ECO B's runs
 (``eco_b_status``, ``eco_b_reset`` and the rest) passed at 3 and 5 lanes.
 
 The first layouts of the metal-only change, which did not close, are in

@@ -46,3 +46,8 @@ signoff-10-eco_a,2026-12-21,c14f166,signoff,0.489,0.000,0.089,,0,,45546,SIGNOFF 
 signoff-11-base,2026-12-21,995d16f,signoff,1.137,0.000,0.090,335,0,,45436,make signoff from a clean checkout: SIGNOFF PASS on the base with 69 spare clusters and every own check; power 34.29 mW (goal 42.0); 61 min 12 s for the three revisions
 signoff-11-eco_a,2026-12-21,995d16f,signoff,0.552,0.000,0.089,,0,,45549,SIGNOFF PASS on eco_a with every own check; 113 cells added 7 resized 0 moved 0 removed (disturbance 7); 429 nets rerouted; no spare used; power 34.35 mW
 signoff-11-eco_ab,2026-12-21,995d16f,signoff,0.552,0.000,0.089,,0,,45549,SIGNOFF PASS on metal-only eco_ab with every own check; 0 cells added resized moved or removed; placement and base_layers frozen; 109 spares used; 242 nets rerouted; power 34.36 mW; eco-bench and eco-sustained pass
+drc-extra-04,2026-12-21,995d16f,drc,,,,,0,,45436,the kit's extra DRC rules on the base GDS of release 1.2: 862 KLayout rules and 0 markers in 1 h 44 min (six parts with four jobs; GDS equal to the released one by strmcmp)
+drc-extra-05,2026-12-21,995d16f,drc,,,,,0,,45549,the kit's extra DRC rules on the metal-only eco_ab GDS of release 1.2: 862 KLayout rules and 0 markers in 1 h 41 min (six parts with four jobs; GDS equal to the handed-off one by strmcmp)
+release-1.2-base,2026-12-21,995d16f,release,1.137,0.000,0.090,,0,,45436,signoff --release: SIGNOFF PASS 30 checks in 16 min 5 s; power 34.29 mW
+release-1.2-eco_a,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,signoff --release: SIGNOFF PASS 31 checks in 19 min 2 s; power 34.35 mW; disturbance 7
+release-1.2-eco_ab,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,signoff --release: SIGNOFF PASS 31 checks in 18 min 18 s; power 34.36 mW; metal only, disturbance 0

@@ -57,7 +57,7 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 # The kit's extra rules (wells from NW.a on, latch-up) take hours on this
 # 9.1 mm2 die, and a release run of a block over 10,000 cells leaves them out
 # too. They run once on their own (signoff/icu_drc_extra.toml): on the GDS of
-# release 1.1 they ended after 3 h 25 min with no marker among 862 rules
-# (runs/drc-extra-02.rst).
+# release 1.2 they ended after 1 h 45 min with no marker among 862 rules
+# (runs/drc-extra-04.rst).
 [decks]
 extra_rules = false

@@ -95,7 +95,8 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 # The kit's extra rules (wells from NW.a on, latch-up) take hours on this
 # 9.1 mm2 die, and a release run of a block over 10,000 cells leaves them out
 # too. They run once on their own (signoff/icu_drc_extra.toml), on the
-# handed-off base and eco_ab; this revision's layout, which is not handed off,
-# has not been run with them.
+# handed-off base and eco_ab. This revision's layout has not been run with
+# them; its base layers are those of eco_ab, which passed with no marker in
+# release 1.2 (runs/drc-extra-05.rst).
 [decks]
 extra_rules = false

@@ -98,7 +98,7 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each res
 # The kit's extra rules (wells from NW.a on, latch-up) take hours on this
 # 9.1 mm2 die, and a release run of a block over 10,000 cells leaves them out
 # too. They run once on their own (signoff/icu_drc_extra.toml): on this
-# revision's GDS of release 1.1 they ended after 1 h 40 min with no marker
-# among 862 rules (runs/drc-extra-03.rst).
+# revision's GDS of release 1.2 they ended after 1 h 41 min with no marker
+# among 862 rules (runs/drc-extra-05.rst).
 [decks]
 extra_rules = false

@@ -11,48 +11,55 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of release 1.1 (run `signoff-09`): the
+The picture is the routed base block of release 1.2 (run `signoff-11`): the
 antenna-0 banks along the north edge, the antenna-1 banks along the south
 edge, the logic and its wiring in the spine between them, the west and east
-stream pins at the ends and the other pins at the top.
+stream pins at the ends and the other pins at the top. `doc/spares.png` marks
+the 69 spare clusters of the same layout (dark red) and the spares that
+`eco_ab` uses (blue).
 
 ## Status
 
 Three revisions are built from one checkout. The base is the design of
-release 1.1, with clock gating throughout. `eco_a` adds request aging in the
-bank arbitration (a lane refused four cycles in a row wins over lanes that
-are not aged) and `eco_ab` adds the late-cancel register at 0x028; each is a
-patch of the previous revision's RTL (`eco/`) and a scripted change of its
-routed database (`flow/eco.tcl`).
+release 1.1, with clock gating throughout, and carries 69 clusters of spare
+cells (1,242 cells) from release 1.2. `eco_a` adds request aging in the bank
+arbitration (a lane refused four cycles in a row wins over lanes that are
+not aged), with all layers, by a scripted change of the base's routed
+database (`flow/eco.tcl`). `eco_ab` adds the late-cancel register at 0x028
+in metal alone: ECO B's logic is made of spares that the base already
+carries (`flow/eco_spares.tcl`), so `eco_ab` shares every base layer with
+`eco_a`. Each ECO is a patch of the previous revision's RTL (`eco/`).
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `signoff-09` (`38ba42c`) |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 15 cells disturbed | `signoff-09` (`38ba42c`), `eco-11` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 6 cells disturbed | `signoff-09` (`38ba42c`), `eco-11` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `signoff-11` (`995d16f`) |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 7 cells disturbed, no spare used | `signoff-11` (`995d16f`), `eco-12` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `signoff-11` (`995d16f`), `eco-12` |
 
-All three come from one `make signoff` of a clean checkout of `38ba42c`
-(`runs/signoff-09.rst`). One item stands open in `tb/pending`: the base
-places 44,697 cells against the plan's 43,500 (specification, Planned size).
-The figures below come from that run unless another is named; later commits
-change documents and records only.
+All three come from one `make signoff` of a clean checkout of `995d16f`
+(`runs/signoff-11.rst`). No item stands open: `tb/pending` is empty, since
+the base places 45,436 cells against the corrected plan of 45,939
+(specification, Planned size). The figures below come from that run unless
+another is named; later commits change documents, records, the map script
+and a report of the metal-only ECO script, not the layouts.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.079 ns | +1.065 ns | +0.963 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.094 ns | +0.094 ns | +0.094 ns |
-| Slew, load, fanout; clock slew | Liberty and 8 | no miss; 102 ps | no miss; 102 ps | no miss; 105 ps |
-| Power at the workload (locked goal) | at most 42.0 mW | 34.77 mW | 34.84 mW | 34.88 mW |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.137 ns | +0.552 ns | +0.552 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.090 ns | +0.089 ns | +0.089 ns |
+| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 141 ps | no miss; 148 ps | no miss; 148 ps |
+| Power at the workload (locked goal) | at most 42.0 mW | 34.29 mW (spares 0.64) | 34.35 mW | 34.36 mW |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | -28.1 ps slow, -49.4 ps fast | -27.5 ps, -49.1 ps | -30.4 ps, -50.3 ps |
-| Placed cells, fill and SRAMs aside | at most 43,500 (release 1.1 plan) | **44,697, open** | 44,843 | 44,921 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 35.4 ps slow, 13.5 ps fast | 35.7 ps, 13.7 ps | 33.9 ps, 12.4 ps |
+| Spare `clk` flops in the nominal clock band (own check) | all 134 | all | all | all, 5 in use |
+| Placed cells, fill and SRAMs aside | at most 45,939 (release 1.2 plan) | 45,436 | 45,549 | 45,549 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 15 | 6 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 7 | 0 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
-| Static IR drop | 2% per rail | 0.075% VDD, 0.089% VSS | 0.075%, 0.089% | 0.075%, 0.089% |
+| Static IR drop | 2% per rail | 0.062% VDD, 0.106% VSS | the same | the same |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers, once, in 3 h 25 min (`drc-extra-02`) | not run | 0 markers, once, in 1 h 40 min (`drc-extra-03`) |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers, once, in 1 h 45 min (`drc-extra-04`) | not run (its base layers are `eco_ab`'s) | 0 markers, once, in 1 h 41 min (`drc-extra-05`) |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -65,8 +72,9 @@ to about 5,900 cells against the 4,500 planned and the layout added about
 4,600 tie cells, 4,600 clock tree and hold cells and 6,300 buffers. Release
 1.1 shares the SRAMs' tie cells (3,271 fewer), but its gated tree, hold
 repairs and wider margins add 1,513, so the base places 44,697, over the plan
-of 43,500 that the tie saving alone was to give (specification, Planned size).
-The sustained runs show 16 users per slot at three lanes with 11% of lane
+of 43,500 that the tie saving alone was to give. The plan of release 1.2 is
+release 1.1's routed count by kind plus the 1,242 spare cells, 45,939, and
+the base places 45,436 (specification, Planned size). The sustained runs show 16 users per slot at three lanes with 11% of lane
 time to spare.
 
 ECO A changes a winner only at five lanes, so its runs also go at five lanes
@@ -77,9 +85,56 @@ base (`second_copy`, `length_hold`), which answer two mutants that the twelve
 runs of the bench let survive (`tb/README.rst`).
 
 Not checked by any run: the density rules, since the block carries no metal
-fill; the kit's extra DRC rules on `eco_a`'s layout, which is not handed off;
-the drop with the chip top's real supply grid, since the block is fed
-over every TopMetal1 strap. The SRAMs are the kit's black boxes in LVS.
+fill; the kit's extra DRC rules on `eco_a`'s layout, whose base layers are
+those of `eco_ab`, on which they ran; the drop with the chip top's real
+supply grid, since the block is fed over every TopMetal1 strap. The SRAMs
+are the kit's black boxes in LVS. The spare cells are not tested beyond
+their place, ties, clocks and chains: no run toggles a spare gate, and a
+spare flop is exercised only by the scan shift check.
+
+## Release 1.2
+
+Release 1.2 is commit `995d16f`: spare clusters in the base, and `eco_ab` as
+a metal-only change of `eco_a`, with the same patches and function as in
+1.1. One `make signoff` of a clean checkout built and signed off all three
+revisions (`runs/signoff-11.rst`, 61 min 12 s on 8 threads), and then
+`signoff run --release` ran on each configuration in the same build folder
+(`runs/release-1.2.rst`):
+
+| Revision | Configuration | Release run | Setup, hold | Power (goal 42.0 mW) | Disturbance | Views |
+|---|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.137 ns, +0.090 ns | 34.29 mW | | `build/icu/handoff/base` |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +0.552 ns, +0.089 ns | 34.35 mW | 7 of 200 | `build/icu/handoff/eco_a` |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks | +0.552 ns, +0.089 ns | 34.36 mW | 0 of 200, metal only | `build/icu/handoff/eco_ab` |
+
+The base carries 69 spare clusters of 18 cells each, 1,242 cells in all, on
+a grid of 200 um in the middle third of the spine, 400 um elsewhere, and two
+rows at 100 um above the job memory stack beside the register file
+(specification, Spare cells; review rows R12-1 to R12-8). They take 0.64 mW
+on the workload; the base as a whole takes 34.29 mW, 0.49 mW less than in
+release 1.1. ECO B's 100 mapped cells and 9 spare buffers sit on spares in
+17 clusters, with no cell added, moved, resized or removed, and sign-off's
+frozen check holds `placement` and `base_layers` against `eco_a`'s final
+database (`runs/eco-12.rst`). `eco_a` uses no spare. What the chip top sees
+is in `doc/integration.rst`: nothing changes at the pins, the scan chains are
+longer by the spare flops (433 to 435 on `clk`, 155 on `aclk`), and `eco_a`
+is handed off too, since its base layers are the ones that a later ECO B
+keeps.
+
+Not run in the release, and why: the kit's extra DRC rules, which a release
+of over 10,000 cells leaves out, ran once on the handed-off GDS of the base
+and of `eco_ab` on their own, with no marker on either (`drc-extra-04`,
+`drc-extra-05`); the ECO runs and the base's two extra runs, which are extra
+benches and which a release leaves out (judged by `make eco-bench` and
+`make eco-sustained` in `signoff-11`, and by the mutant checks); the density
+rules (no metal fill); the drop with the chip top's supply grid. The `rtl`
+check proves every compare point but 12 (base), 14 (`eco_a`) or 9 (`eco_ab`)
+of the counters of discarded user-slots, which rest on 20,000 random cycles,
+as its note says.
+
+Release 1.1 stays buildable from its commit: `git checkout 38ba42c` and
+`make signoff` rebuild it, and `make handoff` writes its views
+(`runs/signoff-09.rst`, `runs/release-1.1.rst`).
 
 ## Release 1.1
 
@@ -160,8 +215,8 @@ mutants), the flow from RTL through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed design, the check of
 the floorplan, scan targets and pin order, the patched sources of both ECO
 revisions, their runs at 3 and 5 lanes, and the function sign-off of each
-(lock, design, bench), in about 6 minutes on 4 threads (6 min 16 s on
-`8770247`, with an empty HOME).
+(lock, design, bench), in about 8 minutes on 4 threads (7 min 41 s on
+`b5ff968`, with an empty HOME).
 
 `make signoff` rebuilds the base from a clean checkout to GDS, runs the
 project's own checks on it (`make own-checks`: scan shift through every
@@ -170,19 +225,23 @@ utilization, insertion delay and skew from the layout) and the whole sign-off;
 then builds `eco_a` on the base's routed database and `eco_ab` on `eco_a`'s,
 with the own checks and the whole sign-off of each (`signoff/icu_eco_a.toml`,
 `signoff/icu_eco_ab.toml`), and last the ECO runs and the sustained load of
-both revisions. It took 56 min 44 s on 8 threads (`signoff-09`), without the
+both revisions. The own checks also hold the spare clusters on every final
+layout (`make spares`), and those of `eco_ab` run the metal-only script once
+on a cut-down spare pool, which must stop it. It took 61 min 12 s on 8
+threads (`signoff-11`), without the
 kit's extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone, on a
 copy of a revision's final folder given as `-D layout=`).
 
 `make handoff` writes the views that chip integration takes (GDS, LEF,
 Liberty at three corners, netlist, DEF, SPEF, stand-alone SDC of each mode,
-pin list and pin order) for the base and for `eco_ab`, each in a folder of
-its own (`doc/integration.rst`).
+pin list and pin order) for the base, `eco_a` and `eco_ab`, each in a folder
+of its own (`doc/integration.rst`).
 
 Other targets: `make sim` (every bench run in Verilator), `make sustained`
 (the sustained workload at 3, 4 and 5 lanes and at S = 2560), `make synth`,
 `make place`, `make route`, `make eco_a`, `make eco_ab`, `make eco-bench`,
-`make eco-sustained`, `make picture`.
+`make eco-sustained`, `make eco_ab-report` (timing through the nets that the
+metal-only change routed again), `make picture`, `make spare-map`.
 
 The project needs the `signoff` command, which judges every level and is
 configured in `signoff/`, with the limits of the specification in
@@ -197,7 +256,7 @@ KLayout.
 | Folder | What |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file (the base of release 1.1) |
+| `rtl/` | SystemVerilog, one module per file (the base since release 1.1) |
 | `eco/` | the ECO patches, their added logic and how it joins the routed layout |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | top-level testbench and its checks, generated vectors, model tests, open items (`tb/pending`) |
