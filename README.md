@@ -215,8 +215,8 @@ mutants), the flow from RTL through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed design, the check of
 the floorplan, scan targets and pin order, the patched sources of both ECO
 revisions, their runs at 3 and 5 lanes, and the function sign-off of each
-(lock, design, bench), in about 8 minutes on 4 threads (7 min 41 s on
-`b5ff968`, with an empty HOME).
+(lock, design, bench), in about 8 minutes on 4 threads (7 min 14 s on
+`06004e1`, with an empty HOME).
 
 `make signoff` rebuilds the base from a clean checkout to GDS, runs the
 project's own checks on it (`make own-checks`: scan shift through every
