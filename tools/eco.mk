@@ -26,6 +26,26 @@ $(BUILD)/$(1)/diff/points.txt: $(call content,$(1)-diff)
 	  --patched $(BUILD)/$(1)/synth/icu.v --boxes $$(@D)/ref.v.boxes $(addprefix --lib ,$(ECO_LIBS)) \
 	  --work $$(@D) --threads $(THREADS) $(if $(eco_functions_$(1)),--functions $(eco_functions_$(1)))
 
+# The list repeats at one thread, and the step stops on a patch that changes
+# nothing and on a run that leaves points undecided
+.PHONY: $(1)-diff-check
+$(1)-diff-check: $(BUILD)/$(1)/diff/points.txt
+	@rm -rf $(BUILD)/$(1)/diff-check && mkdir -p $(BUILD)/$(1)/diff-check/repeat $(BUILD)/$(1)/diff-check/same \
+	  $(BUILD)/$(1)/diff-check/undecided
+	python3 tools/eco_diff.py --previous $(call eco_synth,$(eco_previous_$(1))) \
+	  --patched $(BUILD)/$(1)/synth/icu.v --boxes $(BUILD)/$(1)/diff/ref.v.boxes $(addprefix --lib ,$(ECO_LIBS)) \
+	  --work $(BUILD)/$(1)/diff-check/repeat --threads 1 $(if $(eco_functions_$(1)),--functions $(eco_functions_$(1)))
+	cmp $(BUILD)/$(1)/diff/points.txt $(BUILD)/$(1)/diff-check/repeat/points.txt
+	! python3 tools/eco_diff.py --previous $(BUILD)/$(1)/synth/icu.v \
+	  --patched $(BUILD)/$(1)/synth/icu.v --boxes $(BUILD)/$(1)/diff/ref.v.boxes $(addprefix --lib ,$(ECO_LIBS)) \
+	  --work $(BUILD)/$(1)/diff-check/same --threads $(THREADS) > $(BUILD)/$(1)/diff-check/same.log 2>&1
+	grep -m 1 "eco diff: the two netlists are equivalent" $(BUILD)/$(1)/diff-check/same.log
+	! python3 tools/eco_diff.py --previous $(call eco_synth,$(eco_previous_$(1))) \
+	  --patched $(BUILD)/$(1)/synth/icu.v --boxes $(BUILD)/$(1)/diff/ref.v.boxes $(addprefix --lib ,$(ECO_LIBS)) \
+	  --work $(BUILD)/$(1)/diff-check/undecided --threads $(THREADS) --steps 10 \
+	  $(if $(eco_functions_$(1)),--functions $(eco_functions_$(1))) > $(BUILD)/$(1)/diff-check/undecided.log 2>&1
+	grep -m 1 "eco diff: the run left [1-9][0-9]* points undecided" $(BUILD)/$(1)/diff-check/undecided.log
+
 # The added logic, synthesized alone and listed cell by cell
 $$(eval $$(call digest_rule,$(1)-logic,$(eco_logic_$(1)) tools/eco_logic.tcl scripts/eco_cells.py))
 $$(eval $$(call value_rule,$(1)-allowed,$(eco_allowed_$(1))))

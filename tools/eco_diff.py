@@ -2,7 +2,14 @@
 """Compare points that differ between the previous revision's netlist and the
 patched one, from an equivalence run of the two. Registers that only the
 patched netlist has get stand-ins in a copy of the previous netlist, so that
-every register pairs and the run lists the points instead of stopping."""
+every register pairs and the run lists the points instead of stopping.
+
+The run is one sweep over every compare point (search: points), which ends
+with each point either shown to differ or left open. The list is taken only
+when no point is open, and only when a simulation of both netlists on the
+same random values finds the same points. The run's diagnosis after a
+first difference is not used: it decides a share of the points that
+depends on thread timing, from every point to about a hundred."""
 
 import argparse
 import fnmatch
@@ -85,6 +92,52 @@ def simulated_differences(previous, patched, library, bias=None):
     return sorted(point for point in after if point in before and before[point] != after[point])
 
 
+SWEEP = re.compile(r"(\d+) compare points seem to differ and (\d+) are not decided")
+
+
+def swept_points(report, status):
+    """The points that the sweep shows to differ, in the run's names. Every
+    compare point must be decided and at least one must differ."""
+    verdict = report.get("verdict")
+    if status == 0 or verdict == "EQUIVALENT":
+        raise SystemExit("eco diff: the two netlists are equivalent, so the patch changes nothing")
+    reasons = report.get("reasons") or []
+    if status != 2 or verdict != "INCONCLUSIVE" or [reason.get("code") for reason in reasons] != ["points-left"]:
+        raise SystemExit(f"eco diff: expected one sweep that lists the points, the run ended {verdict} "
+                         f"(exit {status}): {report.get('why')}")
+    counts = SWEEP.search(reasons[0].get("detail", ""))
+    if not counts:
+        raise SystemExit(f"eco diff: no count of points in the run's reason: {reasons[0].get('detail')}")
+    differ, undecided = int(counts.group(1)), int(counts.group(2))
+    objects = reasons[0].get("objects") or []
+    if len(objects) != reasons[0].get("objects_count") or len(objects) != differ + undecided:
+        raise SystemExit(f"eco diff: the run lists {len(objects)} points of {reasons[0].get('objects_count')} "
+                         f"({differ} differ, {undecided} not decided)")
+    open_points = [item for item in objects if not item.startswith("differs ")]
+    if undecided or open_points:
+        raise SystemExit(f"eco diff: the run left {undecided} points undecided, such as {open_points[:3]}")
+    if not differ:
+        raise SystemExit("eco diff: the run shows no point that differs")
+    points = sorted(item.split(" ", 1)[1] for item in objects)
+    if len(set(points)) != len(points):
+        raise SystemExit("eco diff: the run names a point twice")
+    return points
+
+
+def run_name(point):
+    """A simulated point (instance/PIN) in the run's naming: a register's or a
+    clock gate's data input is instance:data, a clear or preset
+    instance:clear or preset, a macro pin instance.PIN."""
+    if "/" not in point:
+        return point
+    instance, pin = point.rsplit("/", 1)
+    if pin in ("D", "GATE"):
+        return f"{instance}:data"
+    if pin in ("RESET_B", "SET_B"):
+        return f"{instance}:clear or preset"
+    return f"{instance}.{pin}"
+
+
 def registers(text):
     return {match.group(2): match.group(1)
             for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+)\s*\(", text, re.M)
@@ -100,6 +153,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--steps", type=int, help="step budget of the run, for the test that an undecided "
+                        "run stops the step")
     parser.add_argument("--functions", help="Python file whose BIAS gives register name patterns and "
                         "their share of ones, so that rare decodes are reached")
     args = parser.parse_args()
@@ -143,53 +198,41 @@ def main():
         "clock: ['clk', 'aclk']",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "max_reported_differences: 100000",
+        "search: points",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: 'out/report.json'",
         "log_file: 'out/eqcheck.log'",
     ]
+    if args.steps:
+        job.append(f"budget_steps: {args.steps}")
     (work / "job.yaml").write_text("\n".join(job) + "\n")
     with open(work / "out" / "eqcheck.out", "w") as log:
         status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work, stdout=log, stderr=subprocess.STDOUT).returncode
-    report = json.loads((work / "out" / "report.json").read_text())
-    comparison = report.get("comparison", {})
-    # A patch must change something, and every difference must be listed
-    if status != 1 or report.get("verdict") != "NOT-EQUIVALENT":
-        raise SystemExit(f"eco diff: expected differences, the run ended {report.get('verdict')} (exit {status})")
-    # The diagnosis decides every compare point; the first differences found
-    # are only a sample of them
-    diagnosis = report.get("diagnosis", {})
-    if diagnosis.get("undecided") != 0 or not diagnosis.get("failing_found"):
-        raise SystemExit(f"eco diff: the run left {diagnosis.get('undecided')} points undecided")
-    listed = {difference["candidate"] for difference in diagnosis["failing"]}
-    listed |= {difference["candidate"] for difference in comparison.get("differences", [])}
+    report_path = work / "out" / "report.json"
+    if not report_path.exists():
+        raise SystemExit(f"eco diff: the run wrote no report (exit {status})")
+    report = json.loads(report_path.read_text())
+    swept = swept_points(report, status)
 
-    # The run counts every differing point but lists only some, so the full
-    # list comes from simulating both netlists on the same random values. It
-    # must hold every point that the run listed and as many as it counted.
+    # A second, independent list: both netlists simulated on the same random
+    # values. It must name exactly the points that the sweep shows to differ.
     bias = {}
     if args.functions:
         definitions = {}
         exec(compile(open(args.functions).read(), args.functions, "exec"), definitions)
         bias = definitions.get("BIAS", {})
     simulated = simulated_differences(inputs / "previous.v", inputs / "patched.v", args.lib[0], bias)
-    def run_name(point):
-        if "/" not in point:
-            return point
-        instance, pin = point.rsplit("/", 1)
-        if pin == "D":
-            return f"{instance}:data"
-        if pin == "GATE":
-            return f"{instance}:input"
-        return f"{instance}.{pin}"
     names = {run_name(point): point for point in simulated}
-    unseen = sorted(point for point in listed if point not in names)
+    unseen = sorted(set(swept) - set(names))
     if unseen:
-        raise SystemExit(f"eco diff: {len(unseen)} differing points of the run are not found by simulation, such as {unseen[:3]}")
-    if len(simulated) != diagnosis["failing_found"]:
-        raise SystemExit(f"eco diff: simulation finds {len(simulated)} differing points, the run counts "
-                         f"{diagnosis['failing_found']}")
+        raise SystemExit(f"eco diff: {len(unseen)} points that the run shows to differ are not found by "
+                         f"simulation, such as {unseen[:3]}")
+    extra = sorted(set(names) - set(swept))
+    if extra:
+        raise SystemExit(f"eco diff: simulation finds {len(extra)} differing points that the run does not "
+                         f"show, such as {extra[:3]}")
+    listed = swept
     points = simulated
     kinds = {}
     for point in points:
@@ -206,7 +249,8 @@ def main():
             kind = "other"
         kinds.setdefault(kind, []).append(point)
     with open(work / "points.txt", "w") as out:
-        out.write(f"# compare points that differ, {len(points)} in all, {len(listed)} of them named by the equivalence run; "
+        out.write(f"# compare points that differ, {len(points)} in all: the equivalence run's sweep decided every "
+                  f"point and showed these to differ, and simulation found the same {len(listed)}; "
                   f"registers added: {len(added)}\n")
         for name in added:
             out.write(f"added register {name.lstrip(chr(92))}\n")
