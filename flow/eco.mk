@@ -116,6 +116,7 @@ $(1)-checks: $(1)
 	  FIGURES_ADDED="$(eco_flops_$(1))" \
 	  $(if $(eco_allowed_$(1)),SPARES_USED=$(BUILD)/$(1)/final/eco_spares_used.txt)
 	$(if $(eco_allowed_$(1)),$(MAKE) --no-print-directory $(1)-spares-cut THREADS=$(THREADS))
+	$(MAKE) --no-print-directory $(1)-diff-check THREADS=$(THREADS)
 
 # Setup and hold through the nets that a metal-only change routed again
 .PHONY: $(1)-report
@@ -146,3 +147,7 @@ $(call eco_results,base)/6_final.odb $(call eco_results,base)/6_final.sdc: $(LAY
 .PHONY: eco eco-sources
 eco: $(ECO_REVISIONS)
 eco-sources: $(addsuffix -sources,$(ECO_REVISIONS))
+
+# The compare-point lists repeat, and their step fails on bad inputs
+.PHONY: eco-diff-check
+eco-diff-check: $(addsuffix -diff-check,$(ECO_REVISIONS))
