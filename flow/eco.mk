@@ -113,7 +113,7 @@ $(1)-checks: $(1)
 	  RESET_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
 	  LATENCY_RTL="$$$$(python3 -c "import json; print(' '.join(json.load(open('$(BUILD)/$(1)/src/design.json'))['files']))")" \
 	  BENCH_FILES=$(BUILD)/$(1)/src/tb/icu_tb.sv FIGURES_DEF=$(BUILD)/$(1)/final/icu.def \
-	  FIGURES_ADDED="$(eco_flops_$(1))" \
+	  FIGURES_ADDED="$(eco_flops_$(1))" HOLD_REVISION=$(1) \
 	  $(if $(eco_allowed_$(1)),SPARES_USED=$(BUILD)/$(1)/final/eco_spares_used.txt)
 	$(if $(eco_allowed_$(1)),$(MAKE) --no-print-directory $(1)-spares-cut THREADS=$(THREADS))
 	$(MAKE) --no-print-directory $(1)-diff-check THREADS=$(THREADS)

@@ -6,7 +6,7 @@ PLACED_NETLIST := $(BUILD)/place/icu.v
 FINAL := $(BUILD)/final
 
 .PHONY: own-checks scan-shift reset-x latency layout-figures spares
-own-checks: scan-shift reset-x latency layout-figures spares
+own-checks: scan-shift reset-x latency layout-figures spares clock-targets hold-causes
 
 # $(call netlist_folder,NETLIST) is the name of the netlist's own folder
 netlist_folder = $(notdir $(patsubst %/,%,$(dir $(1))))
@@ -156,3 +156,7 @@ spares:
 	  --floorplan $(LAYOUT_RESULTS)/2_floorplan.def --placed $(SPARES_DEF) --config flow/config.mk \
 	  --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  $(if $(SPARES_USED),--used $(SPARES_USED)) | sed 's/^/    /'; exit $${PIPESTATUS[0]}
+
+# Clock tree targets, and the hold cells by cause
+include tests/clock_targets.mk
+include tests/hold_causes.mk

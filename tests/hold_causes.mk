@@ -1,0 +1,26 @@
+# Hold cells of a routed layout by cause, at the fast corner. HOLD_REVISION
+# picks the base or an ECO revision. HOLD_DEF, HOLD_NETLIST and HOLD_SPEF
+# may also name any other layout, and HOLD_SPEF=extract takes the
+# parasitics from its routing.
+HOLD_REVISION ?= base
+HOLD_DEF ?= $(if $(filter base,$(HOLD_REVISION)),$(FINAL),$(BUILD)/$(HOLD_REVISION)/final)/icu.def
+HOLD_NETLIST ?= $(dir $(HOLD_DEF))icu.v
+HOLD_SPEF ?= $(LAYOUT_DIR)/results/ihp-sg13g2/icu/$(HOLD_REVISION)/6_final.spef
+HOLD_FUNC_SDC ?= constraints/icu_func.sdc
+HOLD_SHIFT_SDC ?= constraints/icu_shift.sdc
+HOLD_OUT ?= $(CHECKS)/hold/$(HOLD_REVISION)
+
+HOLD_ENV = HOLD_LEFS="$(LAYOUT_LEFS)" HOLD_LIBS="$(FIGURES_LIBS_fast)" HOLD_DEF=$(HOLD_DEF) \
+  HOLD_NETLIST=$(HOLD_NETLIST) HOLD_SPEF=$(HOLD_SPEF) HOLD_FUNC_SDC=$(HOLD_FUNC_SDC) \
+  HOLD_SHIFT_SDC=$(HOLD_SHIFT_SDC) HOLD_GROUPS=flow/clock_latency.tcl HOLD_WORK=$(HOLD_OUT) \
+  HOLD_RC=$(FIGURES_PLATFORM)/setRC.tcl HOLD_RCX=$(FIGURES_PLATFORM)/rcx_patterns.rules
+
+.PHONY: hold-causes
+hold-causes:
+	$(call need_file,$(HOLD_DEF),make route writes the final layout)
+	@mkdir -p $(HOLD_OUT)
+	@echo "hold causes: $(HOLD_DEF)"
+	@TIMEFORMAT='run time %R s'; { time $(HOLD_ENV) $(OPENROAD_EXE) -no_splash -exit scripts/hold_causes.tcl \
+	  > $(HOLD_OUT)/hold_causes.log 2>&1; status=$$?; } 2> $(HOLD_OUT)/time.txt; \
+	  cat $(HOLD_OUT)/time.txt >> $(HOLD_OUT)/hold_causes.log; \
+	  $(call judge,$(HOLD_OUT)/hold_causes.log,HOLD CAUSES,hold cells|run time)
