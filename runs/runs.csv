@@ -51,3 +51,6 @@ drc-extra-05,2026-12-21,995d16f,drc,,,,,0,,45549,the kit's extra DRC rules on th
 release-1.2-base,2026-12-21,995d16f,release,1.137,0.000,0.090,,0,,45436,signoff --release: SIGNOFF PASS 30 checks in 16 min 5 s; power 34.29 mW
 release-1.2-eco_a,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,signoff --release: SIGNOFF PASS 31 checks in 19 min 2 s; power 34.35 mW; disturbance 7
 release-1.2-eco_ab,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,signoff --release: SIGNOFF PASS 31 checks in 18 min 18 s; power 34.36 mW; metal only, disturbance 0
+release-1.2.1-base,2026-12-21,7fd6fcb,signoff,1.137,0.000,0.090,,0,,45436,clean make signoff: SIGNOFF PASS 29 checks; power 34.29 mW; DEF and netlist equal to signoff-11's
+release-1.2.1-eco_a,2026-12-21,7fd6fcb,signoff,0.552,0.000,0.089,,0,,45549,clean make signoff: SIGNOFF PASS 30 checks; power 34.35 mW; compare-point list of 315 from the sweep
+release-1.2.1-eco_ab,2026-12-21,7fd6fcb,signoff,0.552,0.000,0.089,,0,,45549,clean make signoff: SIGNOFF PASS 30 checks; power 34.36 mW; metal only; all three in 67 min 24 s

@@ -136,6 +136,24 @@ Release 1.1 stays buildable from its commit: `git checkout 38ba42c` and
 `make signoff` rebuild it, and `make handoff` writes its views
 (`runs/signoff-09.rst`, `runs/release-1.1.rst`).
 
+### Release 1.2.1
+
+The first release build of 1.2 did not repeat on another machine. There a
+clean `make signoff` of `de5477e` signed off the base with the figures above,
+then stopped at `eco_a`'s compare-point list, because the equivalence run's
+diagnosis, which the list came from, left 24,391 of 24,696 points undecided.
+How much that diagnosis decides depends on thread timing: here it decided
+every point on 4 and 8 threads and left about 24,380 undecided on one.
+Release 1.2.1, commit `7fd6fcb`, takes the list from a sweep that decides
+every compare point on any thread count, and still requires the project's
+simulation of both netlists to find exactly the same points; the step fails
+on an undecided point and on a patch that changes nothing, and repeats on one
+thread in the ECO checks and in CI. One clean `make signoff` of `7fd6fcb`
+passed on all three revisions in 67 min 24 s, with release 1.2's figures, the
+same final DEFs and netlists byte for byte, and the same GDS geometry
+(`runs/release-1.2.1.rst`). Release 1.2 is rebuilt from `7fd6fcb` in the same
+way as 1.1 from its commit.
+
 ## Release 1.1
 
 Release 1.1 is commit `38ba42c`: clock gating throughout and shared SRAM tie
