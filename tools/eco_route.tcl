@@ -19,10 +19,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # 11.7 ns, 6.9% (runs/eco-a.rst). At a latest required time of 12.29 ns a
 # path that the repair leaves at margin M needs M >= 0.069 x 12.29 / 1.069 =
 # 0.79 ns. With 0.1 ns for the rest (this extraction up to 0.07 ns optimistic
-# once scaled, 12 ps between the timers, the share held for fill) the repair
-# aims at 0.9 ns of setup slack, which only the paths the change lengthened
-# lack, and leaves the clock tree alone (no last gasp).
-set setup_margin 0.9
+# once scaled, 12 ps between the timers, the share held for fill) a margin
+# of 0.9 ns keeps sign-off's slack above 0.1 ns. ECO A's lane to bank 9
+# address path read 1.255 ns here and 0.522 ns at sign-off on the tree of
+# release 1.3, below release 1.2's 0.552 ns, untouched by a repair that
+# aimed at 0.9. So the repair aims at 0.552 + 0.79 = 1.34, rounded to
+# 1.4 ns, and leaves the clock tree alone (no last gasp).
+set setup_margin 1.4
 source $::env(ICU_FLOW)/routed_limits.tcl
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
