@@ -542,3 +542,207 @@ From release 1.2 rows ECO-2, ECO-6 and R11-2, on the leaf and chain of each
 new flip-flop, and ECO-8, on the fill, hold for ``eco_a`` alone. ``eco_ab``
 adds no cell: its flip-flops are spares already on their leaves and chains,
 and its fill stays (specification, Metal-only change of eco_ab).
+
+Release 1.3
+-----------
+
+The designed ``clk`` distribution of release 1.3 (specification, Clock
+distribution) was planned against five faults found in the plan before the
+specification was written. A fresh reading of the specification's clock
+section before the first layout follows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - Taps of equal area, about 16 of 550 by 600 um, feed very unequal
+       loads. Three quarters of the 6,531 ``clk`` register pins lie in the
+       middle third of the spine, so a middle tap would drive about 900
+       registers and an end tap about 150, with three leaf levels against
+       two, about 0.2 ns apart at the slow corner. With the port registers'
+       intended lateness (about 0.1 ns) and the spare flip-flops' tolerance
+       (up to 45 ps) in the same band, a spread of 150 ps cannot hold.
+     - high
+     - Taps are cut by load from the placed design, with the same cells
+       above every tap. The spread target counts the nominal registers
+       alone, and each group with an intended offset (bank, port registers,
+       spare flip-flops) is measured as its own group.
+     - The tap table of the tree record; the groups of the clock targets
+       check on each routed revision
+   * - R13-2
+     - Each bank's delayed root was to take its clock from the bank's own
+       tap, but only the 32 capture flip-flops sit at the SRAM pins; the rest
+       of bank 5 lies about 2.2 mm away, and the middle 80% of the bank
+       cells lie between x 1,240 and 3,015 um. A root fed at the bank would
+       drive about 2 mm of clock behind its delay pair, about six more
+       buffers: the end banks would reach about 18 cells against the limit
+       of 16, and up to 0.7 ns more offset than the middle banks.
+     - high
+     - Each bank root sits at the centroid of its gates and ungated
+       flip-flops and takes its clock from the tap nearest them; the
+       capture gate keeps its own delay pair from the tap at the SRAM pins.
+       Both branches count against the stage limit, and the offset is the
+       same for every bank.
+     - The clock targets check's stage count and bank offset per bank; the
+       SRAM read paths in ``slack`` at both corners
+   * - R13-3
+     - A hold target of at most 2,000 cells counted cells that the tree
+       does not cause. In release 1.1, 955 sat on scan inputs (mostly hops
+       into late bank flip-flops), 485 on bank flip-flops and 381 on SRAM
+       inputs, all from the bank offset and the SRAM hold times that 1.3
+       keeps. Reaching 2,000 would need about 70% of the rest removed, and
+       setting each chain's scan input aim to its measured need repeats the
+       shift hold misses of release 1.1 (0.20 to 0.24 ns at sign-off).
+     - high
+     - The specification counts release 1.2's hold cells by cause. The
+       bound is half of each cause that the tree drives (nominal to nominal
+       and each kind of scan hop) and no cause above 1.2. The scan input aim
+       stays at 0.5 ns, and the chains enter the delayed bank flip-flops
+       once each.
+     - The hold cells by cause check on each revision; shift hold in
+       ``slack`` at both corners
+   * - R13-4
+     - The 130 ps slew bound falls on leaves that the tree builder never
+       sizes. Release 1.2's worst were a spare flip-flop's leaf (141 ps),
+       buffered after routing with no slew check, and ECO A's flip-flops
+       added to leaves with room (148 ps). A rule that allows leaf drivers
+       weaker than ``sg13g2_buf_2`` makes exactly those small leaves the
+       weakest.
+     - high
+     - Every ungated nominal leaf is driven by ``sg13g2_buf_2`` or
+       stronger, sized for eight sinks. The spare-leaf step and the ECO leaf
+       choice reject a leaf whose slew at the typical corner would exceed
+       130 ps with the added flip-flops.
+     - The clock slew item of ``electrical`` on each revision; the clock
+       targets check at the typical corner on the base, ``eco_a`` and
+       ``eco_ab``
+   * - R13-5
+     - A power goal of 33.5 mW in the locked limits could not be eased
+       later, and on a tree not yet built it leaves 0.74 mW over the
+       expected ``eco_ab`` figure; a tree group of 7.0 mW instead of 6.2
+       would fail the sign-off of all three revisions.
+     - medium
+     - The locked goal stays at most 42.0 mW. 33.5 mW is the release's own
+       target in the specification, reported beside the tree group on each
+       revision.
+     - The ``power`` check on each revision; the power table by group in
+       the release record
+   * - R13-6
+     - Balancing the designed top levels at the tree stage put
+       ``dlygate4sd`` cells on the clock paths of 130 of the 134 spare
+       flip-flops. The spare traces of the metal-only script and of the
+       spares check, and the ECO leaf search, accept only buffers and
+       inverters there, so the spares check would fail on the base and
+       ECO B would find no spare flip-flop on its clock.
+     - high
+     - The designed top levels and the balancing at the tree stage are not
+       used. The routed balance puts buffers alone (``clock_pad<N>``) in
+       front of nominal branches, which the traces accept.
+     - The spares check on the base, ``eco_a`` and ``eco_ab``; the
+       ``eco_ab`` build and its cut-pool test
+   * - R13-7
+     - Listing the four ``aclk`` gated nets to the tree builder as separate
+       nets left ``aclk`` 480 ps apart at the slow corner, and at the fast
+       corner every ``aclk`` flip-flop before the earliest ``clk`` port
+       register, with a hold miss of 0.555 ns before repair.
+     - high
+     - ``aclk`` is built as one tree again by the tree builder, whose run
+       covers both clocks; its alignment is measured at both corners.
+     - The ``aclk`` group of the clock targets check at slow and fast; the
+       layout figures' ``aclk`` gap at both corners; the ``aclk`` row of the
+       hold count
+   * - R13-8
+     - Each bank's capture gate and bank root were evened out only within
+       themselves and usually hung on different taps, so the capture
+       registers sat 0.53 to 0.83 ns after their SRAM clock and the banks'
+       offsets differed by 332 ps, losing up to about 0.27 ns of the SRAM
+       read's useful skew.
+     - high
+     - The tree builder balances both branches against the nominal tree,
+       and the same delay pair then goes in front of both. The routed
+       balance puts nothing above a branch with bank registers.
+     - The clock targets check's bank offset per bank at slow and fast; the
+       SRAM read paths in ``slack``
+   * - R13-9
+     - The stage limit could not be met on the bank paths: the estimate left
+       out the bank root's own tree and undercounted the tap and gated trees,
+       and 1,408 of 2,532 bank registers of the first trial were over 16
+       cells (up to 20).
+     - high
+     - The whole tree comes from the tree builder without the buffer
+       distance (10 to 14 cells), and the routed balance adds no cell above
+       a branch with bank registers, so the bank delay pair brings the bank
+       paths to 16 at most.
+     - The clock targets check's stage count per group
+   * - R13-10
+     - Balancing every branch to the latest register took 1,110 delay cells
+       and left the mean at 2.88 ns and the spread at 341 ps.
+     - high
+     - The tree builder's own tree is within about 100 to 140 ps on
+       estimated wires, and the routed balance needs 78 buffers to bring
+       the routed spread from 263 to 126 ps.
+     - The routed balance lines in the route log; the arrival and spread
+       targets
+   * - R13-11
+     - Balancing with delay cells at the slow corner alone does not hold at
+       the fast corner, and the hold repair after the tree grew to 1,597
+       cells against 1,090 in release 1.2 at the same stage.
+     - high
+     - The routed balance uses buffers alone, whose delay follows the
+       corner as the tree's own cells do; the clock targets check reports
+       the fast corner's spread beside the slow one.
+     - The fast group lines of the clock targets check; the hold count by
+       cause
+   * - R13-12
+     - The wire, buffer, power and size estimates do not follow from the
+       design: 209 of 284 mm of estimated wire lay in the gated trees, which
+       the top levels do not change, and the plan counted 24 bank delay
+       cells where the design has 48.
+     - medium
+     - The estimate is restated against the built tree, and the plan counts
+       48 delay cells. The wire and tree power bounds stay open in
+       ``tb/pending`` with their figures.
+     - The clk wire target; the clock tree row of the power groups; the
+       cell count by kind
+   * - R13-13
+     - The power groups and cell counts found clock cells by name and
+       missed the new ones, the hold, power and setup bounds were judged by
+       no check, a pending target passed at any value, and the bank offsets
+       were never judged.
+     - medium
+     - The power groups count the balance buffers, the capture delay pairs
+       and the port-register buffers in the clock tree; the hold count
+       judges every cause against its bound on each revision, with pending
+       rows; the power and setup bounds and the bank offsets are reported in
+       the release record but judged by no check, and a pending row holds
+       no figure that a check compares.
+     - The hold count's bound lines on each revision, and its failure on an
+       empty pending list
+   * - R13-14
+     - No rule of double width and spacing was applied to the top nets, and
+       their layers were never restricted.
+     - low
+     - The tree builder gives its upper levels (59 nets) a rule of double
+       spacing at the default width, on the layers that the router picks.
+       Double width and a layer range were not tried on the built tree.
+     - The non-default rule column of the tree's level table
+   * - R13-15
+     - The specification gave the routed ``aclk`` alignment band as 40 ps,
+       where the flow uses 50 ps.
+     - low
+     - The specification gives 50 ps, half of what one buffer at the
+       ``aclk`` root moves.
+     - The alignment lines of the route log
+
+The fresh reading (R13-6 to R13-15) was of the specification's clock
+section and the scripts of the designed top levels, with the first trial
+of those scripts at hand, before the first routed layout. It did not cover
+the enable timing at the clock gates or the ratio of typical to slow slew
+that the spare and ECO leaf rules use.
+

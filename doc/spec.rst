@@ -569,9 +569,10 @@ leaves at least that margin on the crossings. Inside the block, delay cells on t
 root bring the ``aclk`` port registers to the mean arrival of the ``clk``
 ones, within 100 ps on the routed layout. They are placed after the tree on
 estimated wires, and the routed layout is aligned again on its own
-extraction to within 40 ps, by taking out the quickest alignment cell or
+extraction to within 50 ps, by taking out the quickest alignment cell or
 adding a buffer, because the routed gap moved 35 to 131 ps from the estimate
-on the gated tree.
+on the gated tree. A buffer at the ``aclk`` root moves it about 95 ps there,
+so the band is about half of that.
 
 Port budgets count from the mean clock arrival over all ``clk`` registers,
 and the banks' offset lifts that mean about 0.35 ns above the other flops.
@@ -837,6 +838,294 @@ is always open changes power and no port.
 
 The crossbar's registers, the port registers, the reset synchronizers and
 the register file's handshake flags stay ungated.
+
+Clock distribution
+------------------
+
+Releases 1.0 to 1.2 left the ``clk`` tree to the tree builder with its stock
+settings: leaves of at most eight sinks, a buffer every 300 um and a skew
+bound. In release 1.2 that gave 2,209 buffers, 25 to 33 cells from the port
+to a register, 282 mm of ``clk`` wire at the tree stage, arrivals of 3.10 to
+3.42 ns at the slow corner at the nominal registers, and 7.78 of the
+workload's 34.29 mW in the clock tree group. Release 1.3 changes how the
+tree is built and evens it out again on the routed layout. The RTL, outline,
+macros, pins, spare clusters, the bank offset and the ``aclk`` alignment stay
+as they are.
+
+Tree
+~~~~
+
+``clk`` enters in the north gap between the third and fourth north banks, at
+(2212, 2075) um, and about three quarters of its register pins lie in the
+middle third of the spine. The tree builder builds the whole ``clk`` tree in
+one run from the port, with leaves of at most eight sinks (the fanout limit
+of the constraints), the skew bound, and no limit on the distance between
+buffers. The limit of 300 um was what made the old tree deep: it set a
+buffer on every 300 um of wire, so the far registers got long chains, and
+the tree builder then delayed every nearer branch to meet them. Without it,
+on the same placement, the tree is 11 to 14 cells deep and reaches the
+nominal registers at 1.83 to 1.97 ns on estimated wires. The tree builder
+clusters the sinks by place and sizes each level for its load, so its
+branches over the dense middle of the spine are smaller and more numerous
+than over the ends, and a clock gate is a sink of the tree above it and the
+root of its own. Its upper levels carry a non-default rule of double
+spacing. The record of the tree (``cts-02``) gives its levels one by one.
+
+A script of our own that built the top levels (a root at the pin, matched
+branches over the spine and 16 taps cut by load) was tried first. The tree
+builder then builds each tap net, bank root net and gated net on its own and
+does not balance them against each other, so the taps ended 150 to 1,000 ps
+apart on estimated wires, and evening them out took 522 delay cells and still
+left 229 to 370 ps of spread and paths of 17 to 20 cells. It is not used.
+
+The tree builder may use only inverters and buffers of at least the
+strength of ``sg13g2_buf_2`` (``sg13g2_inv_2`` to ``_16``, ``sg13g2_buf_2``
+to ``_16``), so every ungated nominal leaf is driven by one of them, and a
+flip-flop that a later change puts on it does not make it the weakest leaf.
+On the placement of release 1.2 that list gave the same depth and arrival
+as the full one (10 to 14 cells, 1.82 to 1.96 ns).
+
+Routed balance
+~~~~~~~~~~~~~~
+
+On estimated wires the nominal registers arrive within about 140 ps, but the
+routed layout spread them to 263 ps. So after detailed routing, on its own
+extraction, ``flow/clock_balance.tcl`` walks the tree down from the root and
+puts buffers (``clock_pad<N>``) in front of every branch whose latest
+nominal register still arrives more than 50 ps before the latest nominal
+register of the block, judging each branch with the delay already put in
+above it, so the cells go in as high as they can. A branch that also carries
+bank registers takes no buffer, since the bank paths are at the stage limit
+already. The changed nets are routed again at once and extracted, in up to
+four rounds, and a buffer that made its whole branch late comes out again.
+Routed, one ``sg13g2_buf_2`` in front of a branch added 0.11 to 0.17 ns, more
+than it showed on estimated wires as it went in, so the buffers are chosen by
+their measured delay from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8``.
+
+Banks
+~~~~~
+
+Only the 32 capture flip-flops of a bank sit at its SRAM's pins. The rest of
+the bank's registers lie up to about 2 mm away, towards the crossbar (the
+middle 80% of the bank cells between x 1,240 and 3,015 um). So each bank gets
+two delayed branches:
+
+* the bank root (``bank<N>_clock_root``, ``sg13g2_buf_8``) drives the four
+  other gates and the 21 ungated flip-flops and is placed at their centroid,
+  so it takes its clock from the tap nearest them;
+* the capture gate keeps its own place at the SRAM pins, on the tap there.
+
+After the tree the same delay pair goes in front of both
+(``bank<N>_clock_delay`` and ``bank<N>_capture_delay``), so the bank's
+registers arrive about 0.8 ns after the nominal ones, the same for every
+bank. That offset is the SRAM read's useful skew, as before, and both paths
+count against the stage limit.
+
+aclk, spare flip-flops and ECO flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``aclk`` keeps its own small tree, and its alignment to ``clk`` at the port
+registers is made as before, now against the earlier ``clk`` arrival. Spare
+flip-flops and ECO flip-flops stay on ungated nominal leaves, at most six
+sinks on a leaf that an ECO fills. The routed spare-leaf step puts its buffer
+among each cluster's flip-flops on an early leaf, one buffer a cluster, since
+one buffer for a leaf's spares of three clusters drove 400 um of wire at
+209 ps of slew at the slow corner. It then fails if any spare flip-flop's
+clock slew exceeds the typical bound of 130 ps, and the ECO leaf choice
+passes over a leaf whose slew would exceed it with one more flip-flop. Both
+run at the slow and fast corners, so they hold the slow slew below 130 ps
+over 0.67: at release 1.2's clock pins the typical slew was 0.65 to 0.67 of
+the slow one. The project's own clock check then measures the slew at the
+typical corner itself.
+
+Estimate
+~~~~~~~~
+
+Before the first layout, for the designed top levels, we estimated 9 to 13
+cells to a register behind a gate and 13 to 16 on the bank branches, and an
+arrival of about 1.6 to 2.0 ns at the nominal registers, from about 0.5 ns
+for four strong top cells on Metal5 and 0.15 to 0.2 ns for each level below.
+We also expected the clock tree group to fall from 7.78 mW to about 5.5 to
+6 mW with about 1,000 tree buffers and 180 to 200 mm of wire. The stage and
+arrival figures hold for the tree that is built, which is 10 to 14 cells deep
+with the bank delay pair on top (12 to 16), and arrives at about 1.8 to
+1.9 ns. The wire and power figures do not. The wire lies mostly in the
+leaves and the gated trees, which any tree over this placement keeps: 6,531
+register pins in leaves of eight, with the registers of one gate spread over
+up to 1 mm, take about 270 mm on estimated wires whatever the top levels.
+With about 1,720 tree buffers in place of 2,209 and the same wire, the group
+falls by about 1 mW, not 2. The record of the tree (``cts-02``) gives the
+measured figures.
+
+Targets
+~~~~~~~
+
+The project's own clock check (``scripts/clock_targets.tcl``) measures these
+on each routed revision, at the slow corner unless the table says otherwise.
+A target that is missed fails the check unless it stands in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+   * - Cells from the ``clk`` port to any register clock pin, gates and delay
+       cells included
+     - at most 16
+   * - Mean arrival at the nominal ``clk`` registers
+     - at most 2.4 ns
+   * - Spread of the nominal ``clk`` registers, routed (the bank registers,
+       the port registers and the spare flip-flops are each a group of their
+       own, since each has an intended offset)
+     - at most 150 ps
+   * - Clock slew at register clock pins, typical corner
+     - at most 130 ps
+   * - ``clk`` wire
+     - at most 200 mm
+   * - Clock tree group of the workload's power
+     - at most 6.2 mW
+   * - ``power_mw`` on the workload, each revision
+     - at most 33.5 mW
+   * - Hold cells on paths between nominal registers, and on each kind of
+       scan hop
+     - half of release 1.2's count or fewer
+   * - Hold cells of every other cause
+     - no more than in release 1.2
+   * - Worst setup slack
+     - no worse than release 1.2 (+1.137 ns base, +0.552 ns ``eco_a``)
+
+The power bound of 33.5 mW is the project's own. The sign-off limit stays at
+42.0 mW.
+
+Hold cells by cause
+~~~~~~~~~~~~~~~~~~~
+
+Most hold cells do not come from the tree's spread: the bank offset and the
+SRAMs' hold times stay. ``scripts/hold_causes.tcl`` puts each hold cell
+(``hold<N>`` from every hold repair, ``scan_delay<N>`` from the shift step)
+under the worst hold path through it at the fast corner, functional or shift.
+Release 1.2 counts as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - 1.2 base
+     - 1.2 ``eco_a``
+     - 1.2 ``eco_ab``
+     - Bound for 1.3
+   * - Nominal to nominal
+     - 308
+     - 307
+     - 311
+     - 154
+   * - Into bank registers
+     - 817
+     - 831
+     - 831
+     - 817
+   * - Bank SRAM inputs
+     - 64
+     - 67
+     - 67
+     - 64
+   * - Job SRAM inputs
+     - 219
+     - 220
+     - 220
+     - 219
+   * - Scan, nominal to nominal
+     - 283
+     - 296
+     - 297
+     - 141
+   * - Scan, nominal to bank
+     - 336
+     - 349
+     - 349
+     - 168
+   * - Scan, bank to bank
+     - 241
+     - 250
+     - 250
+     - 120
+   * - Scan, other hops (port registers, spares, ``aclk``)
+     - 206
+     - 213
+     - 213
+     - 103
+   * - Port registers and ports
+     - 345
+     - 348
+     - 348
+     - 345
+   * - ``aclk`` domain
+     - 17
+     - 17
+     - 12
+     - 17
+   * - Port register into a nominal register (``job_data_q`` to
+       ``write_data``)
+     - 16
+     - 16
+     - 16
+     - 16
+   * - Total
+     - 2,852
+     - 2,914
+     - 2,914
+     -
+
+No hold cell sits on a path from a bank register into a nominal one or on a
+scan hop from a bank flip-flop into a nominal one. A cell that feeds several
+endpoints counts once, for the worst of them, and 86 cells of the base feed a
+D and a scan input together, so up to 86 cells could move between the
+nominal and the scan rows under another rule. The scan input hold aim stays
+at 0.5 ns, since chains repaired to their measured need missed shift hold at
+sign-off in release 1.1. The chains enter the delayed bank flip-flops once
+each where the stitch by location allows, rather than back and forth.
+
+Planned size of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan starts from release 1.2's routed count by kind and replaces the
+tree and hold rows. The clock row is the estimate above for the designed
+top levels (about 1,000 tree buffers, the 48 bank delay cells, a pair for
+each bank root and each capture gate, the 35 port-register buffers, the 99
+spare-leaf buffers and the ``aclk`` cells, about 1,220 in all, against
+2,422).
+The hold row takes 1.2's count with the nominal and scan causes halved
+(2,852 less 534, 2,318).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.2
+     - Plan of release 1.3
+   * - Logic from synthesis, clock gates included
+     - 30,917
+     - 30,917
+   * - Tie cells
+     - 1,280
+     - 1,280
+   * - Spare clusters, their tie cells included
+     - 1,242
+     - 1,242
+   * - Clock tree, bank offset, ``aclk`` alignment, port-register and
+       spare-leaf buffers
+     - 2,422
+     - 1,220
+   * - Hold cells
+     - 2,852
+     - 2,318
+   * - Buffers of the other repairs and antenna diodes
+     - 6,723
+     - 6,723
+   * - Placed cells
+     - 45,436
+     - 43,700
 
 Scan
 ----
@@ -1195,9 +1484,14 @@ flip-flop is placed among the sinks of the nearest such leaf instead, and its
 data wires take the distance. The leaves of the port registers are not
 taken, since their own buffer puts them at the top of the nominal band. The
 changed nets are routed again from the present wires, and the routed repair
-aims at 0.9 ns of setup, because sign-off times the slow corner with 12% more
+aims at 1.4 ns of setup, because sign-off times the slow corner with 12% more
 wire capacitance than the flow's extraction, which cost the long lane to
-bank paths up to 6.9% of their arrival (``correlation-01``). The fill is put
+bank paths up to 6.9% of their arrival (``correlation-01``), about 0.79 ns,
+and the change is to keep release 1.2's 0.552 ns at sign-off. On the tree of
+release 1.3 a repair that aimed at 0.9 ns left ECO A's lane to bank 9
+address path at 1.255 ns on the flow's extraction and 0.522 ns at sign-off.
+A flip-flop takes a leaf only if the leaf's clock slew stays within the
+typical bound with it (see aclk, spare flip-flops and ECO flip-flops). The fill is put
 back after routing. ``eco_a`` uses no spare cell. Its scan stitching passes
 over the spare flip-flops, and the spares check on its final layout requires
 every spare to be free and where the floorplan put it.

@@ -9,6 +9,10 @@
 # are routed again at once.
 source $::env(ICU_FLOW)/clock_latency.tcl
 
+# Nominal branches evened out first, since the alignment and the spare
+# flops' leaves are judged against the nominal registers
+source $::env(ICU_FLOW)/clock_balance.tcl
+
 set band [expr {$::env(ICU_ALIGN_ROUTED_PS) / 1000.0}]
 set spef $::env(RESULTS_DIR)/5_align.spef
 set core_pins [icu_port_register_clock_pins clk]

@@ -75,13 +75,31 @@ export PLACE_DENSITY = 0.50
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 
-# Clock tree, with fanout 8 at the leaves and buffers along the long wires from
-# the north pins. The tool's own options for the tree come from tools/.
+# Clock tree, with fanout 8 at the leaves (specification, Clock
+# distribution). Without a limit on the distance between buffers the tree
+# builder took the block from 25 to 33 cells deep to 10 to 14, and from
+# 3.10 to 3.42 ns at the nominal registers to 1.83 to 1.96 ns, on estimated
+# wires. No leaf driver is weaker than sg13g2_buf_2, so that a flop added
+# to a leaf later does not make it the weakest one. The tool's own options
+# for the tree come from tools/.
 export PRE_CTS_TCL = $(ICU_FLOW)/bank_clock.tcl
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+CTS_LEAF_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) $(CTS_TOOL_ARGS)
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_buffer {$(CTS_LEAF_CELLS)} $(CTS_TOOL_ARGS)
+
+# On the routed layout, nominal branches are evened out to the latest
+# nominal register (the 1.0 quantile) with buffers alone, in up to four
+# rounds (flow/clock_balance.tcl). Routed, one sg13g2_buf_2 there added 0.11
+# to 0.17 ns, so a tighter tolerance left branches that no cell fits.
+export ICU_CLOCK_BALANCE_PS = 50
+export ICU_CLOCK_BALANCE_AIM = 1.0
+export ICU_CLOCK_BALANCE_ROUNDS = 4
+export ICU_CLOCK_PAD_CELLS = sg13g2_buf_2 0.10 sg13g2_buf_4 0.06 sg13g2_buf_8 0.03
+
+# Clock slew bound at the typical corner that the spare-leaf step and the
+# ECO leaf choice keep to
+export ICU_CLOCK_SLEW_TYP_PS = 130
 
 # Bank offset and aclk alignment behind the tree, then the port budgets and
 # repair at both corners. The SRAM inputs need the hold margin, and the

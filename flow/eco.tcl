@@ -457,12 +457,42 @@ proc eco_sinks_centre {net} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# A leaf is not taken if its clock slew would pass the bound at the typical
+# corner with one more flop. The session times the slow and fast corners, and
+# the typical slew at release 1.2's clock pins was 0.65 to 0.67 of the slow
+# one, so the slow slew, grown with the leaf's pin count, is held below the
+# typical bound over 0.67.
+set slew_bound [expr {$::env(ICU_CLOCK_SLEW_TYP_PS) / 0.67 / 1000.0}]
+proc eco_leaf_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+set leaf_slew [dict create]
+foreach net $leaves {
+  dict set leaf_slew [$net getName] [eco_leaf_slew $net]
+}
+
 foreach flop $flops {
   lassign [dict get $place [$flop getName]] x y
   set best ""
   set best_distance 0
   foreach net $leaves {
-    if {[eco_input_loads $net] >= $leaf_limit} {
+    set loads [eco_input_loads $net]
+    if {$loads >= $leaf_limit} {
+      continue
+    }
+    if {[dict get $leaf_slew [$net getName]] * ($loads + 1) / $loads > $slew_bound} {
       continue
     }
     lassign [eco_sinks_centre $net] u v
@@ -477,6 +507,8 @@ foreach flop $flops {
   }
   set arrival [eco_leaf_arrival $best]
   lassign [eco_sinks_centre $best] u v
+  set loads [eco_input_loads $best]
+  dict set leaf_slew [$best getName] [expr {[dict get $leaf_slew [$best getName]] * ($loads + 1) / $loads}]
   [$flop findITerm CLK] connect $best
   $flop setLocation $u $v
   dict set place [$flop getName] [list $u $v]

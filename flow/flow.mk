@@ -112,7 +112,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 	$(call layout_step,5_1_grt)
 
 $(eval $(call digest_rule,layout-route,$(ROUTE_TOOL_TCL) flow/routed_limits.tcl flow/align_routed.tcl flow/clock_latency.tcl \
-  flow/spare_clock.tcl))
+  flow/clock_balance.tcl flow/spare_clock.tcl))
 $(eval $(call value_rule,layout-route-margin,$(ROUTED_HOLD_MARGIN)))
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(call content,layout-route) \

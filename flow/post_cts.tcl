@@ -5,7 +5,8 @@ source $::env(ICU_FLOW)/clock_latency.tcl
 #
 # Each bank's flops capture the SRAM read late and launch the port B write
 # late, which the SRAM's long hold on its inputs needs. The delay cells go in
-# front of the bank's own clock buffer from flow/bank_clock.tcl.
+# front of the bank's own clock buffer from flow/bank_clock.tcl, and the same
+# pair in front of its capture gate at the SRAM pins.
 set delay_cells {}
 foreach root [get_cells bank*_clock_root*] {
   regexp {^bank(\d+)_clock_root} [get_full_name $root] -> bank
@@ -18,6 +19,19 @@ foreach root [get_cells bank*_clock_root*] {
     lappend delay_cells $delay
   }
   lappend delay_cells $root
+}
+foreach gate [get_cells g_bank*.u_bank.u_capture_gate.*] {
+  if {![string match *lgcp* [get_property $gate ref_name]]} {
+    continue
+  }
+  regexp {^g_bank\[(\d+)\]} [get_full_name $gate] -> bank
+  set input [get_pins -of_objects $gate -filter "name == CLK"]
+  foreach cell $::env(ICU_BANK_CLOCK_DELAY) {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $input \
+      -buffer_name bank${bank}_capture_delay -net_name bank${bank}_capture_delayed]
+    set input [get_pins -of_objects $delay -filter "direction == input"]
+    lappend delay_cells $delay
+  }
 }
 if {[llength $delay_cells] == 0} {
   error "post cts: no bank clock buffers"

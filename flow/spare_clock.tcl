@@ -52,13 +52,32 @@ for {set round 0} {$round < 4} {incr round} {
   }
   global_route -start_incremental
   set touched {}
+  # One buffer for each cluster's flops on the leaf, placed among them: a
+  # leaf can reach flops of clusters 400 um apart, and one buffer for them
+  # all drove that wire at 209 ps of slew at the slow corner
+  set groups {}
   foreach pins $early {
+    set by_cluster [dict create]
+    foreach pin $pins {
+      regexp {^(spare_c\d+)_} $pin -> cluster
+      dict lappend by_cluster $cluster $pin
+    }
+    lappend groups {*}[dict values $by_cluster]
+  }
+  foreach pins $groups {
     # The spare flops are dont_touch, which the insertion must lift
     set flops [lmap pin $pins {$block findInst [file dirname $pin]}]
+    set sum_x 0
+    set sum_y 0
     foreach flop $flops {
       $flop setDoNotTouch 0
+      set box [$flop getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
+    set dbu [$block getDbUnitsPerMicron]
     set lift [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] \
+      -location [list [expr {$sum_x / double([llength $flops] * $dbu)}] [expr {$sum_y / double([llength $flops] * $dbu)}]] \
       -buffer_name clock_lift_spare -net_name clock_lifted_spare]
     foreach flop $flops {
       $flop setDoNotTouch 1
@@ -84,3 +103,25 @@ for {set round 0} {$round < 4} {incr round} {
   icu_spare_extract $spef
 }
 puts "spare flops: $added buffers in front of spare flops"
+
+# Slew at the spare flops, against the typical bound through the ratio of
+# typical to slow slew at release 1.2's clock pins (0.65 to 0.67)
+set slew_bound [expr {$::env(ICU_CLOCK_SLEW_TYP_PS) / 0.67 / 1000.0}]
+set worst 0.0
+dict for {leaf pins} [icu_spare_leaves] {
+  foreach pin [get_pins $pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "spare flops: no slew at [get_full_name $pin]"
+    }
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $slew_bound} {
+      error [format "spare flops: %s has a slew of %.0f ps at the slow corner, over %.0f ps" \
+        [get_full_name $pin] [expr {1000 * $slew}] [expr {1000 * $slew_bound}]]
+    }
+  }
+}
+puts [format "spare flops: worst slew %.0f ps at the slow corner, bound %.0f ps" \
+  [expr {1000 * $worst}] [expr {1000 * $slew_bound}]]

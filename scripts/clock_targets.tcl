@@ -244,6 +244,16 @@ foreach group $groups {
   }
 }
 
+# Each clock pin's figures, for the tree record's histograms
+set table [open $::env(CLOCK_TARGETS_WORK)/$corner.csv w]
+puts $table "group,pin,stages,arrival_ns,slew_ns"
+foreach group $groups {
+  foreach pin $pins($group) depth $stages($group) arrival $arrivals($group) slew $slews($group) {
+    puts $table "$group,[get_full_name $pin],$depth,$arrival,$slew"
+  }
+}
+close $table
+
 puts "figure: corner $corner, layout $def, parasitics $parasitics"
 foreach group $groups {
   set low [tcl::mathfunc::min {*}$arrivals($group)]

@@ -323,6 +323,44 @@ if {$total != [llength $hold_cells]} {
 }
 puts "hold cells: run time [expr {[clock seconds] - $started}] s"
 
+# Bounds by cause, from the specification's table of release 1.2's counts.
+# A cause over its bound fails unless tb/pending holds a row
+# hold_<cause, spaces as underscores>.
+set pending {}
+if {[info exists ::env(HOLD_PENDING)]} {
+  if {![file readable $::env(HOLD_PENDING)]} {
+    lappend failures "missing pending list $::env(HOLD_PENDING)"
+  } else {
+    set file [open $::env(HOLD_PENDING)]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^(\S+)} $line -> name]} {
+        lappend pending $name
+      }
+    }
+    close $file
+  }
+}
+if {[info exists ::env(HOLD_BOUNDS)]} {
+  foreach {cause bound} $::env(HOLD_BOUNDS) {
+    set cause [string map {_ { }} $cause]
+    if {![dict exists $counts $cause]} {
+      lappend failures "no cause named $cause"
+      continue
+    }
+    set count [dict get $counts $cause]
+    set name "hold_[string map {{ } _} $cause]"
+    if {$count <= $bound} {
+      set verdict met
+    } elseif {$name in $pending} {
+      set verdict "MISS, pending"
+    } else {
+      set verdict MISS
+      lappend failures "$cause: $count hold cells over the bound of $bound"
+    }
+    puts "hold cells: bound: $cause: $count (bound $bound): $verdict"
+  }
+}
+
 foreach failure $failures {
   puts "hold cells: $failure"
 }

@@ -157,6 +157,7 @@ spares:
 	  --limits signoff/icu.limits.toml $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  $(if $(SPARES_USED),--used $(SPARES_USED)) | sed 's/^/    /'; exit $${PIPESTATUS[0]}
 
-# Clock tree targets, and the hold cells by cause
+# Clock tree targets, the hold cells by cause, and the tree level by level
 include tests/clock_targets.mk
 include tests/hold_causes.mk
+include tests/clock_tree_map.mk
