@@ -728,7 +728,7 @@ section before the first layout follows them.
      - No rule of double width and spacing was applied to the top nets, and
        their layers were never restricted.
      - low
-     - The tree builder gives its upper levels (59 nets) a rule of double
+     - The tree builder gives its upper levels (60 nets) a rule of double
        spacing at the default width, on the layers that the router picks.
        Double width and a layer range were not tried on the built tree.
      - The non-default rule column of the tree's level table

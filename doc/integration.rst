@@ -217,3 +217,42 @@ approved, so its views are handed off too. All layers below the changed
 metal of ``eco_ab`` are those of ``eco_a``, so a chip that has committed
 ``eco_a``'s base layers can take ECO B as a metal change. The spare cells
 add about 1.2 mW by the estimate in the specification.
+
+Release 1.3
+-----------
+
+Release 1.3 rebuilds the ``clk`` tree (specification, Clock distribution).
+The pins, pin order, outline, macros, supply straps, spare clusters and the
+ECO patches stay as in release 1.2. For the chip top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``clk`` insertion delay at the nominal registers, slow corner
+     - 2.94 to 3.30 ns
+     - 1.84 to 1.96 ns
+   * - ``clk`` insertion delay at the nominal registers, fast corner
+     - 1.28 to 1.40 ns
+     - 0.81 to 0.90 ns
+   * - ``aclk`` insertion delay at its registers, slow corner
+     - 3.22 to 3.24 ns
+     - 1.96 to 1.99 ns
+   * - Cells from ``clk`` to a register
+     - 25 to 35
+     - 11 to 16
+   * - Scan chains of the base
+     - one ``aclk`` chain of 155 flip-flops and 15 ``clk`` chains of 433 to
+       435
+     - unchanged (the stitch order is the same)
+
+The figures are from the project's clock check on the routed base of each
+release (release 1.2's build of ``signoff-11``, release 1.3's development
+build of ``a89a474``). The top
+sees the block's clocks about 1.2 ns earlier, and the two ports' arrivals
+still match within the block's own 100 ps, so the 300 ps that the top may
+leave between the ports is unchanged. The Liberty views, the SPEF and the
+abstract of release 1.3 replace those of release 1.2 for every revision,
+since the tree and the hold cells changed.
