@@ -878,12 +878,14 @@ does not balance them against each other, so the taps ended 150 to 1,000 ps
 apart on estimated wires, and evening them out took 522 delay cells and still
 left 229 to 370 ps of spread and paths of 17 to 20 cells. It is not used.
 
-The tree builder may use only inverters and buffers of at least the
-strength of ``sg13g2_buf_2`` (``sg13g2_inv_2`` to ``_16``, ``sg13g2_buf_2``
-to ``_16``), so every ungated nominal leaf is driven by one of them, and a
-flip-flop that a later change puts on it does not make it the weakest leaf.
-On the placement of release 1.2 that list gave the same depth and arrival
-as the full one (10 to 14 cells, 1.82 to 1.96 ns).
+The leaves are driven by ``sg13g2_buf_2``, ``_4`` or ``_8`` or by
+``sg13g2_inv_2``, ``_4`` or ``_8`` alone, so no ungated nominal leaf is
+weaker than ``sg13g2_buf_2``, and a flip-flop that a later change puts on it
+does not make it the weakest leaf. The levels above may use any size. With
+that rule the tree is 11 to 14 cells deep and arrives at 1.93 to 2.03 ns on
+estimated wires, with 98 ps of skew. Barring the weak cells from every level
+of the tree instead cost about 430 more hold cells on the routed layout
+(``cts-02``).
 
 Routed balance
 ~~~~~~~~~~~~~~
@@ -1126,6 +1128,13 @@ The hold row takes 1.2's count with the nominal and scan causes halved
    * - Placed cells
      - 45,436
      - 43,700
+
+The routed base of release 1.3 places 44,156 cells, 456 over that plan. The
+tree builder's tree has 2,137 clock cells (tree buffers, the 78 balance
+buffers, the 48 bank delay cells, the port-register and spare-leaf buffers
+and the ``aclk`` cells) against the 1,220 planned for the designed top
+levels, and the hold cells came out at 1,880, 438 under the plan. The count
+by kind is in the release record.
 
 Scan
 ----

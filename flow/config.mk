@@ -77,8 +77,8 @@ export CAP_MARGIN = 15
 
 # Clock tree, with fanout 8 at the leaves (specification, Clock
 # distribution). Without a limit on the distance between buffers the tree
-# builder took the block from 25 to 33 cells deep to 10 to 14, and from
-# 3.10 to 3.42 ns at the nominal registers to 1.83 to 1.96 ns, on estimated
+# builder took the block from 25 to 33 cells deep to 11 to 14, and from
+# 3.10 to 3.42 ns at the nominal registers to 1.93 to 2.03 ns, on estimated
 # wires. No leaf driver is weaker than sg13g2_buf_2, so that a flop added
 # to a leaf later does not make it the weakest one. The tool's own options
 # for the tree come from tools/.
