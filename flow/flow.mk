@@ -250,6 +250,7 @@ handoff-views: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(HANDOFF_DEF) 
 	  grep -E '^worst slack' $(HANDOFF)/$$corner.log | sed "s/^/$$corner: /"; \
 	done
 	rm $(HANDOFF)/model.sdc
+	python3 scripts/lib_corners.py $(HANDOFF)/icu_slow.lib $(HANDOFF)/icu_typ.lib $(HANDOFF)/icu_fast.lib
 	@for mode in func shift; do \
 	  $(call handoff_timer,$(HANDOFF_CHECKS)/$$mode-project.log,HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=constraints/icu_$$mode.sdc HANDOFF_WRITE=$(HANDOFF)/icu_$$mode.sdc \

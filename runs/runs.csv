@@ -40,7 +40,7 @@ release-1.1-eco_a,2026-12-20,38ba42c,release,1.065,0.000,0.094,,0,,44843,signoff
 release-1.1-eco_ab,2026-12-20,38ba42c,release,0.963,0.000,0.094,,0,,44921,signoff --release: SIGNOFF PASS 31 checks in 16 min 0 s; power 34.88 mW
 drc-extra-02,2026-12-20,38ba42c,drc,,,,,0,,44697,the kit's extra DRC rules on the handed-off base GDS of release 1.1: 862 KLayout rules and 0 markers in 3 h 25 min (extra rules as one process with two jobs)
 drc-extra-03,2026-12-20,38ba42c,drc,,,,,0,,44921,the kit's extra DRC rules on the handed-off eco_ab GDS of release 1.1: 862 KLayout rules and 0 markers in 1 h 40 min (six parts with six jobs; a first one-process run stopped after 1 h 21 min)
-spares-01,2026-12-21,6c4b29f,route,1.05,,,,,,45436,spare clusters: 60 then 69 clusters (1242 cells, two rows above the job memory stack); spare clk flops in the nominal band only after a routed buffer step (99 buffers); metal-only eco_ab closed at the fourth base (setup -0.720 then -0.339 then +0.206 ns)
+spares-01,2026-12-21,6c4b29f,route,1.05,,,,,,45436,"spare clusters: 60 then 69 clusters (1242 cells, two rows above the job memory stack); spare clk flops in the nominal band only after a routed buffer step (99 buffers); metal-only eco_ab closed at the fourth base (setup -0.720 then -0.339 then +0.206 ns)"
 signoff-10-base,2026-12-21,c14f166,signoff,1.137,0.000,0.090,335,0,,45436,first clean make signoff of release 1.2: SIGNOFF PASS on the base with spares (lock N/A outside the project's folder); power 34.29 mW
 signoff-10-eco_a,2026-12-21,c14f166,signoff,0.489,0.000,0.089,,0,,45546,SIGNOFF FAIL on eco_a: clock slew 151.2 ps against 150 at the typical corner on a leaf that five new flops filled to eight sinks; run stopped after 42 min 12 s
 signoff-11-base,2026-12-21,995d16f,signoff,1.137,0.000,0.090,335,0,,45436,make signoff from a clean checkout: SIGNOFF PASS on the base with 69 spare clusters and every own check; power 34.29 mW (goal 42.0); 61 min 12 s for the three revisions
@@ -50,7 +50,16 @@ drc-extra-04,2026-12-21,995d16f,drc,,,,,0,,45436,the kit's extra DRC rules on th
 drc-extra-05,2026-12-21,995d16f,drc,,,,,0,,45549,the kit's extra DRC rules on the metal-only eco_ab GDS of release 1.2: 862 KLayout rules and 0 markers in 1 h 41 min (six parts with four jobs; GDS equal to the handed-off one by strmcmp)
 release-1.2-base,2026-12-21,995d16f,release,1.137,0.000,0.090,,0,,45436,signoff --release: SIGNOFF PASS 30 checks in 16 min 5 s; power 34.29 mW
 release-1.2-eco_a,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,signoff --release: SIGNOFF PASS 31 checks in 19 min 2 s; power 34.35 mW; disturbance 7
-release-1.2-eco_ab,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,signoff --release: SIGNOFF PASS 31 checks in 18 min 18 s; power 34.36 mW; metal only, disturbance 0
+release-1.2-eco_ab,2026-12-21,995d16f,release,0.552,0.000,0.089,,0,,45549,"signoff --release: SIGNOFF PASS 31 checks in 18 min 18 s; power 34.36 mW; metal only, disturbance 0"
 release-1.2.1-base,2026-12-21,7fd6fcb,signoff,1.137,0.000,0.090,,0,,45436,clean make signoff: SIGNOFF PASS 29 checks; power 34.29 mW; DEF and netlist equal to signoff-11's
 release-1.2.1-eco_a,2026-12-21,7fd6fcb,signoff,0.552,0.000,0.089,,0,,45549,clean make signoff: SIGNOFF PASS 30 checks; power 34.35 mW; compare-point list of 315 from the sweep
 release-1.2.1-eco_ab,2026-12-21,7fd6fcb,signoff,0.552,0.000,0.089,,0,,45549,clean make signoff: SIGNOFF PASS 30 checks; power 34.36 mW; metal only; all three in 67 min 24 s
+cts-02,2026-12-21,a89a474,cts,1.455,0.000,0.062,232,0,,44156,"clk tree builder without the buffer distance and strong leaves plus routed balance (78 buffers): 16 cells at most, nominal 1.837 to 1.964 ns, spread 126.4 ps, typical clock slew 97.7 ps, clk wire 284.9 mm"
+release-1.3-signoff-base,2026-12-21,a89a474,signoff,1.455,0.000,0.062,232,0,,44156,"clean make signoff: SIGNOFF PASS 29 checks; power 33.08 mW, clock tree 6.83 mW"
+release-1.3-signoff-eco_a,2026-12-21,a89a474,signoff,1.247,0.000,0.088,,0,,44433,clean make signoff: SIGNOFF PASS 30 checks; power 33.14 mW; disturbance 55
+release-1.3-signoff-eco_ab,2026-12-21,a89a474,signoff,1.246,0.000,0.088,,0,,44433,"clean make signoff: SIGNOFF PASS 30 checks; power 33.15 mW; metal only, 110 spares; all three in 64 min 36 s"
+release-1.3-plain-a89a474-base,2026-12-21,a89a474,signoff,1.455,0.000,0.062,,0,,44156,clean make signoff without --record on a second machine: SIGNOFF FAIL record only (runs/signoff.csv of a89a474 holds release 1.2's figures); every other check passed; same figures as the first build
+scan-order-01-A,2026-12-21,a89a474-dirty,route,,,,,,,,bank flip-flops last in each clk chain before the tree: scan nominal to bank 8; hold cells 1826; nominal spread 170.2 ps (miss); bank and job SRAM inputs 74 and 232 (miss)
+scan-order-01-B,2026-12-21,a89a474-dirty,route,,,,,,,,bank flip-flops last after the tree: scan nominal to bank 12; hold cells 1956; spread 131.3 ps; bank and job SRAM inputs 70 and 270 (miss)
+scan-order-01-C,2026-12-21,a89a474-dirty,route,,,,,,,,latest clock first (banks in old order) after the tree: scan nominal to bank 0 and other 71; hold cells 1826; spread 165.8 ps (miss); job SRAM inputs 226 (miss)
+scan-order-01-D,2026-12-21,a89a474-dirty,route,,,,,,,,latest clock first with banks by arrival after the tree: all four scan causes met; hold cells 1670; spread 155.9 ps (miss); job SRAM inputs 246 (miss); not kept

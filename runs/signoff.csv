@@ -1,48 +1,48 @@
 name,figure,value
 icu,bench_latency_error_cycles,0
 icu,bench_users_per_slot,16
-icu,cell_area_um2,797097
+icu,cell_area_um2,785472
 icu,core_area_um2,8.97436e+06
 icu,die_area_um2,9.11536e+06
 icu,excepted_endpoints,1666
 icu,exceptions,16
-icu,hold_slack_ns,0.089743
+icu,hold_slack_ns,0.061831
 icu,max_delays_ns,25.3
 icu,period_ns,9.3
-icu,power_mw,34.2872
-icu,setup_slack_ns,1.13707
+icu,power_mw,33.0791
+icu,setup_slack_ns,1.4553
 icu,synth_cells,32890
 icu,timed_endpoints,29152
-icu,wire_length_um,4.587e+06
+icu,wire_length_um,4.55521e+06
 icu_eco_a,bench_latency_error_cycles,0
 icu_eco_a,bench_users_per_slot,16
-icu_eco_a,cell_area_um2,798657
+icu_eco_a,cell_area_um2,788246
 icu_eco_a,core_area_um2,8.97436e+06
 icu_eco_a,die_area_um2,9.11536e+06
-icu_eco_a,eco_disturbance,7
+icu_eco_a,eco_disturbance,55
 icu_eco_a,excepted_endpoints,1684
 icu_eco_a,exceptions,16
-icu_eco_a,hold_slack_ns,0.088626
+icu_eco_a,hold_slack_ns,0.08801
 icu_eco_a,max_delays_ns,25.3
 icu_eco_a,period_ns,9.3
-icu_eco_a,power_mw,34.3458
-icu_eco_a,setup_slack_ns,0.552078
+icu_eco_a,power_mw,33.1449
+icu_eco_a,setup_slack_ns,1.2465
 icu_eco_a,synth_cells,33886
 icu_eco_a,timed_endpoints,29206
-icu_eco_a,wire_length_um,4.59401e+06
+icu_eco_a,wire_length_um,4.56304e+06
 icu_eco_ab,bench_latency_error_cycles,0
 icu_eco_ab,bench_users_per_slot,16
-icu_eco_ab,cell_area_um2,798657
+icu_eco_ab,cell_area_um2,788246
 icu_eco_ab,core_area_um2,8.97436e+06
 icu_eco_ab,die_area_um2,9.11536e+06
 icu_eco_ab,eco_disturbance,0
 icu_eco_ab,excepted_endpoints,1694
 icu_eco_ab,exceptions,16
-icu_eco_ab,hold_slack_ns,0.088626
+icu_eco_ab,hold_slack_ns,0.08801
 icu_eco_ab,max_delays_ns,25.3
 icu_eco_ab,period_ns,9.3
-icu_eco_ab,power_mw,34.3556
-icu_eco_ab,setup_slack_ns,0.55151
+icu_eco_ab,power_mw,33.1549
+icu_eco_ab,setup_slack_ns,1.24619
 icu_eco_ab,synth_cells,32929
 icu_eco_ab,timed_endpoints,29216
-icu_eco_ab,wire_length_um,4.63603e+06
+icu_eco_ab,wire_length_um,4.60502e+06

@@ -32,6 +32,7 @@ step "early sign-off of the placed design" \
 step "floorplan, scan targets and pin order" make place-check
 step "patched sources of the ECO revisions" make eco-sources
 step "ECO runs at 3 and 5 lanes" make eco-bench THREADS="$THREADS"
+step "corner order of the hand-off timing views: fail on a slow view given as fast" make lib-corners-test
 step "ECO compare-point lists: repeat at one thread, fail on bad inputs" make eco-diff-check THREADS="$THREADS"
 step "eco_a: lock, design and bench" \
   signoff run signoff/icu_eco_a.toml --only lock,design,bench -j "$THREADS" --out build/signoff/ci-eco-a

@@ -161,3 +161,4 @@ spares:
 include tests/clock_targets.mk
 include tests/hold_causes.mk
 include tests/clock_tree_map.mk
+include tests/lib_corners.mk

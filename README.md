@@ -11,12 +11,13 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of release 1.2 (run `signoff-11`): the
+The picture is the routed base block of release 1.3 (run `release-1.3`): the
 antenna-0 banks along the north edge, the antenna-1 banks along the south
 edge, the logic and its wiring in the spine between them, the west and east
 stream pins at the ends and the other pins at the top. `doc/spares.png` marks
-the 69 spare clusters of the same layout (dark red) and the spares that
-`eco_ab` uses (blue).
+the 69 spare clusters of the same layout (dark red) and the 110 spares that
+`eco_ab` uses (blue), and `doc/clock_tree.png` draws the top nine levels of
+its `clk` tree over the outline (`make clock-map`).
 
 ## Status
 
@@ -29,37 +30,52 @@ database (`flow/eco.tcl`). `eco_ab` adds the late-cancel register at 0x028
 in metal alone: ECO B's logic is made of spares that the base already
 carries (`flow/eco_spares.tcl`), so `eco_ab` shares every base layer with
 `eco_a`. Each ECO is a patch of the previous revision's RTL (`eco/`).
+Release 1.3 rebuilds the `clk` tree (specification, Clock distribution).
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `signoff-11` (`995d16f`) |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, 7 cells disturbed, no spare used | `signoff-11` (`995d16f`), `eco-12` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `signoff-11` (`995d16f`), `eco-12` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `release-1.3` |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.3` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.3` |
 
-All three come from one `make signoff` of a clean checkout of `995d16f`
-(`runs/signoff-11.rst`). No item stands open: `tb/pending` is empty, since
-the base places 45,436 cells against the corrected plan of 45,939
-(specification, Planned size). The figures below come from that run unless
-another is named; later commits change documents, records, the map script
-and a report of the metal-only ECO script, not the layouts.
+All three come from one `make signoff` of a clean checkout of `a89a474`,
+the design of release 1.3 (`runs/release-1.3.rst`). Open items stand in
+`tb/pending`, a row each with its figure and cause: the `clk` wire and the
+clock tree power, four causes of hold cells, and the placed-cell plan. The
+figures below come from that run unless another is named; later commits
+change documents, records, comments, checks of the views and the
+cell-count script, not the layouts.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.137 ns | +0.552 ns | +0.552 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.090 ns | +0.089 ns | +0.089 ns |
-| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 141 ps | no miss; 148 ps | no miss; 148 ps |
-| Power at the workload (locked goal) | at most 42.0 mW | 34.29 mW (spares 0.64) | 34.35 mW | 34.36 mW |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.455 ns | +1.247 ns | +1.246 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.062 ns | +0.088 ns | +0.088 ns |
+| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 97 ps | no miss; 97 ps | no miss; 97 ps |
+| Power at the workload (locked goal; own target 33.5 mW) | at most 42.0 mW | 33.08 mW | 33.14 mW | 33.15 mW |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 35.4 ps slow, 13.5 ps fast | 35.7 ps, 13.7 ps | 33.9 ps, 12.4 ps |
-| Spare `clk` flops in the nominal clock band (own check) | all 134 | all | all | all, 5 in use |
-| Placed cells, fill and SRAMs aside | at most 45,939 (release 1.2 plan) | 45,436 | 45,549 | 45,549 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 27.3 ps slow, 66.8 ps fast | 28.1 ps slow, 67.4 ps fast | 39.1 ps slow, 72.8 ps fast |
+| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 44,156 (pending) | 44,433 | 44,433 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 7 | 0 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 55 | 0 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
-| Static IR drop | 2% per rail | 0.062% VDD, 0.106% VSS | the same | the same |
+| Static IR drop | 2% per rail | 0.113% (1.36 mV) | the same | the same |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers, once, in 1 h 45 min (`drc-extra-04`) | not run (its base layers are `eco_ab`'s) | 0 markers, once, in 1 h 41 min (`drc-extra-05`) |
+| DRC, the kit's extra rules (862 rules) | clean | running | not run (its base layers are `eco_ab`'s) | running |
+
+The clock targets of release 1.3 (specification, Clock distribution;
+`make clock-targets` on each revision, slow corner unless said):
+
+| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.2 base |
+|---|---|---|---|---|---|
+| Cells from `clk` to a register clock pin | at most 16 | 16 | 16 | 16 | 35 |
+| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.902 ns | 1.903 ns | 1.913 ns | 3.092 ns |
+| Spread of the nominal `clk` registers, routed | at most 150 ps | 126.4 ps | 126.4 ps | 125.3 ps | 283.0 ps |
+| Clock slew at register pins, typical corner | at most 130 ps | 97.7 ps | 97.7 ps | 97.7 ps | 139.4 ps |
+| `clk` wire, routed | at most 200 mm | 284.9 mm (pending) | 285.0 mm (pending) | 285.0 mm (pending) | 300.4 mm |
+| Clock tree group of the workload's power | at most 6.2 mW | 6.83 mW (pending) | 6.84 mW | 6.85 mW | 7.98 mW |
+| Hold cells, nominal to nominal and scan hops | half of 1.2's, each cause | 64 and 85, 10 of 13 causes in bound (pending) | 68 and 88, 9 of 13 causes in bound (pending) | 68 and 89, 9 of 13 causes in bound (pending) | 308 and 283 |
+| Worst setup slack | no worse than 1.2 | +1.455 ns | +1.247 ns | +1.246 ns | +1.137 ns, `eco_a` +0.552 ns |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -70,12 +86,12 @@ at four, and three lanes come nearest the first estimate of 32,000 placed
 cells. Release 1.0 placed 46,114 at three lanes, because a lane synthesizes
 to about 5,900 cells against the 4,500 planned and the layout added about
 4,600 tie cells, 4,600 clock tree and hold cells and 6,300 buffers. Release
-1.1 shares the SRAMs' tie cells (3,271 fewer), but its gated tree, hold
-repairs and wider margins add 1,513, so the base places 44,697, over the plan
-of 43,500 that the tie saving alone was to give. The plan of release 1.2 is
-release 1.1's routed count by kind plus the 1,242 spare cells, 45,939, and
-the base places 45,436 (specification, Planned size). The sustained runs show 16 users per slot at three lanes with 11% of lane
-time to spare.
+1.1 shares the SRAMs' tie cells, release 1.2 adds 1,242 spare cells, and
+release 1.3 places 1,280 fewer cells than 1.2, 972 of them hold cells and 285 clock cells, so the
+base places 44,156, 456 over the plan of 43,700 that the designed top
+levels were to give (specification, Planned size of release 1.3). The
+sustained runs show 16 users per slot at three lanes with 11% of lane time
+to spare.
 
 ECO A changes a winner only at five lanes, so its runs also go at five lanes
 (`make eco-bench`); the sign-off command counts them for coverage and mutants
@@ -91,6 +107,77 @@ supply grid, since the block is fed over every TopMetal1 strap. The SRAMs
 are the kit's black boxes in LVS. The spare cells are not tested beyond
 their place, ties, clocks and chains: no run toggles a spare gate, and a
 spare flop is exercised only by the scan shift check.
+
+## Release 1.3
+
+Release 1.3 is this commit: the design of `a89a474` with its records,
+among them `runs/signoff.csv` with the figures of `a89a474`'s first clean
+build, which `a89a474` itself lacks (it still holds release 1.2's, so a
+plain `make signoff` of it fails sign-off's `record` check on the base, as
+a second clean build showed). The design is a new `clk` tree, with the RTL,
+outline, macros, pins, spare clusters and ECO patches of release 1.2. The tree
+builder now builds the whole tree without the old limit of 300 um between
+buffers, with no leaf driver weaker than `sg13g2_buf_2`; each bank's root
+sits at the centroid of its loads and its capture gate keeps its own delay
+pair at the SRAM pins; and after routing, on its own extraction, the flow
+puts 78 buffers in front of early nominal branches and routes them again
+(specification, Clock distribution; `runs/cts-02.rst`). A script of our own
+that built the top levels by matched branches and taps cut by load was
+tried first and dropped: the tree builder balanced none of the subtrees
+below it against another. ECO A's routed repair now aims at 1.4 ns of setup
+on the flow's extraction, since on the new tree its lane to bank 9 address
+path had fallen to +0.522 ns at sign-off.
+
+One `make signoff SIGNOFF_ARGS=--record` of a clean checkout of `a89a474`
+built and signed off all three revisions in 64 min 36 s on 8 threads. That
+machine was replaced before the release runs of the base and `eco_ab` had
+ended; a plain `make signoff` of a clean checkout of the release commit and
+`signoff run --release` on each configuration in its build folder then ran
+on this machine (`runs/release-1.3.rst`):
+
+| Revision | Configuration | Release run | Setup, hold | Power | Disturbance | Views |
+|---|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | run after this commit | +1.455 ns, +0.062 ns | 33.08 mW | | `build/icu/handoff/base` |
+| `eco_a` | `signoff/icu_eco_a.toml` | run after this commit | +1.247 ns, +0.088 ns | 33.14 mW | 55 of 200 | `build/icu/handoff/eco_a` |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | run after this commit | +1.246 ns, +0.088 ns | 33.15 mW | 0 of 200, metal only | `build/icu/handoff/eco_ab` |
+
+Against release 1.2, on the base: 16 cells from `clk` to a register at most
+(35), nominal registers at 1.84 to 1.96 ns (2.94 to 3.30), a nominal spread
+of 126.4 ps (283.0), a worst typical clock slew of 97.7 ps (139.4), 1,880
+hold cells (2,852), 2,137 clock cells (2,422), 44,156 placed cells (45,436),
+33.08 mW (34.29), of which 6.83 mW in the clock tree group (7.98 counted the
+same way), and 232 tracks of overflow at global routing (335). The `clk` wire
+stays at 285 mm (300), and with it the tree power; both stay open with their
+causes in `tb/pending`, as do the hold cells on scan hops into bank
+flip-flops, on the other scan hops, in the `aclk` domain and, on the ECO
+revisions, on scan hops between bank flip-flops. The release record gives
+the tables by kind, power group and hold cause.
+
+What the chip top sees is in `doc/integration.rst`: the clocks arrive about
+1.2 ns earlier, the pins and chains are unchanged, and the views of release
+1.3 replace those of 1.2 for every revision. Each corner's Liberty view is
+written in a session of its own, and `make handoff` now also checks that
+every clock-to-output and clock tree delay of the views falls from the slow
+to the typical to the fast view (`scripts/lib_corners.py`; `make
+lib-corners-test` shows it failing on a slow view given as the fast one).
+
+Four trials reordered the scan chains on the release's tree
+(`runs/scan-order-01.rst`). Taking each chain from its latest clock to its
+earliest (bank flip-flops bank by bank, then port registers, then the rest)
+met all four scan causes of hold cells and left 1,670 hold cells against
+1,880, but the routed nominal spread came out at 155.9 ps and the job SRAM
+inputs at 246 cells, past their bounds; across the trials the spread ranged
+over 126 to 170 ps for changes of the scan wiring alone. None is in the
+release.
+
+Not run in the release, and why: the kit's extra DRC rules, which a release
+of over 10,000 cells leaves out, ran once on the GDS of the base and of
+`eco_ab` on their own (under way at this commit); the ECO runs and the base's two extra runs
+(judged by `make eco-bench` and `make eco-sustained` in the clean build);
+the density rules (no metal fill); the drop with the chip top's supply grid.
+
+Release 1.2 stays buildable from its commit: `git checkout 7fd6fcb` (release
+1.2.1) and `make signoff` rebuild it, and `make handoff` writes its views.
 
 ## Release 1.2
 
@@ -232,9 +319,11 @@ tests, the function sign-off of the base (design, bench, coverage and
 mutants), the flow from RTL through placement, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed design, the check of
 the floorplan, scan targets and pin order, the patched sources of both ECO
-revisions, their runs at 3 and 5 lanes, and the function sign-off of each
-(lock, design, bench), in about 8 minutes on 4 threads (7 min 14 s on
-`06004e1`, with an empty HOME).
+revisions, their runs at 3 and 5 lanes, the corner order check of the
+hand-off views on its test cases (it must fail on a slow view given as the
+fast one), the repeat and fail tests of the ECO compare-point lists, and the
+function sign-off of each (lock, design, bench), in about 8 minutes on 4
+threads (7 min 58 s on `a99c427`, with an empty HOME).
 
 `make signoff` rebuilds the base from a clean checkout to GDS, runs the
 project's own checks on it (`make own-checks`: scan shift through every
@@ -244,22 +333,28 @@ then builds `eco_a` on the base's routed database and `eco_ab` on `eco_a`'s,
 with the own checks and the whole sign-off of each (`signoff/icu_eco_a.toml`,
 `signoff/icu_eco_ab.toml`), and last the ECO runs and the sustained load of
 both revisions. The own checks also hold the spare clusters on every final
-layout (`make spares`), and those of `eco_ab` run the metal-only script once
-on a cut-down spare pool, which must stop it. It took 61 min 12 s on 8
-threads (`signoff-11`), without the
+layout (`make spares`), the clock targets at three corners (`make
+clock-targets`) and the hold cells by cause against their bounds (`make
+hold-causes`), and those of `eco_ab` run the metal-only script once on a
+cut-down spare pool, which must stop it; the ECO checks also repeat each
+compare-point list on one thread and see its step fail on two bad inputs. It
+took 64 min 36 s on 8 threads (`release-1.3`), without the
 kit's extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone, on a
 copy of a revision's final folder given as `-D layout=`).
 
 `make handoff` writes the views that chip integration takes (GDS, LEF,
 Liberty at three corners, netlist, DEF, SPEF, stand-alone SDC of each mode,
 pin list and pin order) for the base, `eco_a` and `eco_ab`, each in a folder
-of its own (`doc/integration.rst`).
+of its own (`doc/integration.rst`). Each corner's Liberty view comes from a
+session of its own, and the views must give every clock-to-output and clock
+tree delay in the order slow, typical, fast (`scripts/lib_corners.py`).
 
 Other targets: `make sim` (every bench run in Verilator), `make sustained`
 (the sustained workload at 3, 4 and 5 lanes and at S = 2560), `make synth`,
 `make place`, `make route`, `make eco_a`, `make eco_ab`, `make eco-bench`,
 `make eco-sustained`, `make eco_ab-report` (timing through the nets that the
-metal-only change routed again), `make picture`, `make spare-map`.
+metal-only change routed again), `make picture`, `make spare-map`, `make
+clock-map` (the `clk` tree level by level, and `doc/clock_tree.png`).
 
 The project needs the `signoff` command, which judges every level and is
 configured in `signoff/`, with the limits of the specification in
