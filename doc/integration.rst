@@ -17,7 +17,12 @@ to ``build/icu/handoff/eco_ab`` (see Revisions below). Each folder holds ``icu.g
 the functional constraints without their driving cells), ``icu_pins.csv``
 (name, direction, layer and centre of every pin) and ``icu_pin_order.csv``.
 The models leave out the exceptions on the reset and scan ports, so they are
-slightly tight there.
+slightly tight there. ``make handoff`` checks the corner order of the three
+models: every clock-to-output delay and clock tree path must fall from the
+slow to the typical to the fast model (``scripts/lib_corners.py``), which a
+fast model written with the slow corner loaded would fail. On the release
+1.3 base the fast model's first clock-to-output value is 1.215 ns against
+2.807 ns in the slow one (``in_ready``).
 
 The project's own constraints count the port budgets from the mean clock
 arrival at the port registers, through a Tcl procedure of the sign-off command

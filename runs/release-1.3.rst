@@ -46,8 +46,50 @@ checks and failed ``record``::
 ``a89a474`` still carries release 1.2's ``runs/signoff.csv``, so only a
 run with ``--record`` passes it. The release commit carries 1.3's figures.
 
-**This machine, the release commit.** The clean build of the release
-commit and its release runs follow this commit.
+**This machine, the release commit ``5a42fb2``.** A plain ``make signoff
+THREADS=8`` of a clean checkout of ``5a42fb2`` into an empty build folder
+passed in 1 h 43 min 55 s, with the kit's extra DRC rules running beside it
+(``drc-extra-06`` and the run on ``eco_ab``)::
+
+   SIGNOFF PASS icu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS icu_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS icu_eco_ab: 31 passed; not applicable: rebuilt, levels, faults
+   eco bench: 0 failed
+   eco sustained: 0 failures
+
+``record`` now passes on each revision, since the release commit's
+``runs/signoff.csv`` holds these figures. Every own check passed, and every
+figure of the three sign-offs equals the first build's (setup +1.4553,
++1.2465 and +1.2462 ns; hold +0.0618, +0.0880 and +0.0880 ns; 33.079,
+33.145 and 33.155 mW; disturbance 55 and 0). The base's DEF and netlist
+equal those of the clean build of ``a89a474`` on this machine byte for
+byte, and its GDS by ``strmcmp``.
+
+``signoff run --release -j 8`` then ran on each configuration in that build
+folder, one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Time
+   * - ``signoff/icu.toml``
+     - SIGNOFF PASS, 30 checks
+     - 28 min 7 s
+   * - ``signoff/icu_eco_a.toml``
+     - SIGNOFF PASS, 31 checks
+     - 29 min 28 s
+   * - ``signoff/icu_eco_ab.toml``
+     - SIGNOFF PASS, 31 checks; frozen ``pins``, ``pin_order``,
+       ``outline``, ``clock_tree``, ``placement`` and ``base_layers``: 0
+       changes
+     - 28 min 53 s
+
+``make handoff`` then wrote the views of all three revisions; the corner
+order check passed on each (376 clock-to-output and clock tree tables,
+fast < typical < slow), and the worst slow-corner setup slack of the models
+is 1.47, 1.47 and 1.46 ns.
 
 Targets
 -------
@@ -318,7 +360,9 @@ Not run
 -------
 
 The kit's extra DRC rules, which a release leaves out, ran on the GDS of the
-base and of ``eco_ab`` on their own (under way at this commit). The density rules (no metal
+base and of ``eco_ab`` on their own: 0 markers on the base in 3 h 5 min
+(``drc-extra-06``); the run on ``eco_ab`` was still
+running at this commit. The density rules (no metal
 fill) and the drop with the chip top's supply grid were not run. The
 double width and layer range of the plan's top nets were not tried on the
 built tree.

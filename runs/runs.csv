@@ -63,3 +63,10 @@ scan-order-01-A,2026-12-21,a89a474-dirty,route,,,,,,,,bank flip-flops last in ea
 scan-order-01-B,2026-12-21,a89a474-dirty,route,,,,,,,,bank flip-flops last after the tree: scan nominal to bank 12; hold cells 1956; spread 131.3 ps; bank and job SRAM inputs 70 and 270 (miss)
 scan-order-01-C,2026-12-21,a89a474-dirty,route,,,,,,,,latest clock first (banks in old order) after the tree: scan nominal to bank 0 and other 71; hold cells 1826; spread 165.8 ps (miss); job SRAM inputs 226 (miss)
 scan-order-01-D,2026-12-21,a89a474-dirty,route,,,,,,,,latest clock first with banks by arrival after the tree: all four scan causes met; hold cells 1670; spread 155.9 ps (miss); job SRAM inputs 246 (miss); not kept
+release-1.3-signoff-5a42fb2-base,2026-12-21,5a42fb2,signoff,1.455,0.000,0.062,232,0,,44156,clean make signoff without --record: SIGNOFF PASS 30 checks (record passes); figures as the first build; DEF and netlist equal to a89a474's
+release-1.3-signoff-5a42fb2-eco_a,2026-12-21,5a42fb2,signoff,1.247,0.000,0.088,,0,,44433,clean make signoff: SIGNOFF PASS 31 checks; disturbance 55
+release-1.3-signoff-5a42fb2-eco_ab,2026-12-21,5a42fb2,signoff,1.246,0.000,0.088,,0,,44433,clean make signoff: SIGNOFF PASS 31 checks; metal only; all three in 1 h 43 min 55 s beside the extra DRC runs
+release-1.3-base,2026-12-21,5a42fb2,release,1.455,0.000,0.062,,0,,44156,signoff --release: SIGNOFF PASS 30 checks in 28 min 7 s
+release-1.3-eco_a,2026-12-21,5a42fb2,release,1.247,0.000,0.088,,0,,44433,signoff --release: SIGNOFF PASS 31 checks in 29 min 28 s
+release-1.3-eco_ab,2026-12-21,5a42fb2,release,1.246,0.000,0.088,,0,,44433,signoff --release: SIGNOFF PASS 31 checks in 28 min 53 s; frozen placement and base_layers kept
+drc-extra-06,2026-12-21,a89a474,drc,,,,,0,,44156,kit's extra rules on the release 1.3 base GDS (equal by strmcmp to 5a42fb2's): 862 rules 0 markers in 3 h 5 min at 3 jobs

@@ -39,7 +39,8 @@ Release 1.3 rebuilds the `clk` tree (specification, Clock distribution).
 | `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.3` |
 
 All three come from one `make signoff` of a clean checkout of `a89a474`,
-the design of release 1.3 (`runs/release-1.3.rst`). Open items stand in
+the design of release 1.3, and again, with the same figures, from one of
+the release commit `5a42fb2` (`runs/release-1.3.rst`). Open items stand in
 `tb/pending`, a row each with its figure and cause: the `clk` wire and the
 clock tree power, four causes of hold cells, and the placed-cell plan. The
 figures below come from that run unless another is named; later commits
@@ -61,7 +62,7 @@ cell-count script, not the layouts.
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
 | Static IR drop | 2% per rail | 0.113% (1.36 mV) | the same | the same |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | running | not run (its base layers are `eco_ab`'s) | running |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-06`) | not run (its base layers are `eco_ab`'s) | still running at this commit |
 
 The clock targets of release 1.3 (specification, Clock distribution;
 `make clock-targets` on each revision, slow corner unless said):
@@ -110,7 +111,7 @@ spare flop is exercised only by the scan shift check.
 
 ## Release 1.3
 
-Release 1.3 is this commit: the design of `a89a474` with its records,
+Release 1.3 is commit `5a42fb2`: the design of `a89a474` with its records,
 among them `runs/signoff.csv` with the figures of `a89a474`'s first clean
 build, which `a89a474` itself lacks (it still holds release 1.2's, so a
 plain `make signoff` of it fails sign-off's `record` check on the base, as
@@ -131,15 +132,19 @@ path had fallen to +0.522 ns at sign-off.
 One `make signoff SIGNOFF_ARGS=--record` of a clean checkout of `a89a474`
 built and signed off all three revisions in 64 min 36 s on 8 threads. That
 machine was replaced before the release runs of the base and `eco_ab` had
-ended; a plain `make signoff` of a clean checkout of the release commit and
-`signoff run --release` on each configuration in its build folder then ran
-on this machine (`runs/release-1.3.rst`):
+ended. On this machine a plain `make signoff THREADS=8` of a clean checkout
+of `5a42fb2` then signed off all three revisions again with the same
+figures, every own check passing, in 1 h 43 min 55 s (the kit's extra DRC
+rules ran beside it), and its base DEF and netlist are byte for byte, and
+its GDS by `strmcmp`, those of a clean build of `a89a474`; `signoff run
+--release` then ran on each configuration in that build folder
+(`runs/release-1.3.rst`):
 
 | Revision | Configuration | Release run | Setup, hold | Power | Disturbance | Views |
 |---|---|---|---|---|---|---|
-| base | `signoff/icu.toml` | run after this commit | +1.455 ns, +0.062 ns | 33.08 mW | | `build/icu/handoff/base` |
-| `eco_a` | `signoff/icu_eco_a.toml` | run after this commit | +1.247 ns, +0.088 ns | 33.14 mW | 55 of 200 | `build/icu/handoff/eco_a` |
-| `eco_ab` | `signoff/icu_eco_ab.toml` | run after this commit | +1.246 ns, +0.088 ns | 33.15 mW | 0 of 200, metal only | `build/icu/handoff/eco_ab` |
+| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.455 ns, +0.062 ns | 33.08 mW | | `build/icu/handoff/base` |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +1.247 ns, +0.088 ns | 33.14 mW | 55 of 200 | `build/icu/handoff/eco_a` |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks, frozen `placement` and `base_layers` kept | +1.246 ns, +0.088 ns | 33.15 mW | 0 of 200, metal only | `build/icu/handoff/eco_ab` |
 
 Against release 1.2, on the base: 16 cells from `clk` to a register at most
 (35), nominal registers at 1.84 to 1.96 ns (2.94 to 3.30), a nominal spread
@@ -172,7 +177,7 @@ release.
 
 Not run in the release, and why: the kit's extra DRC rules, which a release
 of over 10,000 cells leaves out, ran once on the GDS of the base and of
-`eco_ab` on their own (under way at this commit); the ECO runs and the base's two extra runs
+`eco_ab` on their own (`drc-extra-06`: 0 markers on the base; the run on `eco_ab` was still running at this commit); the ECO runs and the base's two extra runs
 (judged by `make eco-bench` and `make eco-sustained` in the clean build);
 the density rules (no metal fill); the drop with the chip top's supply grid.
 
