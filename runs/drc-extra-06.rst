@@ -14,7 +14,7 @@ difference between the copy's GDS and that build's GDS, nor the one that
 ``make handoff`` copied for the base.
 
 With three jobs the command split the extra rules into the six parts of
-``drc-extra-01``. It shared the machine with the clean build of
+``drc-extra-01``. It ran beside the clean build of
 ``5a42fb2``, the release runs and the scan order trials, and two of its
 parts ran for over two and a half hours each. The run ended after 3 h 5 min
 7 s (11,104 s in the check), with no marker::

@@ -49,7 +49,7 @@ run with ``--record`` passes it. The release commit carries 1.3's figures.
 **This machine, the release commit ``5a42fb2``.** A plain ``make signoff
 THREADS=8`` of a clean checkout of ``5a42fb2`` into an empty build folder
 passed in 1 h 43 min 55 s, with the kit's extra DRC rules running beside it
-(``drc-extra-06`` and the run on ``eco_ab``)::
+(``drc-extra-06``, ``drc-extra-07``)::
 
    SIGNOFF PASS icu: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS icu_eco_a: 31 passed; not applicable: rebuilt, levels, faults
@@ -361,8 +361,7 @@ Not run
 
 The kit's extra DRC rules, which a release leaves out, ran on the GDS of the
 base and of ``eco_ab`` on their own: 0 markers on the base in 3 h 5 min
-(``drc-extra-06``); the run on ``eco_ab`` was still
-running at this commit. The density rules (no metal
+(``drc-extra-06``) and on ``eco_ab`` in 3 h 0 min (``drc-extra-07``). The density rules (no metal
 fill) and the drop with the chip top's supply grid were not run. The
 double width and layer range of the plan's top nets were not tried on the
 built tree.

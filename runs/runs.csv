@@ -70,3 +70,4 @@ release-1.3-base,2026-12-21,5a42fb2,release,1.455,0.000,0.062,,0,,44156,signoff 
 release-1.3-eco_a,2026-12-21,5a42fb2,release,1.247,0.000,0.088,,0,,44433,signoff --release: SIGNOFF PASS 31 checks in 29 min 28 s
 release-1.3-eco_ab,2026-12-21,5a42fb2,release,1.246,0.000,0.088,,0,,44433,signoff --release: SIGNOFF PASS 31 checks in 28 min 53 s; frozen placement and base_layers kept
 drc-extra-06,2026-12-21,a89a474,drc,,,,,0,,44156,kit's extra rules on the release 1.3 base GDS (equal by strmcmp to 5a42fb2's): 862 rules 0 markers in 3 h 5 min at 3 jobs
+drc-extra-07,2026-12-21,5a42fb2,drc,,,,,0,,44433,kit's extra rules on the release 1.3 eco_ab GDS: 862 rules 0 markers in 3 h 0 min at 3 jobs

@@ -62,7 +62,7 @@ cell-count script, not the layouts.
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
 | Static IR drop | 2% per rail | 0.113% (1.36 mV) | the same | the same |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-06`) | not run (its base layers are `eco_ab`'s) | still running at this commit |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-06`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-07`) |
 
 The clock targets of release 1.3 (specification, Clock distribution;
 `make clock-targets` on each revision, slow corner unless said):
@@ -177,10 +177,12 @@ release.
 
 Not run in the release, and why: the kit's extra DRC rules, which a release
 of over 10,000 cells leaves out, ran once on the GDS of the base and of
-`eco_ab` on their own (`drc-extra-06`: 0 markers on the base; the run on `eco_ab` was still running at this commit); the ECO runs and the base's two extra runs
+`eco_ab` on their own (`drc-extra-06`, `drc-extra-07`: 0 markers on either, in 3 h 5 min and 3 h 0 min); the ECO runs and the base's two extra runs
 (judged by `make eco-bench` and `make eco-sustained` in the clean build);
 the density rules (no metal fill); the drop with the chip top's supply grid.
 
+`git checkout 5a42fb2` and `make signoff` rebuild release 1.3, and `make
+handoff` writes its views; `a89a474` alone needs `SIGNOFF_ARGS=--record`.
 Release 1.2 stays buildable from its commit: `git checkout 7fd6fcb` (release
 1.2.1) and `make signoff` rebuild it, and `make handoff` writes its views.
 
@@ -327,8 +329,9 @@ the floorplan, scan targets and pin order, the patched sources of both ECO
 revisions, their runs at 3 and 5 lanes, the corner order check of the
 hand-off views on its test cases (it must fail on a slow view given as the
 fast one), the repeat and fail tests of the ECO compare-point lists, and the
-function sign-off of each (lock, design, bench), in about 8 minutes on 4
-threads (7 min 58 s on `a99c427`, with an empty HOME).
+function sign-off of each (lock, design, bench), in about 8 to 13 minutes
+on 4 threads (13 min 15 s on `ad30757`, with an empty HOME and the kit's
+extra DRC rules running beside it; 7 min 58 s on `a99c427` alone).
 
 `make signoff` rebuilds the base from a clean checkout to GDS, runs the
 project's own checks on it (`make own-checks`: scan shift through every
