@@ -117,6 +117,12 @@ export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13
 export ICU_ALIGN_LEAD = 0.01
 export ICU_ALIGN_ROUTED_PS = 50
 export HOLD_SLACK_MARGIN = 0.1
+# The hold repairs before routing (after the tree, in shift and on the global
+# routes) pad only the ends that miss the margin: by default they also pad
+# ends that meet it narrowly, which left 0.23 to 0.41 ns of routed hold slack
+# on hold cells of the aclk crossings (flow/grt_repair.tcl)
+export ICU_HOLD_REPAIR_ARGS = -hold_missed_only
+export PRE_GLOBAL_ROUTE_TCL = $(ICU_FLOW)/grt_repair.tcl
 
 # Hold aimed at on the scan chain inputs in shift, on top of the margin
 # (flow/shift_hold.tcl)

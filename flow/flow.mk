@@ -94,7 +94,7 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_4_place_resized.odb $(call co
 # Clock tree, with the bank offset and the aclk alignment behind it, then
 # hold of the scan shift paths
 $(eval $(call digest_rule,layout-clock,flow/bank_clock.tcl flow/post_cts.tcl flow/clock_latency.tcl \
-  flow/checks.tcl flow/shift_hold.tcl constraints/icu_shift.sdc))
+  flow/checks.tcl flow/shift_hold.tcl flow/scan_restitch.tcl constraints/icu_shift.sdc))
 $(eval $(call value_rule,layout-tree,$(CTS_TOOL_ARGS)))
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,layout-clock) \
@@ -108,7 +108,9 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(call content,layout
 
 # Global route with the repairs on its wires, then detailed route with
 # antenna repair and the last hold repair on extracted wires, and fill cells
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+$(eval $(call digest_rule,layout-grt,flow/grt_repair.tcl))
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(call content,layout-grt)
 	$(call layout_step,5_1_grt)
 
 $(eval $(call digest_rule,layout-route,$(ROUTE_TOOL_TCL) flow/routed_limits.tcl flow/align_routed.tcl flow/clock_latency.tcl \

@@ -121,8 +121,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup and hold at both corners
-repair_timing_helper
+# Setup and hold at both corners; the hold repair pads only the ends that
+# miss the margin (ICU_HOLD_REPAIR_ARGS, see flow/config.mk)
+repair_timing_helper {*}$::env(ICU_HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

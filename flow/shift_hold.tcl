@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# clk chains ordered from the latest clock to the earliest on the built
+# tree, and the new hops buffered and legalised
+source $::env(ICU_FLOW)/scan_restitch.tcl
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
 # A chain that starts on a bank flop gets the bank offset at its input too.
 # Its input delay counts from the mean clock arrival, which moves between
 # estimated and extracted wires, and a repair to the margin alone left one
@@ -60,7 +67,7 @@ foreach port [get_ports scan_in*] {
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -min [expr {-$::env(ICU_SCAN_IN_HOLD)}] [get_ports scan_in*]
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(ICU_HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -min
