@@ -905,6 +905,20 @@ than it showed on estimated wires as it went in, so the buffers are chosen by
 their measured delay from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
 ``sg13g2_buf_8``.
 
+From release 1.3.1 the balance measures, after each round's routing, how far
+every branch that took one buffer moved at its latest register, and takes
+the median of these shifts as each kind's routed delay (about 0.10 to
+0.13 ns, where the buffers had shown about half that as they went in). A
+buffer goes in while the kind that fits the gap best leaves a smaller gap
+than none, and a buffer whose branch then lies over 25 ps past the aim comes
+out where its branch would lie nearer the aim without it or with a better
+kind, which the next round puts in; this takes up to six rounds. In release
+1.3 the overshoot of buffers chosen by their delay as they went in set the
+top of the spread: a branch that needed 0.081 ns took 0.133 ns
+(``runs/hold-repair-01.rst``). The buffers' delay stays coarse against the
+tolerance, so the routed spread still moves by tens of picoseconds with the
+wiring.
+
 Banks
 ~~~~~
 
@@ -1085,8 +1099,18 @@ endpoints counts once, for the worst of them, and 86 cells of the base feed a
 D and a scan input together, so up to 86 cells could move between the
 nominal and the scan rows under another rule. The scan input hold aim stays
 at 0.5 ns, since chains repaired to their measured need missed shift hold at
-sign-off in release 1.1. The chains enter the delayed bank flip-flops once
-each where the stitch by location allows, rather than back and forth.
+sign-off in release 1.1.
+
+Release 1.3 entered the delayed bank flip-flops from earlier ones 158 times
+along its chains, and its hold repairs before routing also padded ends that
+met the margin narrowly, which left the ``aclk`` crossings into ``u_regs``
+with 0.23 to 0.41 ns of routed hold slack against the margin of 0.1 ns. From
+release 1.3.1 the ``clk`` chains run from the latest clock to the earliest
+(see Scan), and the repairs after the tree, in shift and on the global
+routes pad only the ends that miss the margin (``ICU_HOLD_REPAIR_ARGS``);
+the routed repair still mends what routing takes under its own margin
+(``runs/hold-repair-01.rst``). Each release record gives its counts by
+cause.
 
 Planned size of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1141,7 +1165,14 @@ Scan
 
 Every flip-flop is a scan flip-flop. The chains are stitched in the layout by
 location, with ``clk`` and ``aclk`` flip-flops on separate chains, so no
-lockup latch is needed. From release 1.2 there are 15 ``clk`` chains of about
+lockup latch is needed. From release 1.3.1 each ``clk`` chain is ordered
+again on the built tree, before the shift hold repair
+(``flow/scan_restitch.tcl``): its bank flip-flops first, bank by bank from
+the latest mean clock arrival to the earliest, then its ``clk`` port
+registers, then the rest, each group in its old order, so that a hop into a
+later clock from an earlier one does not occur and needs no hold cells. A
+chain keeps its flip-flops, length and ports; the ``aclk`` chain keeps its
+order. From release 1.2 there are 15 ``clk`` chains of about
 430 to 435 flip-flops each and one ``aclk`` chain of about 155, the spare
 flip-flops included (see Spare flip-flops). Clock gates are
 ``sg13g2_slgcp_1`` behind ``icu_clock_gate``, with the scan enable on

@@ -77,14 +77,30 @@ proc icu_spread {pins file} {
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-# Buffers in front of a group of pins on one net, each measured as it goes
-# in at the branch's latest register, while the gap is over the cell's own
-# least delay and its last measured delay fits the gap with half the
-# tolerance to spare. A buffer's slower edge also slows the cells below it,
-# so measured at the branch's own input pin the delay read about a third
-# short.
+# Buffers in front of a group of pins on one net. Each kind's delay is
+# foretold from the routed layout where that is known: a branch that took
+# one buffer in an earlier round is measured at its latest register against
+# its arrival before the buffer went in, and the median of those shifts is
+# the kind's routed delay. Routed, a buffer shifts its branch about twice as
+# far as it did as it went in on estimated wires, and it also slows the
+# cells below it, so measured at its own pins the delay reads about a third
+# short. A kind not yet routed is foretold by its last shift as it went in.
+# Buffers go in while one fits the gap better than none does, which may
+# pass the aim by less than the gap.
 set ::icu_pad_delay [dict create]
+set ::icu_pad_routed [dict create]
+set ::icu_pad_probe [dict create]
 set ::icu_pad_slack [expr {$tolerance / 2.0}]
+proc icu_pad_foretold {kind} {
+  if {[dict exists $::icu_pad_routed $kind]} {
+    set values [lsort -real [dict get $::icu_pad_routed $kind]]
+    return [lindex $values [expr {[llength $values] / 2}]]
+  }
+  if {[dict exists $::icu_pad_delay $kind]} {
+    return [dict get $::icu_pad_delay $kind]
+  }
+  return ""
+}
 proc icu_pad {pins needed probe} {
   set added 0.0
   set kept {}
@@ -107,23 +123,67 @@ proc icu_pad {pins needed probe} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]]
   set cells {}
-  foreach {kind least} $::icu_pad_cells {
-    while {$needed - $added > $least && (![dict exists $::icu_pad_delay $kind] ||
-           [dict get $::icu_pad_delay $kind] < $needed - $added + $::icu_pad_slack)} {
-      set before [icu_arrival $probe]
-      set pad [insert_buffer -buffer_cell $kind -load_pins $pins -location $location \
-        -buffer_name clock_pad -net_name clock_padded]
-      set_dont_touch $pad
-      lappend cells [get_full_name $pad]
-      set step [expr {[icu_arrival $probe] - $before}]
-      dict set ::icu_pad_delay $kind $step
-      set added [expr {$added + $step}]
+  set first [icu_arrival $probe]
+  while {1} {
+    # The kind whose foretold delay leaves the smallest gap, where that gap
+    # is smaller than the present one; a kind never measured counts with its
+    # least delay
+    set gap [expr {$needed - $added}]
+    set best ""
+    set best_error $gap
+    foreach {kind least} $::icu_pad_cells {
+      set delay [icu_pad_foretold $kind]
+      if {$delay eq ""} {
+        set delay $least
+      }
+      set error [expr {abs($gap - $delay)}]
+      if {$error < $best_error} {
+        set best $kind
+        set best_error $error
+      }
     }
+    if {$best eq "" || $gap <= $::icu_pad_slack} {
+      break
+    }
+    set before [icu_arrival $probe]
+    set pad [insert_buffer -buffer_cell $best -load_pins $pins -location $location \
+      -buffer_name clock_pad -net_name clock_padded]
+    set_dont_touch $pad
+    lappend cells [get_full_name $pad]
+    set step [expr {[icu_arrival $probe] - $before}]
+    dict set ::icu_pad_delay $best $step
+    set foretold [icu_pad_foretold $best]
+    set added [expr {$added + ($foretold eq "" ? $step : max($step, $foretold))}]
+  }
+  # A branch that took one buffer measures that kind's routed delay later
+  if {[llength $cells] == 1} {
+    dict set ::icu_pad_probe [lindex $cells 0] [list [get_full_name $probe] $first \
+      [[[ord::get_db_block] findInst [lindex $cells 0]] getMaster] ]
   }
   foreach inst $kept {
     $inst setDoNotTouch 1
   }
   list $cells $added
+}
+
+# Routed shifts of the branches that took one buffer since the last
+# measure, by kind
+proc icu_pad_measure {} {
+  set block [ord::get_db_block]
+  dict for {name record} $::icu_pad_probe {
+    lassign $record probe before master
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set kind [$master getName]
+    set shift [expr {[icu_arrival [get_pins $probe]] - $before}]
+    dict lappend ::icu_pad_routed $kind $shift
+  }
+  set ::icu_pad_probe [dict create]
+  dict for {kind values} $::icu_pad_routed {
+    puts [format "clock balance: %s shifts its branch by %.3f ns routed (median of %d)" \
+      $kind [icu_pad_foretold $kind] [llength $values]]
+  }
 }
 
 icu_balance_extract $spef
@@ -196,13 +256,25 @@ for {set round 0} {$round < $::env(ICU_CLOCK_BALANCE_ROUNDS)} {incr round} {
   }
 
   # Routed, a buffer adds more than it did as it went in, on estimated
-  # wires. A buffer goes again where every nominal register behind it
-  # would still arrive within the tolerance below the aim without it, and
-  # the latest arrives over the tolerance above it.
+  # wires. A buffer goes again where its branch's latest register arrives
+  # over half the tolerance above the aim, and the branch would lie nearer
+  # the aim, by a quarter of the tolerance, without it (its earliest
+  # register then below the aim) or with another kind in its place (its
+  # latest then off the aim). Its shift is the routed one of its kind, or
+  # else its own delay a third up. The branch takes the better fitting kind
+  # in the next round.
+  if {$round > 0} {
+    icu_pad_measure
+  }
   global_route -start_incremental
   set touched {}
   set removed 0
   set removed_nets {}
+  set removed_nodes {}
+  set shifts [dict create]
+  foreach kind [dict keys $::icu_pad_routed] {
+    dict set shifts $kind [icu_pad_foretold $kind]
+  }
   foreach inst [$block getInsts] {
     if {![string match clock_pad* [$inst getName]]} {
       continue
@@ -213,9 +285,20 @@ for {set round 0} {$round < $::env(ICU_CLOCK_BALANCE_ROUNDS)} {incr round} {
     if {![dict exists $latest $below]} {
       continue
     }
-    set delay [expr {[icu_arrival $output] - [icu_arrival $input]}]
-    if {[dict get $latest $below] > $aim + $tolerance &&
-        [dict get $earliest $below] - $delay > $aim - $tolerance} {
+    set kind [[$inst getMaster] getName]
+    if {[dict exists $shifts $kind]} {
+      set delay [dict get $shifts $kind]
+    } else {
+      set delay [expr {1.5 * ([icu_arrival $output] - [icu_arrival $input])}]
+    }
+    set over [expr {[dict get $latest $below] - $aim}]
+    set better [expr {$aim - ([dict get $earliest $below] - $delay)}]
+    dict for {other shift} $shifts {
+      set better [expr {min($better, abs($over - $delay + $shift))}]
+    }
+    if {$round < $::env(ICU_CLOCK_BALANCE_ROUNDS) - 1 && $over > $::icu_pad_slack &&
+        $better < $over - $::icu_pad_slack / 2.0} {
+      lappend removed_nodes $below
       set from [[$inst findITerm A] getNet]
       set to [[$inst findITerm X] getNet]
       lappend removed_nets [$from getName]
@@ -242,7 +325,7 @@ for {set round 0} {$round < $::env(ICU_CLOCK_BALANCE_ROUNDS)} {incr round} {
   while {[llength $queue]} {
     set queue [lassign $queue item]
     lassign $item node shift
-    if {![dict exists $children $node]} {
+    if {![dict exists $children $node] || $node in $removed_nodes} {
       continue
     }
     set early [expr {$aim - ([dict get $latest $node] + $shift)}]

@@ -89,12 +89,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_buffer {$(CTS_LEAF_CELLS)} $(CTS_TOOL_ARGS)
 
 # On the routed layout, nominal branches are evened out to the latest
-# nominal register (the 1.0 quantile) with buffers alone, in up to four
+# nominal register (the 1.0 quantile) with buffers alone, in up to six
 # rounds (flow/clock_balance.tcl). Routed, one sg13g2_buf_2 there added 0.11
-# to 0.17 ns, so a tighter tolerance left branches that no cell fits.
+# to 0.17 ns, so a tighter tolerance left branches that no cell fits. Each
+# kind's routed shift is measured after the first round, and a buffer that
+# took its branch past the aim by more than a better kind or none would is
+# taken out and the branch padded again, which needs rounds of its own.
 export ICU_CLOCK_BALANCE_PS = 50
 export ICU_CLOCK_BALANCE_AIM = 1.0
-export ICU_CLOCK_BALANCE_ROUNDS = 4
+export ICU_CLOCK_BALANCE_ROUNDS = 6
 export ICU_CLOCK_PAD_CELLS = sg13g2_buf_2 0.10 sg13g2_buf_4 0.06 sg13g2_buf_8 0.03
 
 # Clock slew bound at the typical corner that the spare-leaf step and the

@@ -11,11 +11,14 @@
 # order: its bank flip-flops first, bank by bank from the latest mean clock
 # arrival to the earliest, then its clk port registers, then the rest, each
 # group in its old order. A chain keeps its flip-flops, its length and its
-# ports; a chain whose last flip-flop would drive a port gets it swapped
-# inward. The aclk chain is kept as it is. No cell moves here: the caller
-# (flow/shift_hold.tcl) buffers the new hops and legalises. The scan chain
-# list (scan_chains.txt) is written again with each chain's new ends.
-# This is trial D of the scan order trials (runs/scan-order-01.rst).
+# ports, and its scan_out port keeps its output buffer; a chain whose last
+# flip-flop would drive a port gets it swapped inward. The aclk chain is
+# kept as it is. No cell moves here: the caller (flow/shift_hold.tcl)
+# buffers the new hops and legalises. The scan chain list (scan_chains.txt)
+# is written again with each chain's new ends. This is the order of trial D
+# of the scan order trials (runs/scan-order-01.rst); that trial joined the
+# new last flip-flop to the port itself and dropped the output buffer, which
+# sign-off's port buffer and capacitance checks fail.
 
 proc rs_driver {net} {
   foreach iterm [$net getITerms] {
@@ -195,20 +198,41 @@ dict for {index domain} $domains {
     lappend old_nets [$scd getNet]
     $scd disconnect
   }
-  set old_out [$out_port getNet]
+  # The port keeps its output buffer, whose input moves to the new last flop
+  set port_driver [rs_driver [$out_port getNet]]
+  if {$port_driver eq "NULL" || ![rs_is_repeater [$port_driver getInst]]} {
+    error "restitch: scan_out\[$index\] has no output buffer"
+  }
+  set out_buffer [$port_driver getInst]
+  set out_input {}
+  foreach iterm [$out_buffer getITerms] {
+    if {[$iterm isInputSignal]} { lappend out_input $iterm }
+  }
+  if {[llength $out_input] != 1} {
+    error "restitch: output buffer [$out_buffer getName] has [llength $out_input] inputs"
+  }
+  set out_input [lindex $out_input 0]
+  set old_out [$out_input getNet]
   set previous $in_net
   foreach inst $order {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
   }
-  $out_port disconnect
-  $out_port connect $previous
+  set kept_buffer [$out_buffer isDoNotTouch]
+  $out_buffer setDoNotTouch 0
+  $out_input disconnect
+  $out_input connect $previous
+  $out_buffer setDoNotTouch $kept_buffer
   foreach object $held { catch { $object setDoNotTouch 1 } }
   foreach n [lsort -unique [concat $old_nets [list $old_out]]] {
     if {$n ne $previous && $n ne $in_net} { rs_sweep $n }
   }
-  if {[llength [[[[lindex $order end] findITerm Q] getNet] getBTerms]] != 1} {
+  if {[llength [$previous getBTerms]] != 0} {
     error "restitch: chain $index ends on a flop that drives a port"
+  }
+  lassign [rs_reach $previous] scd reached
+  if {[llength $scd] || [llength $reached] != 1 || [lindex $reached 0] ne $out_port} {
+    error "restitch: chain $index does not end at scan_out\[$index\] through its buffer"
   }
   set after 0
   set previous ""
