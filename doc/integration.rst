@@ -261,3 +261,44 @@ still match within the block's own 100 ps, so the 300 ps that the top may
 leave between the ports is unchanged. The Liberty views, the SPEF and the
 abstract of release 1.3 replace those of release 1.2 for every revision,
 since the tree and the hold cells changed.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps release 1.3's tree and changes three steps behind it
+(specification, Hold cells by cause, Scan and Routed balance): the hold
+repairs before routing pad only the ends that miss the margin, each ``clk``
+scan chain is ordered from the latest clock to the earliest on the built
+tree, and the routed balance foretells its buffers' delays from their
+routed shifts. The pins, pin order, outline, macros, supply straps, spare
+clusters, the ECO patches and the clock ports' timing stay. For the chip
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.3.1
+   * - ``clk`` insertion delay at the nominal registers, slow corner
+     - 1.84 to 1.96 ns
+     - 1.87 to 2.02 ns
+   * - ``clk`` insertion delay at the nominal registers, fast corner
+     - 0.81 to 0.90 ns
+     - 0.82 to 0.91 ns
+   * - ``aclk`` insertion delay at its registers, slow corner
+     - 1.96 to 1.99 ns
+     - 1.98 to 2.00 ns
+   * - Scan chains of the base
+     - stitched by location
+     - the same flip-flops, lengths and ports; each ``clk`` chain in a new
+       order (its bank flip-flops first, then its ``clk`` port registers,
+       then the rest), so its first and last flip-flops change
+
+Test patterns of the chip top must be made again from the netlist of
+release 1.3.1, since the order of every ``clk`` chain changed; the ``aclk``
+chain is unchanged. The chains still shift in at most 435 cycles. The
+Liberty views, the SPEF and the abstract of release 1.3.1 replace those of
+release 1.3 for every revision, since the hold cells, the balance buffers
+and the scan wiring changed. The figures are from the project's clock check
+on the routed base of the clean build of release 1.3.1.

@@ -71,3 +71,11 @@ release-1.3-eco_a,2026-12-21,5a42fb2,release,1.247,0.000,0.088,,0,,44433,signoff
 release-1.3-eco_ab,2026-12-21,5a42fb2,release,1.246,0.000,0.088,,0,,44433,signoff --release: SIGNOFF PASS 31 checks in 28 min 53 s; frozen placement and base_layers kept
 drc-extra-06,2026-12-21,a89a474,drc,,,,,0,,44156,kit's extra rules on the release 1.3 base GDS (equal by strmcmp to 5a42fb2's): 862 rules 0 markers in 3 h 5 min at 3 jobs
 drc-extra-07,2026-12-21,5a42fb2,drc,,,,,0,,44433,kit's extra rules on the release 1.3 eco_ab GDS: 862 rules 0 markers in 3 h 0 min at 3 jobs
+hold-repair-01-grt,2026-12-21,5a42fb2,grt,,,,,,,,"global route step repeated from release 1.3's tree: stock repair 758 hold cells for 367 ends under the margin; -hold_beyond 0 758; -hold_missed_only 249; with sg13g2_buf_1 not used 214"
+hold-repair-01-A,2026-12-21,b199b64-dirty,route,,,,,,,44096,"-hold_missed_only on global routes: aclk domain 9; hold cells 1866; spread 170.5 ps (miss); bank SRAM inputs 74 and scan bank to bank 126 (miss)"
+hold-repair-01-B,2026-12-21,b199b64-dirty,route,,,,,,,44025,"-hold_missed_only before routing: aclk domain 6; hold cells 1761; spread 148.3 ps; scan nominal to bank 294 and scan other 154 (miss); eco_a spread 148.0 ps"
+hold-repair-01-D,2026-12-21,b199b64-dirty,route,,,,,,,43685,"as B with clk chains from the latest clock to the earliest: aclk 7; hold cells 1468; spread 132.0 ps; bank SRAM inputs 65 (miss); eco_a 1570 hold cells, job SRAM 226 and port registers 376 (miss); sign-off later failed port buffers (output buffers swept)"
+hold-repair-01-E,2026-12-21,1e3ba1d,route,,,,,,,,"as D with the margin before routing at 0.15 ns: hold cells 2126; scan nominal to nominal 613 and five other causes over their bounds"
+hold-repair-01-F,2026-12-21,1e3ba1d-dirty,route,1.367,,0.086,,,,43539,"as D with the scan_out output buffers kept: electrical and slack checks pass; hold cells 1341; spread 171.9 ps (miss)"
+hold-repair-01-F2,2026-12-21,1e3ba1d-dirty,route,,,,,,,,"as F with each balance buffer kind's delay foretold from routed shifts, six rounds: hold cells 1323, all causes in bound; spread 150.3 ps (miss)"
+hold-repair-01-F3,2026-12-21,1e3ba1d-dirty,route,,,,,,,43566,"as F2 with buffers that fit the gap better than none and overshooting buffers taken out: hold cells 1310, all causes in bound; spread 145.2 ps; eco_a and eco_ab spread 145.8 and 145.3 ps, bank SRAM inputs 69 and port registers 366 (miss)"

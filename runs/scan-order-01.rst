@@ -202,3 +202,11 @@ D is the order to take up once the routed balance holds the spread against
 small changes of the routing; on this tree it trades the three scan causes
 for the nominal spread and the job SRAM inputs, so release 1.3 keeps the
 stitch by location.
+
+Later: the rise of the latest register in D's first round was traced to the
+balance buffers' own overshoot, not to their load on the parents: the
+latest registers after a round are branches that a buffer lifted past the
+aim, while registers that were already late moved by about -1 ps on average
+(``runs/hold-repair-01.rst``). Release 1.3.1 takes D's order, with the
+chains' output buffers kept, together with a routed balance that foretells
+its buffers' delays from their routed shifts.
