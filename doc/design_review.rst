@@ -739,6 +739,36 @@ section before the first layout follows them.
      - The specification gives 50 ps, half of what one buffer at the
        ``aclk`` root moves.
      - The alignment lines of the route log
+   * - R131-1
+     - The reordering of the scan chains (scan order trial D) joined each
+       chain's new last flip-flop to its ``scan_out`` port and swept the
+       port's output buffer. No own check looks at port buffers, and the
+       trials ran no sign-off; the first clean build of release 1.3.1
+       failed sign-off's port buffer check on 14 ports and its capacitance
+       check on one spare flip-flop that then drove the port's wire.
+     - high
+     - ``flow/scan_restitch.tcl`` moves the output buffer's input to the new
+       last flip-flop and fails where a port has no buffer or a chain does
+       not end at its port through it; the trial after the mend ran
+       sign-off's electrical and slack checks before the release build.
+     - Sign-off's ``electrical`` check (port buffers, capacitance) on each
+       revision
+   * - R131-2
+     - The routed balance chose its buffers by their delay as they went in,
+       on estimated wires, about half their routed shift, so branches that
+       needed 0.06 to 0.08 ns took 0.13 ns and set the top of the spread,
+       while branches that needed up to 0.10 ns took none.
+     - medium
+     - Each kind's delay is foretold from the routed shifts of the branches
+       it padded, and a buffer that overshoots comes out where its branch
+       would lie nearer the aim without it or with another kind. The
+       buffers' shift (0.10 to 0.13 ns) stays coarse against the bound, so
+       the spread still moves with the wiring; no finer step (dummy loads,
+       sizing of the leaf drivers) was tried.
+     - The nominal spread line of the clock targets on each revision
+
+The rows R131-1 and R131-2 come from the runs of ``hold-repair-01`` and the
+first clean build of release 1.3.1, not from a fresh reading.
 
 The fresh reading (R13-6 to R13-15) was of the specification's clock
 section and the scripts of the designed top levels, with the first trial

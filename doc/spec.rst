@@ -1158,7 +1158,9 @@ tree builder's tree has 2,137 clock cells (tree buffers, the 78 balance
 buffers, the 48 bank delay cells, the port-register and spare-leaf buffers
 and the ``aclk`` cells) against the 1,220 planned for the designed top
 levels, and the hold cells came out at 1,880, 438 under the plan. The count
-by kind is in the release record.
+by kind is in the release record. The routed base of release 1.3.1 places
+43,566 cells, 134 under the plan, with 2,146 clock cells and 1,310 hold
+cells (``runs/release-1.3.1.rst``).
 
 Scan
 ----

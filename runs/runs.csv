@@ -79,3 +79,9 @@ hold-repair-01-E,2026-12-21,1e3ba1d,route,,,,,,,,"as D with the margin before ro
 hold-repair-01-F,2026-12-21,1e3ba1d-dirty,route,1.367,,0.086,,,,43539,"as D with the scan_out output buffers kept: electrical and slack checks pass; hold cells 1341; spread 171.9 ps (miss)"
 hold-repair-01-F2,2026-12-21,1e3ba1d-dirty,route,,,,,,,,"as F with each balance buffer kind's delay foretold from routed shifts, six rounds: hold cells 1323, all causes in bound; spread 150.3 ps (miss)"
 hold-repair-01-F3,2026-12-21,1e3ba1d-dirty,route,,,,,,,43566,"as F2 with buffers that fit the gap better than none and overshooting buffers taken out: hold cells 1310, all causes in bound; spread 145.2 ps; eco_a and eco_ab spread 145.8 and 145.3 ps, bank SRAM inputs 69 and port registers 366 (miss)"
+release-1.3.1-build,2026-12-21,0acabc9,signoff,1.401,0.000,0.087,292,0,,43566,"clean make signoff THREADS=8 SIGNOFF_ARGS=--record: SIGNOFF PASS icu 29, icu_eco_a 30, icu_eco_ab 30; eco bench 0 failed; eco sustained 0 failures; 1 h 45 min 47 s; hold cells 1310 all causes in bound; spread 145.2 ps"
+release-1.3.1-icu,2026-12-21,b0f680e,release,1.401,0.000,0.087,,0,,43566,signoff --release: SIGNOFF PASS 30 checks in 28 min 49 s
+release-1.3.1-eco_a,2026-12-21,b0f680e,release,1.102,0.000,0.084,,0,,43769,signoff --release: SIGNOFF PASS 31 checks in 29 min 19 s; disturbance 23
+drc-extra-08,2026-12-21,0acabc9,drc,,,,,0,,43566,kit's extra rules on the release 1.3.1 base GDS (trial F3's copy; equal by strmcmp): 862 rules 0 markers in 3 h 3 min 54 s at 3 jobs
+drc-extra-09,2026-12-21,0acabc9,drc,,,,,0,,43769,kit's extra rules on the release 1.3.1 eco_ab GDS (trial F3's copy; equal by strmcmp): 862 rules 0 markers in 3 h 4 min 36 s at 3 jobs
+release-1.3.1-eco_ab,2026-12-21,b0f680e,release,1.101,0.000,0.084,,0,,43769,signoff --release: SIGNOFF PASS 31 checks in 30 min 27 s; frozen placement and base_layers kept

@@ -11,11 +11,11 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of release 1.3 (run `release-1.3`): the
+The picture is the routed base block of release 1.3.1 (run `release-1.3.1`): the
 antenna-0 banks along the north edge, the antenna-1 banks along the south
 edge, the logic and its wiring in the spine between them, the west and east
 stream pins at the ends and the other pins at the top. `doc/spares.png` marks
-the 69 spare clusters of the same layout (dark red) and the 110 spares that
+the 69 spare clusters of the same layout (dark red) and the 109 spares that
 `eco_ab` uses (blue), and `doc/clock_tree.png` draws the top nine levels of
 its `clk` tree over the outline (`make clock-map`).
 
@@ -31,52 +31,58 @@ in metal alone: ECO B's logic is made of spares that the base already
 carries (`flow/eco_spares.tcl`), so `eco_ab` shares every base layer with
 `eco_a`. Each ECO is a patch of the previous revision's RTL (`eco/`).
 Release 1.3 rebuilds the `clk` tree (specification, Clock distribution).
+Release 1.3.1 keeps that tree and changes the steps behind it: the hold
+repairs before routing pad only the ends that miss the margin, the `clk`
+scan chains run from the latest clock to the earliest, and the routed
+balance foretells its buffers' delays from their routed shifts.
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `release-1.3` |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.3` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.3` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `release-1.3.1` |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.3.1` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.3.1` |
 
-All three come from one `make signoff` of a clean checkout of `a89a474`,
-the design of release 1.3, and again, with the same figures, from one of
-the release commit `5a42fb2` (`runs/release-1.3.rst`). Open items stand in
-`tb/pending`, a row each with its figure and cause: the `clk` wire and the
-clock tree power, four causes of hold cells, and the placed-cell plan. The
-figures below come from that run unless another is named; later commits
-change documents, records, comments, checks of the views and the
-cell-count script, not the layouts.
+All three come from one `make signoff SIGNOFF_ARGS=--record` of a clean
+checkout of `0acabc9`, the design of release 1.3.1, whose figures the
+release commit `b0f680e` carries in `runs/signoff.csv`, and from `signoff
+run --release` on each configuration of that build at `b0f680e`
+(`runs/release-1.3.1.rst`). Open items stand in `tb/pending`, a row each
+with its figure and cause: the `clk` wire, the clock tree power, and two
+causes of hold cells on the ECO revisions (bank SRAM inputs, port register
+paths). The figures below come from that build unless another is named;
+later commits change documents and records, not the layouts.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.455 ns | +1.247 ns | +1.246 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.062 ns | +0.088 ns | +0.088 ns |
-| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 97 ps | no miss; 97 ps | no miss; 97 ps |
-| Power at the workload (locked goal; own target 33.5 mW) | at most 42.0 mW | 33.08 mW | 33.14 mW | 33.15 mW |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.401 ns | +1.102 ns | +1.101 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.087 ns | +0.084 ns | +0.084 ns |
+| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 100 ps | no miss; 100 ps | no miss; 100 ps |
+| Power at the workload (locked goal; own target 33.5 mW) | at most 42.0 mW | 33.10 mW | 33.16 mW | 33.17 mW |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 27.3 ps slow, 66.8 ps fast | 28.1 ps slow, 67.4 ps fast | 39.1 ps slow, 72.8 ps fast |
-| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 44,156 (pending) | 44,433 | 44,433 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 15.9 ps slow, 59.9 ps fast | 16.0 ps slow, 59.9 ps fast | 22.0 ps slow, 62.7 ps fast |
+| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,566 | 43,769 | 43,769 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 55 | 0 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 23 | 0 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
 | Static IR drop | 2% per rail | 0.113% (1.36 mV) | the same | the same |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-06`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-07`) |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-08`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-09`) |
 
 The clock targets of release 1.3 (specification, Clock distribution;
-`make clock-targets` on each revision, slow corner unless said):
+`make clock-targets` and `make hold-causes` on each revision, slow corner
+unless said):
 
-| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.2 base |
-|---|---|---|---|---|---|
-| Cells from `clk` to a register clock pin | at most 16 | 16 | 16 | 16 | 35 |
-| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.902 ns | 1.903 ns | 1.913 ns | 3.092 ns |
-| Spread of the nominal `clk` registers, routed | at most 150 ps | 126.4 ps | 126.4 ps | 125.3 ps | 283.0 ps |
-| Clock slew at register pins, typical corner | at most 130 ps | 97.7 ps | 97.7 ps | 97.7 ps | 139.4 ps |
-| `clk` wire, routed | at most 200 mm | 284.9 mm (pending) | 285.0 mm (pending) | 285.0 mm (pending) | 300.4 mm |
-| Clock tree group of the workload's power | at most 6.2 mW | 6.83 mW (pending) | 6.84 mW | 6.85 mW | 7.98 mW |
-| Hold cells, nominal to nominal and scan hops | half of 1.2's, each cause | 64 and 85, 10 of 13 causes in bound (pending) | 68 and 88, 9 of 13 causes in bound (pending) | 68 and 89, 9 of 13 causes in bound (pending) | 308 and 283 |
-| Worst setup slack | no worse than 1.2 | +1.455 ns | +1.247 ns | +1.246 ns | +1.137 ns, `eco_a` +0.552 ns |
+| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.3 base | Release 1.2 base |
+|---|---|---|---|---|---|---|
+| Cells from `clk` to a register clock pin | at most 16 | 16 | 16 | 16 | 16 | 35 |
+| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.921 ns | 1.922 ns | 1.927 ns | 1.902 ns | 3.092 ns |
+| Spread of the nominal `clk` registers, routed | at most 150 ps | 145.2 ps | 145.8 ps | 145.3 ps | 126.4 ps | 283.0 ps |
+| Clock slew at register pins, typical corner | at most 130 ps | 100.4 ps | 100.4 ps | 100.4 ps | 97.7 ps | 139.4 ps |
+| `clk` wire, routed | at most 200 mm | 285.5 mm (pending) | 285.6 mm (pending) | 285.6 mm (pending) | 284.9 mm | 300.4 mm |
+| Clock tree group of the workload's power | at most 6.2 mW | 6.90 mW (pending) | 6.91 mW | 6.91 mW | 6.83 mW | 7.98 mW |
+| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 1,310; 13 of 13 causes in bound | 1,458; 11 of 13 in bound (pending) | 1,458; 11 of 13 in bound (pending) | 1,880; 10 of 13 | 2,852 |
+| Worst setup slack | no worse than 1.2 | +1.401 ns | +1.102 ns | +1.101 ns | +1.455 ns | +1.137 ns, `eco_a` +0.552 ns |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -89,8 +95,10 @@ to about 5,900 cells against the 4,500 planned and the layout added about
 4,600 tie cells, 4,600 clock tree and hold cells and 6,300 buffers. Release
 1.1 shares the SRAMs' tie cells, release 1.2 adds 1,242 spare cells, and
 release 1.3 places 1,280 fewer cells than 1.2, 972 of them hold cells and 285 clock cells, so the
-base places 44,156, 456 over the plan of 43,700 that the designed top
-levels were to give (specification, Planned size of release 1.3). The
+base placed 44,156, 456 over the plan of 43,700 that the designed top
+levels were to give (specification, Planned size of release 1.3). Release
+1.3.1 places 43,566, 134 under that plan, with 570 fewer hold cells than
+1.3. The
 sustained runs show 16 users per slot at three lanes with 11% of lane time
 to spare.
 
@@ -108,6 +116,82 @@ supply grid, since the block is fed over every TopMetal1 strap. The SRAMs
 are the kit's black boxes in LVS. The spare cells are not tested beyond
 their place, ties, clocks and chains: no run toggles a spare gate, and a
 spare flop is exercised only by the scan shift check.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit `b0f680e`: the design of `0acabc9` with its
+`runs/signoff.csv`. It keeps release 1.3's `clk` tree, RTL, outline, macros,
+pins, spare clusters and ECO patches, and changes three steps behind the
+tree (`runs/hold-repair-01.rst`):
+
+- The hold repairs after the tree, in shift and on the global routes pad
+  only the ends that miss the margin (`ICU_HOLD_REPAIR_ARGS`,
+  `flow/grt_repair.tcl`). In release 1.3 they also padded ends that met it
+  narrowly, which left the `aclk` crossings into `u_regs` with 0.23 to
+  0.41 ns of routed hold slack against the margin of 0.1 ns, and 29 cells
+  where the bound is 17.
+- Each `clk` scan chain is ordered on the built tree from its latest clock to
+  its earliest, bank flip-flops first (`flow/scan_restitch.tcl`), so no scan
+  hop enters the delayed bank flip-flops from an earlier one; the chains
+  keep their flip-flops, lengths, ports and output buffers.
+- The routed balance foretells each buffer kind's delay from the routed
+  shifts of the branches it padded, and takes out buffers that overshoot,
+  in up to six rounds (`flow/clock_balance.tcl`).
+
+One `make signoff THREADS=8 SIGNOFF_ARGS=--record` of a clean checkout of
+`0acabc9` built and signed off all three revisions in 1 h 45 min 47 s, with every
+own check passing, the eco bench with 0 failed runs and the sustained ECO
+runs with 0 failures; its base DEF and netlist are byte for byte those of
+the last trial (F3), and its GDS by `strmcmp`. `signoff run --release` then
+ran on each configuration in that build folder at `b0f680e`
+(`runs/release-1.3.1.rst`):
+
+| Revision | Configuration | Release run | Setup, hold | Power | Disturbance |
+|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.401 ns, +0.087 ns | 33.10 mW | |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +1.102 ns, +0.084 ns | 33.16 mW | 23 of 200 |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks, frozen `placement` and `base_layers` kept | +1.101 ns, +0.084 ns | 33.17 mW | 0 of 200, metal only |
+
+Against release 1.3, on the base: hold cells 1,310 (1,880), placed cells
+43,566 (44,156), every cause of hold cells in its bound (three causes over
+them before: scan hops into bank flip-flops 0 against 283, other scan hops
+63 against 145, the `aclk` domain 5 against 29), nominal spread 145.2 ps
+(126.4), worst setup +1.401 ns (+1.455), worst hold +0.087 ns (+0.062),
+33.10 mW (33.08), of which 6.90 mW in the clock tree group (6.83), and 292
+tracks of overflow at the first global route (232; 335 in release 1.2). On
+`eco_a` the hold cells fall from 2,104 to 1,458 and the worst setup from
++1.247 to +1.102 ns, still above release 1.2's +0.552 ns; its disturbance
+falls from 55 to 23 cells.
+
+Open, in `tb/pending`: the `clk` wire (285.5 mm against 200) and the clock
+tree power (6.90 mW against 6.2), which no change here touched, and on the
+ECO revisions the bank SRAM inputs (69 hold cells against 67) and the port
+register paths (366 against 348). The repairs before routing no longer pad
+narrow ends, so the routed repair mends the ends that routing takes under
+its margin, mostly with single `sg13g2_buf_1` cells; on the base both causes
+stay in their bounds (62 and 284), and the ECOs' own routed repair adds the
+rest. The nominal spread still moves by tens of picoseconds with the wiring:
+the balance buffers shift their branches by about 0.10 to 0.13 ns each,
+which is coarse against the 150 ps bound (132 to 172 ps over the trials of `hold-repair-01`).
+
+What the chip top sees is in `doc/integration.rst`: the pins and clock
+ports' timing stay, the order of every `clk` chain changes, so test patterns
+must be made again, and the views of 1.3.1 replace those of 1.3.
+
+Not run in the release, and why: the kit's extra DRC rules, which a release
+of over 10,000 cells leaves out, ran once on the GDS of the base and of
+`eco_ab` on their own (`drc-extra-08`, `drc-extra-09`: 0 markers on either, in 3 h 4 min and 3 h 5 min); the ECO runs and the
+base's two extra runs (judged by `make eco-bench` and `make eco-sustained`
+in the clean build); the density rules (no metal fill); the drop with the
+chip top's supply grid.
+
+`git checkout b0f680e` and `make signoff` rebuild release 1.3.1, and `make
+handoff` writes its views; `0acabc9` alone needs `SIGNOFF_ARGS=--record`. A
+plain `make signoff` of a clean `b0f680e` was not run; its `record` check
+passed in the release runs, on the build of `0acabc9`, whose layout files
+`b0f680e` does not change.
+Release 1.3 stays buildable from its commit: `git checkout 5a42fb2` and
+`make signoff`.
 
 ## Release 1.3
 
@@ -330,8 +414,9 @@ revisions, their runs at 3 and 5 lanes, the corner order check of the
 hand-off views on its test cases (it must fail on a slow view given as the
 fast one), the repeat and fail tests of the ECO compare-point lists, and the
 function sign-off of each (lock, design, bench), in about 8 to 13 minutes
-on 4 threads (13 min 15 s on `ad30757`, with an empty HOME and the kit's
-extra DRC rules running beside it; 7 min 58 s on `a99c427` alone).
+on 4 threads (12 min 15 s on `b0f680e`, with an empty HOME and a release
+run and the kit's extra DRC rules running beside it; 7 min 58 s on
+`a99c427` alone).
 
 `make signoff` rebuilds the base from a clean checkout to GDS, runs the
 project's own checks on it (`make own-checks`: scan shift through every
