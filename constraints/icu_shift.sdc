@@ -59,16 +59,20 @@ set_output_delay {*}$axi -max $budget $axi_out
 set_output_delay {*}$axi -min 0 $axi_out
 
 # Resets
-# With test_mode high rst_n reaches every core flop's clear straight from
-# the port and is asynchronous, so it is bounded to the port budget of this
+# With test_mode high the reset synchronizers pass rst_n straight through.
+# It reaches the asynchronous clears of the crossbar, bank and lane flops,
+# and the synchronous reset logic in the D inputs of every other core flop,
+# which shift never captures. So it is bounded to the port budget of this
 # mode instead of being timed against a clock, and has no hold check.
 set_max_delay -ignore_clock_latency $budget -from [get_ports rst_n]
-# The bound above replaces the hold check of the asynchronous core reset
+# The bound above replaces the hold check of the core reset
 set_false_path -hold -from [get_ports rst_n]
 
-# With test_mode high aresetn reaches every AXI flop's clear straight from
-# the port and is asynchronous, so it is bounded to the port budget of this
-# mode instead of being timed against a clock, and has no hold check.
+# With test_mode high aresetn passes straight through as well. No AXI flop
+# has an asynchronous clear, so it reaches only the synchronous reset logic
+# in the D inputs of the AXI flops, which shift never captures. So it is
+# bounded to the port budget of this mode instead of being timed against a
+# clock, and has no hold check.
 set_max_delay -ignore_clock_latency $budget -from [get_ports aresetn]
-# The bound above replaces the hold check of the asynchronous AXI reset
+# The bound above replaces the hold check of the AXI reset
 set_false_path -hold -from [get_ports aresetn]

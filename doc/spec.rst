@@ -253,10 +253,13 @@ overrun job writes nothing, so a lane never reads a word that a job is
 changing. The three SRAMs share one read bus to the lanes, so one lane read is
 granted a cycle in all.
 
-A lane fetches the next DPDCH word ahead of need and does not wait for it: it
-must arrive within the 64 x SF chips (at least 512 cycles) that the current
-word lasts. Job writes win the port, but a job is at most 19 words, so a lane
-read waits at most a few tens of cycles.
+A lane fetches the next DPDCH word ahead of need and does not wait for it: a
+fetch raised at a change of word must arrive within the 64 x SF chips (at
+least 512 cycles) that the new word lasts. Job writes win the port, but a job
+is at most 19 words, so a lane read waits at most a few tens of cycles. The
+fetch raised at the slot's last change of word can still be waiting when the
+lane's last word leaves, so the lane ends its user-slot only once no read of
+its own is outstanding, and no read of one user-slot reaches the next.
 
 Scheduler
 ---------

@@ -502,7 +502,11 @@ module icu_lane
     end
   end
 
-  // Finished when the last word has left the buffer
-  assign drained = running && !sequencing && !stage1_valid && !stage2_valid && count == 2'd0;
+  // Finished when the last word has left the buffer and no job memory read
+  // is outstanding: the fetch raised at the last change of DPDCH word can
+  // wait behind job writes, and its response must arrive while running, so
+  // that nothing of this user-slot reaches the next one. While running, a
+  // raised fetch is busy from its request to its response.
+  assign drained = running && !sequencing && !stage1_valid && !stage2_valid && count == 2'd0 && !fetch_busy;
 
 endmodule
