@@ -64,7 +64,11 @@ Resets
 ``rst_n`` and ``aresetn`` are asynchronous, active low, and may change at any
 time. Each is sampled by a two-flop synchronizer inside the block, for
 assertion as well as release, so a reset takes effect only while its clock
-runs. A pulse that one edge samples is a whole reset of its domain. The port registers enter
+runs. A pulse of ``rst_n`` that one edge samples is a whole reset of the core.
+Every pulse of ``aresetn`` must be sampled low by at least two ``aclk`` edges,
+so it must be held low for three ``aclk`` cycles or more. After a pulse that
+only one edge samples, an AXI4-Lite request presented in the next cycle can be
+accepted and never answered (interface, Resets). The port registers enter
 reset one cycle before the rest of the domain (see the interface page).
 The top may reset either domain alone. A reset of the AXI4-Lite domain never
 disturbs the sample streams, and a reset of the core answers AXI4-Lite accesses

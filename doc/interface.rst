@@ -125,9 +125,10 @@ word transfers in the cycle in which it is presented. A word in its expected
 cycle with the expected antenna is stored. An expected cycle with no word, or
 with a word of the other antenna, stores zero for that chip and antenna and
 counts one error in ``INPUT_ERRORS.TIMING``. A word in any other cycle is
-discarded and counts one error the same way. Words presented while the unit is disabled, or enabled
-but not yet aligned (other than the aligning word), are discarded without a
-count.
+discarded and counts one error the same way. Words presented while the unit is
+disabled, or enabled but not yet aligned (other than the aligning word), are
+discarded without a count. A word that transfers at the edge at which the core
+performs a ``CTRL`` write (see Resets) is handled with the new ``ENABLE``.
 
 Only an antenna-0 word aligns the timer. So when enabling takes effect between
 the two words of a slot's first chip, the antenna-1 word is discarded even if
@@ -160,8 +161,9 @@ below).
 
 Disabling (writing 0 to ``CTRL.ENABLE``) stops the east stream at once,
 stops the lanes, drops every queued user-slot without counting it, and leaves
-the buffer contents as they are. Re-enabling starts a new alignment and a new
-fill of 2S chips.
+the buffer contents as they are. The last east word is the one due in the cycle
+after the edge at which the core performs the write. Re-enabling starts a new
+alignment and a new fill of 2S chips.
 
 Jobs
 ----
@@ -224,7 +226,8 @@ A job belongs to the most recent complete slot whose number has the job's
 parity: when the current slot n_cur has the other parity, that is slot
 n_cur - 1, otherwise slot n_cur - 2 (whose readout has already begun, so most
 of its writes are dropped). The target is fixed when the job's last word
-transfers.
+transfers. From slot 1 on, the current slot becomes slot n at the edge that
+begins cycle T0 + 28nS, the boundary of slot n.
 
 A job is counted in ``JOB_ERRORS.JOB`` and discarded, with no effect on the
 buffer, when:
@@ -240,7 +243,9 @@ buffer, when:
 
 A queued user-slot whose target would move at a slot boundary (its slot's
 readout has begun and a newer slot of the same parity has ended) is discarded
-and counted in ``JOB_ERRORS.DISCARDED``.
+and counted in ``JOB_ERRORS.DISCARDED``. So is a job of the parity whose target
+moves at a boundary, when it passes the checks above and its last word
+transfers at one of the three edges before that boundary.
 
 Regeneration
 ------------
@@ -323,8 +328,8 @@ Throughput
 
 Each lane processes one user-slot at a time and issues one word a cycle when
 not refused, so a user-slot takes about 2(S + 4) + 20 cycles. A job arriving
-at most half a slot after its slot ends completes in time when no more than 16
-jobs target each slot, at 3, 4 and 5 lanes.
+at most half a slot after its slot ends completes in time at 3, 4 and 5 lanes
+when no more than 16 jobs arrive in each slot, late ones included.
 
 Bank arbitration aging (revisions eco_a and eco_ab)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,8 +488,9 @@ Where requests meet
 Registers
 ---------
 
-Addresses are byte addresses; accesses are 32-bit. Byte strobes apply to the
-read-write fields. ``CORE`` marks registers of the core (``clk``) domain.
+Addresses are byte addresses, and accesses are 32-bit. An address that is not
+a multiple of 4 is unmapped. Byte strobes apply to the read-write fields.
+``CORE`` marks registers of the core (``clk``) domain.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +545,8 @@ read-write fields. ``CORE`` marks registers of the core (``clk``) domain.
      - ``SLOT_COUNT``
      - RO
      - CORE
-     - [15:0] slots begun since alignment, counting the first
+     - [15:0] slots begun since alignment, counting the first, and 0 while the
+       unit is not aligned (disabled included)
    * - 0x024
      - ``COUNTER_CLEAR``
      - WO
@@ -553,12 +560,28 @@ read-write fields. ``CORE`` marks registers of the core (``clk``) domain.
        only, unmapped in the base revision and eco_a
 
 Counters are 16 or 32 bits, saturate at their maximum, and are cleared by
-``rst_n`` and by ``COUNTER_CLEAR``. Enabling does not clear them.
+``rst_n`` and by ``COUNTER_CLEAR``. Enabling does not clear them. An error in
+``INPUT_ERRORS`` is counted at the edge that begins cycle X + 2, where X is the
+cycle in which its word is presented or expected. ``JOB_ERRORS.JOB`` counts a
+job at the edge that begins cycle X + 2 as well, with X the cycle in which the
+job's last word is presented, and ``JOB_ERRORS.DISCARDED`` counts one or two
+edges after the slot boundary (see Jobs). ``USERSLOTS`` counts a user-slot at
+the edge at which its lane's busy bit in ``STATUS`` falls. ``SLOT_COUNT``
+counts the first slot one edge after the aligning word transfers and each
+later slot at its boundary.
 
-Responses. A read or write of an unmapped address gets SLVERR. A write to a
-read-only register gets SLVERR and has no effect. A write of ``SLOT_LENGTH``
-while ``CTRL.ENABLE`` is 1, or with a value outside 256 to 3064, gets SLVERR
-and has no effect. Everything else gets OKAY.
+The enabled bit of ``STATUS`` changes at the edge at which the core performs
+the ``CTRL`` write. The aligned bit is set one edge after the aligning word
+transfers, and the filled bit at the edge that begins cycle T0 + 56S, 7 cycles
+before the first east word. Both clear one edge after the core performs a
+disabling write.
+
+Responses. A read or write of an unmapped address gets SLVERR and has no
+effect, and the read returns 0. A write to a read-only register gets SLVERR
+and has no effect. A write of ``SLOT_LENGTH`` while ``CTRL.ENABLE`` is 1, or
+with a value outside 256 to 3064, gets SLVERR and has no effect. The range
+check applies to the 32-bit value after the byte strobes, so a written byte
+that sets a bit above [11:0] also gets SLVERR. Everything else gets OKAY.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -644,9 +667,10 @@ then lost with the rest of that logic's state.
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high from
        ``aclk`` edge k + 2 on, exactly.
 
-This holds however the reset was entered, in mid-traffic too. A pulse that
-one edge samples is a whole reset, and one that no edge samples has no
-effect.
+This holds however the reset was entered, in mid-traffic too. A pulse that no
+edge samples has no effect, and a pulse of ``rst_n`` that one edge samples is a
+whole reset. A pulse of ``aresetn`` has a lower limit on its length (see
+below).
 
 While the core is in reset, ``in_ready``, ``job_ready`` and ``out_valid`` are
 low, and every AXI4-Lite access to a ``CORE`` register completes with SLVERR
@@ -673,6 +697,16 @@ response has not transferred by edge j + 2 is lost and gets no response. A
 write to a core register whose request is complete at ``aclk`` edge j + 1 or
 earlier (slave idle) still takes effect in the core, and one complete at edge
 j + 2 has no effect.
+
+Every pulse of ``aresetn`` must be sampled low by at least two ``aclk`` edges,
+so it must be held low for three ``aclk`` cycles or more. A master in the same
+reset domain may raise its valids in the cycle after the first edge that
+samples ``aresetn`` high (edge k above). After a pulse that edge j alone
+samples, k is j + 1 and the readies are still high in that cycle, so a request
+presented then transfers at edge j + 2. It is lost as described above, and the
+master waits for a response that never comes. When two or more edges sample
+the pulse, the readies are already low when such a master starts, so its
+request waits until they rise at edge k + 2 and is answered.
 
 A job that is under way when ``rst_n`` is asserted is not resumed. The job
 decoder may go on with the rest of its words after the reset, and the unit
