@@ -162,7 +162,8 @@ below).
 Disabling (writing 0 to ``CTRL.ENABLE``) stops the east stream at once,
 stops the lanes, drops every queued user-slot without counting it, and leaves
 the buffer contents as they are. The last east word is the one due in the cycle
-after the edge at which the core performs the write. Re-enabling starts a new
+after the edge at which the core performs the write, and a user-slot that its
+lane has not finished by that edge is not counted. Re-enabling starts a new
 alignment and a new fill of 2S chips.
 
 Jobs
@@ -546,7 +547,8 @@ a multiple of 4 is unmapped. Byte strobes apply to the read-write fields.
      - RO
      - CORE
      - [15:0] slots begun since alignment, counting the first, and 0 while the
-       unit is not aligned (disabled included)
+       unit is not aligned (disabled included). After 0xFFFE it goes on at 3.
+       ``COUNTER_CLEAR`` does not clear it.
    * - 0x024
      - ``COUNTER_CLEAR``
      - WO
@@ -574,7 +576,9 @@ The enabled bit of ``STATUS`` changes at the edge at which the core performs
 the ``CTRL`` write. The aligned bit is set one edge after the aligning word
 transfers, and the filled bit at the edge that begins cycle T0 + 56S, 7 cycles
 before the first east word. Both clear one edge after the core performs a
-disabling write.
+disabling write. With no other user-slot pending, the busy bit of the lowest
+idle lane rises 5 edges after the job's last word transfers, or 6 edges when
+a slot boundary falls at the third edge after it.
 
 Responses. A read or write of an unmapped address gets SLVERR and has no
 effect, and the read returns 0. A write to a read-only register gets SLVERR
