@@ -901,8 +901,11 @@ nominal register still arrives more than 50 ps before the latest nominal
 register of the block, judging each branch with the delay already put in
 above it, so the cells go in as high as they can. A branch that also carries
 bank registers takes no buffer, since the bank paths are at the stage limit
-already. The changed nets are routed again at once and extracted, in up to
-four rounds, and a buffer that made its whole branch late comes out again.
+already. Nor does a branch to an SRAM clock pin, because a later SRAM clock
+takes the hold margin at the SRAM's inputs (hold times of 0.34 to 0.38 ns at
+the fast corner). The changed nets are routed again at once and extracted,
+in up to four rounds, and a buffer that made its whole branch late comes out
+again.
 Routed, one ``sg13g2_buf_2`` in front of a branch added 0.11 to 0.17 ns, more
 than it showed on estimated wires as it went in, so the buffers are chosen by
 their measured delay from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
@@ -952,7 +955,8 @@ among each cluster's flip-flops on an early leaf, one buffer a cluster, since
 one buffer for a leaf's spares of three clusters drove 400 um of wire at
 209 ps of slew at the slow corner. It then fails if any spare flip-flop's
 clock slew exceeds the typical bound of 130 ps, and the ECO leaf choice
-passes over a leaf whose slew would exceed it with one more flip-flop. Both
+passes over a leaf whose slew would exceed it with one more flip-flop, and
+over the leaves behind that step's buffers, which arrive late. Both
 run at the slow and fast corners, so they hold the slow slew below 130 ps
 over 0.67: at release 1.2's clock pins the typical slew was 0.65 to 0.67 of
 the slow one. The project's own clock check then measures the slew at the

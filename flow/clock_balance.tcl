@@ -8,8 +8,9 @@
 # with that delay. The aim is a quantile of the nominal arrivals, taken once
 # before the first round. Bank registers, port registers and spare flops
 # keep offsets of their own and do not count here, and a branch that also
-# carries bank registers takes no buffer. The changed nets are routed again
-# at once, and each round starts from the new extraction.
+# carries bank registers or an SRAM clock pin takes no buffer. The changed
+# nets are routed again at once, and each round starts from the new
+# extraction.
 source $::env(ICU_FLOW)/clock_latency.tcl
 
 set block [ord::get_db_block]
@@ -228,9 +229,12 @@ for {set round 0} {$round < $::env(ICU_CLOCK_BALANCE_ROUNDS)} {incr round} {
     }
   }
   # Branches that also carry bank registers take no cell, since the banks'
-  # delay pairs put their paths at the stage limit already
+  # delay pairs put their paths at the stage limit already. Nor do branches
+  # to SRAM clock pins: a later SRAM clock takes the bank registers' hold
+  # margin at the SRAM inputs, against hold times of 0.34 to 0.38 ns.
   set banked [dict create]
-  foreach pin [icu_register_clock_pins clk g_bank*.u_bank.*] {
+  foreach pin [concat [icu_register_clock_pins clk g_bank*.u_bank.*] \
+      [get_pins -of_objects [icu_macros] -filter "name =~ *_CLK && name !~ *BIST*"]] {
     set node [icu_tree_parent $pin]
     while {$node ne "" && ![dict exists $banked [get_full_name $node]]} {
       dict set banked [get_full_name $node] 1

@@ -366,6 +366,8 @@ set leaf_limit 6
 # clock gate or a bank's delayed root, with room under the fanout limit. The
 # port registers' leaves are left out too: their own buffer puts them at the
 # top of the nominal band, and flops added there arrived a few fs past it.
+# So are the spare flops' lifted leaves, whose buffer makes them late: four
+# flops added to one arrived 90 ps past the latest nominal register.
 proc eco_clock_path_free {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -377,7 +379,7 @@ proc eco_clock_path_free {net} {
     }
     set cell [$driver getInst]
     if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] || [string match *clock_root* [$cell getName]] ||
-        [string match port_clock_lift* [$cell getName]]} {
+        [string match port_clock_lift* [$cell getName]] || [string match clock_lift_spare* [$cell getName]]} {
       return 0
     }
     set net [[$cell findITerm A] getNet]
