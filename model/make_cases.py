@@ -15,7 +15,7 @@ from model.icu_model import (  # noqa: E402
     SLOT_COUNT, SLOT_LENGTH, LATE_START, OKAY, SLOT_LENGTH_MAX, SLOT_LENGTH_MIN, SLOT_LENGTH_RESET, SLVERR, STATUS,
     USERSLOTS, Access,
     AxiReset, BankArbitration, CoreReset, Icu, Job, JobWord, UserSlot, WestWord, apply_in_order,
-    contribution_words, pack_fields, saturate, unpack_fields)
+    contribution_words, pack_fields, saturate, spreading_factor, unpack_fields)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -1283,6 +1283,91 @@ def long_slot(revision="base"):
     return case
 
 
+def prefetch_wait(revision="base"):
+    """S = 2560: the decision writes of a job meet the fetch that a lane raises at its user-slot's last chip, and
+    the user-slot that the lane takes next must still be regenerated from its own decisions."""
+    S = SLOT_LENGTH_RESET
+    case = Case("prefetch_wait", 1717, S, revision)
+    align = case.start()
+    first, second, third = (random_job(case.rng, user, 0, scale=0.8) for user in (1, 2, 3))
+    first.sf_code = 1
+    third.sf_code = 0
+    words = S // (64 * spreading_factor(third.sf_code))
+    if len(set(third.dpdch[:words])) != words:
+        raise ValueError("prefetch_wait: the third job repeats a DPDCH word")
+    jobs = (first, second, third)
+    for job in jobs:
+        case.embed(job, 0, S)
+
+    # A word presented in cycle c transfers at edge c + 1. The first job's last word transfers at edge t, 1,000
+    # cycles into slot 1. The second job's decision words are written while the first job's lane steps chip 2559,
+    # where its DPDCH word changes, and by this design's lane timing they hold back the fetch raised there past
+    # the lane's last word for second jobs from t + 5,148 to t + 5,152. The third job comes once that lane is idle.
+    t = case.job_cycle(align, S, 1000)
+    for job, edge in zip(jobs, (t, t + 5150, t + 5428)):
+        case.send(job, edge - 1)
+
+    last_chip = S + max(job.first_word for job in jobs) + 3
+    end = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 3)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.read(end - 300, USERSLOTS)
+    case.read(end - 200, JOB_ERRORS)
+    case.read(end - 100, INPUT_ERRORS)
+    case.solve(end)
+    return case
+
+
+# Offsets of the second job of a pair after the first, from last word to last word, in cycles. By this design's
+# lane timing an idle lane asks for its last DPDCH word about 1,040 cycles after its job's last word and sends its
+# own last word 15 cycles later. Only offsets of 1,055 to 1,057 hold that fetch back past the last word, so the
+# sweep runs ten cycles and more either side of them.
+PREFETCH_OFFSETS = tuple(range(1045, 1069))
+
+
+def prefetch_sweep(revision="base"):
+    """S = 513 with SF = 4, so that every lane changes DPDCH word at chip 511 and raises a fetch with five chips
+    left. In pairs, a job's decision words are written around that chip of the job before it, at a sweep of
+    offsets, and every later user-slot of that lane must take its own decisions."""
+    S = 513
+    case = Case("prefetch_sweep", 1919, S, revision)
+    align = case.start()
+
+    # Pairs start 42 chips apart from the same phase, and every first job of a pair has the same delay, so its
+    # lane meets input and readout on the same banks and keeps the same timing in every pair. Six pairs fit in
+    # the first half of a slot, where each job is in time.
+    pairs_per_slot = 6
+    spacing = 42
+    delay = case.rng.randrange(64)
+    pairs = [PREFETCH_OFFSETS[index:index + pairs_per_slot]
+             for index in range(0, len(PREFETCH_OFFSETS), pairs_per_slot)]
+    jobs = []
+    for slot, offsets_of_slot in enumerate(pairs + [(None,)]):
+        for index, offset in enumerate(offsets_of_slot):
+            leader = random_job(case.rng, 2 * index, slot % 2, scale=0.8, delay=delay)
+            arrival = case.job_cycle(align, (slot + 1) * S + 4 + spacing * index)
+            jobs.append((slot, leader, arrival))
+            if offset is not None:
+                jobs.append((slot, random_job(case.rng, 2 * index + 1, slot % 2, scale=0.8), arrival + offset))
+    for slot, job, arrival in jobs:
+        job.sf_code = 0
+        if job.dpdch[0] == job.dpdch[1] or job.dpdch[0] == job.dpdch[2]:
+            raise ValueError(f"prefetch_sweep: user {job.user} repeats a DPDCH word")
+        if arrival > case.job_cycle(align, (slot + 1) * S + S // 2, 0):
+            raise ValueError(f"prefetch_sweep: job of user {job.user} after the first half of slot {slot + 1}")
+        case.embed(job, slot, S)
+        case.send(job, arrival)
+
+    slots = len(pairs) + 1
+    last_chip = (slots - 1) * S + max(job.first_word for _, job, _ in jobs) + S + 3
+    end = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 3)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    case.read(end - 300, USERSLOTS)
+    case.read(end - 200, JOB_ERRORS)
+    case.read(end - 100, INPUT_ERRORS)
+    case.solve(end)
+    return case
+
+
 def sustained(S=2560, checked=3, revision="base"):
     """Sixteen users in every slot, each slot's jobs as late as the interface allows."""
     if not SLOT_LENGTH_MIN <= S <= SLOT_LENGTH_MAX:
@@ -1846,7 +1931,7 @@ def eco_b_reset(revision="eco_ab"):
 
 
 RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
-        registers, long_slot]
+        registers, long_slot, prefetch_wait, prefetch_sweep]
 EXTRA_RUNS = [second_copy, length_hold]
 ECO_A_RUNS = [eco_a_starve, eco_a_io, eco_a_clear]
 ECO_B_RUNS = [eco_b_status, eco_b_reset]
