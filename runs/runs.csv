@@ -85,3 +85,9 @@ release-1.3.1-eco_a,2026-12-21,b0f680e,release,1.102,0.000,0.084,,0,,43769,signo
 drc-extra-08,2026-12-21,0acabc9,drc,,,,,0,,43566,kit's extra rules on the release 1.3.1 base GDS (trial F3's copy; equal by strmcmp): 862 rules 0 markers in 3 h 3 min 54 s at 3 jobs
 drc-extra-09,2026-12-21,0acabc9,drc,,,,,0,,43769,kit's extra rules on the release 1.3.1 eco_ab GDS (trial F3's copy; equal by strmcmp): 862 rules 0 markers in 3 h 4 min 36 s at 3 jobs
 release-1.3.1-eco_ab,2026-12-21,b0f680e,release,1.101,0.000,0.084,,0,,43769,signoff --release: SIGNOFF PASS 31 checks in 30 min 27 s; frozen placement and base_layers kept
+prefetch-01-faulty-lanes3,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=3 with the lane of 97fe555; prefetch_wait BENCH FAIL 5153 mismatches; prefetch_sweep BENCH FAIL 1949 mismatches
+prefetch-01-faulty-lanes4,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=4 with the lane of 97fe555; prefetch_wait BENCH FAIL 5153 mismatches; prefetch_sweep BENCH FAIL 1949 mismatches
+prefetch-01-faulty-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with the lane of 97fe555; prefetch_wait BENCH FAIL 5153 mismatches; prefetch_sweep BENCH FAIL 1949 mismatches
+prefetch-01-mended-lanes3,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=3 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
+prefetch-01-mended-lanes4,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=4 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
+prefetch-01-mended-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
