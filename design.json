@@ -65,9 +65,9 @@
       "+test=s768",
       "+test=west_gaps",
       "+test=saturation",
-      "+test=odd_offset",
       "+test=registers",
-      "+test=long_slot"
+      "+test=long_slot",
+      "+test=prefetch_sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -113,8 +113,35 @@ job's fifteen writes cannot then cover both. We worked that out from the
 probe's timing and did not try it.
 
 We did not run the faulty lane on the ECO copies, nor either run on a
-netlist or in the team's simulator. The runs are not in ``design.json``,
-because the sign-off design check allows twelve runs there. A copy with two
-more entries failed it with ``bench/runs: 14 runs (at most 12)``. So
-``make sim`` and the sign-off extra bench run them instead, and the
-gate-level runs of sign-off do not.
+netlist or in the team's simulator.
+
+Place in the bench's list
+-------------------------
+
+The sign-off design check allows twelve runs in ``design.json``. A copy with
+both runs added to the twelve failed it with ``bench/runs: 14 runs (at most
+12)``, so at first ``make sim`` and the sign-off extra bench ran them. The
+extra bench does not count at a release, so ``saturation`` and
+``odd_offset``, both at S = 256 and started the same way, were merged into
+one run named ``saturation``. Its slots 0 and 1 hold the saturation users as
+before, with the same full-range west words. Slot 2 holds the six odd-offset
+users with the same jobs, embedded in slot 2 and sent in slot 3, over their
+signal and noise of sigma 4. The run checks 1,612 east words, where the two
+former runs checked 588 each. The 436 more are the chips from S + 38 to
+2S - 1, which neither checked before, so the saturation users of slot 1 are
+now checked in full.
+
+That frees one place, and ``prefetch_sweep`` takes it, since it catches the
+fault over 25 cycles of lane timing and ``prefetch_wait`` over 5. With
+``prefetch_sweep`` the list would hold 13 runs, which the design check
+fails with ``bench/runs: 13 runs (at most 12)``. So ``prefetch_wait`` stays
+in the extra bench and in ``make sim`` after the twelve, and the gate-level
+runs of sign-off run ``prefetch_sweep`` alone of the two.
+
+``make sim THREADS=8`` passed all 13 runs. The function sign-off (design,
+bench, coverage and mutants) passed with the same figures as on 6069870,
+before the two runs. Coverage reached 831 of 831 lines and 309 of 327
+branches, and the mutant check caught 29 of 30 mutants drawn over all
+modules, with 2 more proved equivalent, and 20 of 20 in control logic. The
+design's own bench alone caught 28 of 30 and 19 of 20, as on 6069870, and
+``e2_write`` stayed the only survivor.

@@ -37,9 +37,9 @@ grep -E '^(mismatch|FIGURE|lane use)' $(2) | sed 's/^/    /'; \
 endef
 
 # Committed runs. The bench's list in design.json holds twelve runs at most,
-# so the later ones are named here.
+# so the later one is named here.
 SIM := $(BUILD)/sim
-SIM_MORE_PLUSARGS := +test=prefetch_wait +test=prefetch_sweep
+SIM_MORE_PLUSARGS := +test=prefetch_wait
 SIM_PLUSARGS := $(BENCH_PLUSARGS) $(SIM_MORE_PLUSARGS)
 $(eval $(call digest_rule,sim,$(BENCH_MODELS) $(RTL) $(BENCH_FILES)))
 $(eval $(call bench_build,$(SIM),sim,$(RTL)))
