@@ -67,7 +67,7 @@
       "+test=saturation",
       "+test=registers",
       "+test=long_slot",
-      "+test=prefetch_sweep"
+      "+test=prefetch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1285,18 +1285,27 @@ def long_slot(revision="base"):
     return case
 
 
-def prefetch_wait(revision="base"):
-    """S = 2560: the decision writes of a job meet the fetch that a lane raises at its user-slot's last chip, and
-    the user-slot that the lane takes next must still be regenerated from its own decisions."""
+# Offsets of the second job of a pair after the first, from last word to last word, in cycles. By this design's
+# lane timing an idle lane asks for its last DPDCH word about 1,040 cycles after its job's last word and sends its
+# own last word 15 cycles later. Only offsets of 1,055 to 1,057 hold that fetch back past the last word, so the
+# sweep runs ten cycles and more either side of them.
+PREFETCH_OFFSETS = tuple(range(1045, 1069))
+
+
+def prefetch(revision="base"):
+    """The decision writes of a job meet the fetch that a lane raises at its user-slot's last chip, and the
+    user-slot that the lane takes next must still be regenerated from its own decisions. First at S = 2560, then
+    disabled, at S = 513 and aligned anew, in a sweep of pairs where every lane changes DPDCH word at chip 511
+    with five chips left."""
     S = SLOT_LENGTH_RESET
-    case = Case("prefetch_wait", 1717, S, revision)
+    case = Case("prefetch", 1717, S, revision)
     align = case.start()
     first, second, third = (random_job(case.rng, user, 0, scale=0.8) for user in (1, 2, 3))
     first.sf_code = 1
     third.sf_code = 0
     words = S // (64 * spreading_factor(third.sf_code))
     if len(set(third.dpdch[:words])) != words:
-        raise ValueError("prefetch_wait: the third job repeats a DPDCH word")
+        raise ValueError("prefetch: the third job repeats a DPDCH word")
     jobs = (first, second, third)
     for job in jobs:
         case.embed(job, 0, S)
@@ -1309,30 +1318,24 @@ def prefetch_wait(revision="base"):
     for job, edge in zip(jobs, (t, t + 5150, t + 5428)):
         case.send(job, edge - 1)
 
+    # Slot 0 is read out in full before the disable
     last_chip = S + max(job.first_word for job in jobs) + 3
-    end = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 3)
-    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
-    case.read(end - 300, USERSLOTS)
-    case.read(end - 200, JOB_ERRORS)
-    case.read(end - 100, INPUT_ERRORS)
-    case.solve(end)
-    return case
+    disable = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 3)
+    case.read(disable - 300, USERSLOTS)
+    case.read(disable - 200, JOB_ERRORS)
+    case.read(disable - 100, INPUT_ERRORS)
+    case.write(disable, CTRL, 0)
+    S2 = 513
+    case.write(disable + 80, SLOT_LENGTH, S2)
+    case.read(disable + 160, SLOT_LENGTH)
+    enable = disable + 240
+    case.write(enable, CTRL, 1)
+    old_chips = (enable + 200 - align) // CYCLES_PER_CHIP
+    case.stream(align, S, old_chips, lambda c, a: case.sample(c, a, 6))
+    align2 = align + CYCLES_PER_CHIP * (old_chips + 2)
 
-
-# Offsets of the second job of a pair after the first, from last word to last word, in cycles. By this design's
-# lane timing an idle lane asks for its last DPDCH word about 1,040 cycles after its job's last word and sends its
-# own last word 15 cycles later. Only offsets of 1,055 to 1,057 hold that fetch back past the last word, so the
-# sweep runs ten cycles and more either side of them.
-PREFETCH_OFFSETS = tuple(range(1045, 1069))
-
-
-def prefetch_sweep(revision="base"):
-    """S = 513 with SF = 4, so that every lane changes DPDCH word at chip 511 and raises a fetch with five chips
-    left. In pairs, a job's decision words are written around that chip of the job before it, at a sweep of
-    offsets, and every later user-slot of that lane must take its own decisions."""
-    S = 513
-    case = Case("prefetch_sweep", 1919, S, revision)
-    align = case.start()
+    # The sweep draws its jobs and noise as a run of its own would, from a generator of its own
+    case.rng = random.Random(1919)
 
     # Pairs start 42 chips apart from the same phase, and every first job of a pair has the same delay, so its
     # lane meets input and readout on the same banks and keeps the same timing in every pair. Six pairs fit in
@@ -1346,27 +1349,31 @@ def prefetch_sweep(revision="base"):
     for slot, offsets_of_slot in enumerate(pairs + [(None,)]):
         for index, offset in enumerate(offsets_of_slot):
             leader = random_job(case.rng, 2 * index, slot % 2, scale=0.8, delay=delay)
-            arrival = case.job_cycle(align, (slot + 1) * S + 4 + spacing * index)
+            arrival = case.job_cycle(align2, (slot + 1) * S2 + 4 + spacing * index)
             jobs.append((slot, leader, arrival))
             if offset is not None:
                 jobs.append((slot, random_job(case.rng, 2 * index + 1, slot % 2, scale=0.8), arrival + offset))
     for slot, job, arrival in jobs:
         job.sf_code = 0
         if job.dpdch[0] == job.dpdch[1] or job.dpdch[0] == job.dpdch[2]:
-            raise ValueError(f"prefetch_sweep: user {job.user} repeats a DPDCH word")
-        if arrival > case.job_cycle(align, (slot + 1) * S + S // 2, 0):
-            raise ValueError(f"prefetch_sweep: job of user {job.user} after the first half of slot {slot + 1}")
-        case.embed(job, slot, S)
+            raise ValueError(f"prefetch: user {job.user} repeats a DPDCH word")
+        if arrival > case.job_cycle(align2, (slot + 1) * S2 + S2 // 2, 0):
+            raise ValueError(f"prefetch: job of user {job.user} after the first half of slot {slot + 1}")
+        case.embed(job, slot, S2, key=1)
         case.send(job, arrival)
 
     slots = len(pairs) + 1
-    last_chip = (slots - 1) * S + max(job.first_word for _, job, _ in jobs) + S + 3
-    end = align + CYCLES_PER_CHIP * (last_chip + 2 * S + 3)
-    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6))
+    last_chip = (slots - 1) * S2 + max(job.first_word for _, job, _ in jobs) + S2 + 3
+    end = align2 + CYCLES_PER_CHIP * (last_chip + 2 * S2 + 3)
+    case.stream(align2, S2, (end - align2) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 6, key=1))
     case.read(end - 300, USERSLOTS)
     case.read(end - 200, JOB_ERRORS)
     case.read(end - 100, INPUT_ERRORS)
     case.solve(end)
+    if [epoch.align for epoch in case.icu.epochs] != [align, align2]:
+        raise ValueError("prefetch: the unit does not align anew at the sweep's first slot mark")
+    if case.icu.job_errors or any(u.state != "clean" for u in case.icu.userslots):
+        raise ValueError("prefetch: a job is an error, late or cut")
     return case
 
 
@@ -1933,7 +1940,7 @@ def eco_b_reset(revision="eco_ab"):
 
 
 RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, registers,
-        long_slot, prefetch_wait, prefetch_sweep]
+        long_slot, prefetch]
 EXTRA_RUNS = [second_copy, length_hold]
 ECO_A_RUNS = [eco_a_starve, eco_a_io, eco_a_clear]
 ECO_B_RUNS = [eco_b_status, eco_b_reset]

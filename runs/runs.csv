@@ -91,3 +91,9 @@ prefetch-01-faulty-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with the l
 prefetch-01-mended-lanes3,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=3 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
 prefetch-01-mended-lanes4,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=4 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
 prefetch-01-mended-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
+prefetch-01-merged-faulty-lanes3,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=3 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
+prefetch-01-merged-faulty-lanes4,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=4 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
+prefetch-01-merged-faulty-lanes5,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=5 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
+prefetch-01-merged-mended-lanes3,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=3 with HEAD's lane; prefetch BENCH PASS
+prefetch-01-merged-mended-lanes4,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=4 with HEAD's lane; prefetch BENCH PASS
+prefetch-01-merged-mended-lanes5,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=5 with HEAD's lane; prefetch BENCH PASS

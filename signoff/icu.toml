@@ -12,12 +12,10 @@ gds = "build/icu/final/icu.gds"
 
 # Updates that take their operand from a bank's second delayed result, on every
 # bank, and SLOT_LENGTH kept through reads that follow writes of other registers.
-# Then a lane's last DPDCH fetch held back by job writes at S = 2560, for which
-# the bench's list has no room.
 [[extra_bench]]
 top = "icu_tb"
 files = ["tb/icu_tb.sv"]
-plusargs = ["+test=second_copy", "+test=length_hold", "+test=prefetch_wait"]
+plusargs = ["+test=second_copy", "+test=length_hold"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

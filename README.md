@@ -107,13 +107,13 @@ ECO A changes a winner only at five lanes, so its runs also go at five lanes
 as extra benches but leaves them out of a release, so that target is the
 project's own check of them. The same holds for the two extra runs of the
 base (`second_copy`, `length_hold`), which answer two mutants that the twelve
-runs of the bench let survive (`tb/README.rst`). Two runs fail on a lane that
-ends its user-slot before its last DPDCH fetch is answered (run record, Lane
-prefetch held back by job writes). `prefetch_sweep` is one of the twelve,
-which has room for it because `saturation` also covers the odd half-chip
-offsets. `prefetch_wait` stays in the extra bench, since the list holds no
-more, and `make sim` runs it after the twelve. `make eco-bench` runs both on
-the two ECO revisions.
+runs of the bench let survive (`tb/README.rst`). The run `prefetch` fails on
+a lane that ends its user-slot before its last DPDCH fetch is answered (run
+record, Lane prefetch held back by job writes). It holds that fetch back at
+S = 2560, then disables the unit, changes the slot length to 513 and sweeps
+the same fault over 24 pairs of jobs. It is one of the twelve, which has room
+for it because `saturation` also covers the odd half-chip offsets, and
+`make eco-bench` runs it on the two ECO revisions.
 
 Not checked by any run: the density rules, since the block carries no metal
 fill; the kit's extra DRC rules on `eco_a`'s layout, whose base layers are
