@@ -8,7 +8,7 @@ the fetch back while the lane sends its last few chips. The lane of 97fe555
 then finished without waiting for the answer. The late answer either left
 its prefetch busy for good, so that every later user-slot on it took job word
 3 for all its DPDCH symbols, or it was taken as the next user-slot's header.
-HEAD's lane ends a user-slot only once no read of its own is outstanding. We
+The lane of f7684a9 ends a user-slot only once no read of its own is outstanding. We
 added one run to the bench's list, ``prefetch``, written from Interface,
 Regeneration and Interface, Where requests meet. It first held two runs of
 its own, ``prefetch_wait`` and ``prefetch_sweep``, which it now does in turn.
@@ -39,7 +39,7 @@ Verdicts
 
 The bench was built as ``tb/bench.mk`` builds it, against copies of
 ``rtl/icu.sv`` with only the LANES default changed. The faulty lane is
-``git show 97fe555:rtl/icu_lane.sv``, and the mended one is HEAD's. The
+``git show 97fe555:rtl/icu_lane.sv``, and the mended one that of f7684a9. The
 counts are the bench's own.
 
 .. list-table::
@@ -48,7 +48,7 @@ counts are the bench's own.
    * - Run
      - LANES
      - Lane of 97fe555
-     - Lane of HEAD
+     - Lane of f7684a9
    * - ``prefetch``
      - 3, 4, 5
      - BENCH FAIL, 7102 mismatches at each, 5153 in the part at S = 2560

@@ -88,12 +88,12 @@ release-1.3.1-eco_ab,2026-12-21,b0f680e,release,1.101,0.000,0.084,,0,,43769,sign
 prefetch-01-faulty-lanes3,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=3 with the lane of 97fe555; prefetch_wait BENCH FAIL 5153 mismatches; prefetch_sweep BENCH FAIL 1949 mismatches
 prefetch-01-faulty-lanes4,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=4 with the lane of 97fe555; prefetch_wait BENCH FAIL 5153 mismatches; prefetch_sweep BENCH FAIL 1949 mismatches
 prefetch-01-faulty-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with the lane of 97fe555; prefetch_wait BENCH FAIL 5153 mismatches; prefetch_sweep BENCH FAIL 1949 mismatches
-prefetch-01-mended-lanes3,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=3 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
-prefetch-01-mended-lanes4,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=4 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
-prefetch-01-mended-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with HEAD's lane; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
-prefetch-01-merged-faulty-lanes3,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=3 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
-prefetch-01-merged-faulty-lanes4,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=4 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
-prefetch-01-merged-faulty-lanes5,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=5 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
-prefetch-01-merged-mended-lanes3,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=3 with HEAD's lane; prefetch BENCH PASS
-prefetch-01-merged-mended-lanes4,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=4 with HEAD's lane; prefetch BENCH PASS
-prefetch-01-merged-mended-lanes5,2026-12-22,288f44b-dirty,sim,,,,,,,,LANES=5 with HEAD's lane; prefetch BENCH PASS
+prefetch-01-mended-lanes3,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=3 with the lane of f7684a9; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
+prefetch-01-mended-lanes4,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=4 with the lane of f7684a9; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
+prefetch-01-mended-lanes5,2026-12-22,6069870-dirty,sim,,,,,,,,LANES=5 with the lane of f7684a9; prefetch_wait BENCH PASS; prefetch_sweep BENCH PASS
+prefetch-01-merged-faulty-lanes3,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=3 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
+prefetch-01-merged-faulty-lanes4,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=4 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
+prefetch-01-merged-faulty-lanes5,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=5 with the lane of 97fe555; prefetch BENCH FAIL 7102 mismatches (5153 before the disable at cycle 216320 and 1949 after)
+prefetch-01-merged-mended-lanes3,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=3 with the lane of f7684a9; prefetch BENCH PASS
+prefetch-01-merged-mended-lanes4,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=4 with the lane of f7684a9; prefetch BENCH PASS
+prefetch-01-merged-mended-lanes5,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=5 with the lane of f7684a9; prefetch BENCH PASS
