@@ -766,13 +766,44 @@ section before the first layout follows them.
        the spread still moves with the wiring; no finer step (dummy loads,
        sizing of the leaf drivers) was tried.
      - The nominal spread line of the clock targets on each revision
+   * - R14-1
+     - A lane ended its user-slot while the DPDCH fetch raised at its last
+       change of word could still wait behind a job's decision writes. The
+       late answer left the lane's prefetch busy for good, so later
+       user-slots on it kept job word 3, or it was taken as the next
+       user-slot's header.
+     - high
+     - The lane ends a user-slot only once no read of its own is
+       outstanding.
+     - ``test=prefetch`` (``runs/prefetch-01.rst``)
+   * - R14-2
+     - The routed balance put buffers in front of branches that drive SRAM
+       clock pins. A later SRAM clock takes the hold margin at the SRAM's
+       inputs, and on the first layout of release 1.4 two such buffers in
+       front of bank 9's write clock cost 105 hold cells.
+     - medium
+     - A branch to an SRAM clock pin takes no balance buffer.
+     - The bank SRAM inputs row of the hold count on each revision
+   * - R14-3
+     - The ECO leaf choice could put ECO A's flip-flops on a spare
+       flip-flop's lifted leaf, whose buffer makes it late. Four of them on
+       one arrived 90 ps past the latest nominal register, and the nominal
+       spread of ``eco_a`` came to 200.7 ps against 150.
+     - medium
+     - The ECO leaf choice passes over the lifted leaves.
+     - The nominal spread of the clock targets on ``eco_a``
+   * - R14-4
+     - The interface called a pulse of ``aresetn`` that one edge samples a
+       whole reset. A master in the same reset domain may present a request
+       in the next cycle, which is accepted and never answered.
+     - medium
+     - The interface and the integration notes require every ``aresetn``
+       pulse to be sampled by two ``aclk`` edges.
+     - None: only the documents change
 
 The rows R131-1 and R131-2 come from the runs of ``hold-repair-01`` and the
 first clean build of release 1.3.1, not from a fresh reading.
 
-The fresh reading (R13-6 to R13-15) was of the specification's clock
-section and the scripts of the designed top levels, with the first trial
-of those scripts at hand, before the first routed layout. It did not cover
-the enable timing at the clock gates or the ratio of typical to slow slew
-that the spare and ECO leaf rules use.
-
+The rows R14-1 to R14-4 come from the fault found in the lane after release
+1.3.1, the first layouts of release 1.4 and a reading of the reset rules,
+not from a fresh reading of the whole plan.
