@@ -1178,8 +1178,12 @@ lockup latch is needed. From release 1.3.1 each ``clk`` chain is ordered
 again on the built tree, before the shift hold repair
 (``flow/scan_restitch.tcl``): its bank flip-flops first, bank by bank from
 the latest mean clock arrival to the earliest, then its ``clk`` port
-registers, then the rest, each group in its old order, so that a hop into a
-later clock from an earlier one does not occur and needs no hold cells. A
+registers, then the rest, so that a change of group never enters a later
+clock from an earlier one and needs no hold cells. The bank flip-flops and
+port registers keep their old order within each group. The rest keep their
+old order in windows of eight flip-flops (``ICU_RESTITCH_WINDOW``), each
+window from its latest clock to its earliest, so that most of their hops
+also go from a later clock to an earlier one while each hop stays short. A
 chain keeps its flip-flops, length and ports; the ``aclk`` chain keeps its
 order. From release 1.2 there are 15 ``clk`` chains of about
 430 to 435 flip-flops each and one ``aclk`` chain of about 155, the spare

@@ -118,6 +118,9 @@ export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13
 # buffer at the aclk root moves it about 95 ps there, so the band is half
 # that: at 40 ps the routed gap swung between -55 and +48 ps.
 export ICU_ALIGN_LEAD = 0.01
+# The nominal flops of each clk chain are reordered by clock arrival within
+# windows of this many flops along their order by place
+export ICU_RESTITCH_WINDOW = 8
 export ICU_ALIGN_ROUTED_PS = 50
 export HOLD_SLACK_MARGIN = 0.1
 # The hold repairs before routing (after the tree, in shift and on the global

@@ -9,16 +9,19 @@
 # none. On the built tree each clk chain is therefore traced from scan_in to
 # scan_out (through buffers, inverters and delay cells) and rewired in this
 # order: its bank flip-flops first, bank by bank from the latest mean clock
-# arrival to the earliest, then its clk port registers, then the rest, each
-# group in its old order. A chain keeps its flip-flops, its length and its
-# ports, and its scan_out port keeps its output buffer; a chain whose last
-# flip-flop would drive a port gets it swapped inward. The aclk chain is
-# kept as it is. No cell moves here: the caller (flow/shift_hold.tcl)
-# buffers the new hops and legalises. The scan chain list (scan_chains.txt)
-# is written again with each chain's new ends. This is the order of trial D
-# of the scan order trials (runs/scan-order-01.rst); that trial joined the
-# new last flip-flop to the port itself and dropped the output buffer, which
-# sign-off's port buffer and capacitance checks fail.
+# arrival to the earliest, then its clk port registers, then the rest. The
+# bank flops and port registers keep their old order within each group, and
+# the rest keep theirs in windows of ICU_RESTITCH_WINDOW flops, each window
+# sorted from its latest clock to its earliest. A chain keeps its
+# flip-flops, its length and its ports, and its scan_out port keeps its
+# output buffer; a chain whose last flip-flop would drive a port gets it
+# swapped inward. The aclk chain is kept as it is. No cell moves here: the
+# caller (flow/shift_hold.tcl) buffers the new hops and legalises. The scan
+# chain list (scan_chains.txt) is written again with each chain's new ends.
+# The group order is that of trial D of the scan order trials
+# (runs/scan-order-01.rst); that trial joined the new last flip-flop to the
+# port itself and dropped the output buffer, which sign-off's port buffer and
+# capacitance checks fail.
 
 proc rs_driver {net} {
   foreach iterm [$net getITerms] {
@@ -82,6 +85,23 @@ proc rs_sweep {net} {
   }
 }
 
+proc rs_window_sort {flops window scene} {
+  set sorted {}
+  for {set first 0} {$first < [llength $flops]} {incr first $window} {
+    set keyed {}
+    set position 0
+    foreach inst [lrange $flops $first [expr {$first + $window - 1}]] {
+      set pin [dict get $::rs_clock_pins [string map {\\ ""} [$inst getName]]]
+      lappend keyed [list [icu_mean_latency $pin $scene] $position $inst]
+      incr position
+    }
+    foreach item [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend sorted [lindex $item 2]
+    }
+  }
+  return $sorted
+}
+
 proc rs_main {} {
 set block [ord::get_db_block]
 set domains [dict create]
@@ -101,6 +121,10 @@ foreach pin [icu_port_register_clock_pins clk] {
   dict set ::rs_port_regs [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] 1
 }
 puts "restitch: [dict size $::rs_port_regs] clk port registers"
+set ::rs_clock_pins [dict create]
+foreach pin [icu_register_clock_pins clk] {
+  dict set ::rs_clock_pins [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]] $pin
+}
 # banks by their flops' mean clock arrival, latest first
 set ::rs_bank_rank [dict create]
 set scene [lindex [sta::scenes] end]
@@ -155,6 +179,11 @@ dict for {index domain} $domains {
       lappend head $inst
     }
   }
+  # The rest keeps its order by place in windows of a few flops, each
+  # window from its latest clock to its earliest, so that most of its hops
+  # also go from a later clock to an earlier one while the wiring stays local
+  set head [rs_window_sort $head $::env(ICU_RESTITCH_WINDOW) [$scene name]]
+
   # latest clocks first: bank flops, then port registers, then the rest,
   # so that every change of group goes from a later clock to an earlier one
   set keyed {}
