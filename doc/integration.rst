@@ -306,3 +306,47 @@ Liberty views, the SPEF and the abstract of release 1.3.1 replace those of
 release 1.3 for every revision, since the hold cells, the balance buffers
 and the scan wiring changed. The figures are from the project's clock check
 on the routed base of the clean build of release 1.3.1.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the lane. A lane now ends its user-slot only once the
+DPDCH fetch that it raised at its last change of word has been answered, so
+a user-slot can end up to 17 cycles later when a job's decision writes hold
+that fetch back (specification, Job memories). Before, the late answer could
+spoil every later user-slot of that lane. The layout is made again from the
+mended netlist, with three changes in the steps behind the tree: the routed
+balance puts no buffer in front of an SRAM clock pin, the nominal
+flip-flops of each ``clk`` chain are sorted by clock arrival in windows of
+eight (specification, Scan), and ECO A's flip-flops take no spare leaf
+that the spare clock step has lifted. The pins, pin order, outline, macros,
+supply straps, spare clusters and ECO patches stay. Every ``aresetn`` pulse
+must now be sampled by two ``aclk`` edges (see Resets). For the chip top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3.1
+     - Release 1.4
+   * - ``clk`` insertion delay at the nominal registers, slow corner
+     - 1.87 to 2.02 ns
+     - 1.78 to 1.91 ns
+   * - ``clk`` insertion delay at the nominal registers, fast corner
+     - 0.82 to 0.91 ns
+     - 0.82 to 0.92 ns
+   * - ``aclk`` insertion delay at its registers, slow corner
+     - 1.98 to 2.00 ns
+     - 1.89 to 1.92 ns
+   * - Scan chains of the base
+     - 15 ``clk`` chains of 433 to 435 flip-flops and one ``aclk`` chain of
+       155
+     - 15 ``clk`` chains of 433 or 434 flip-flops and one ``aclk`` chain of
+       155, on the same ports, stitched again on the new placement, so each
+       chain's flip-flops and order change
+
+Test patterns of the chip top must be made again from the netlist of
+release 1.4. The chains still shift in at most 435 cycles. The Liberty
+views, the SPEF and the abstract of release 1.4 replace those of release
+1.3.1 for every revision. The figures are from the project's clock check on
+the routed base of the clean build of release 1.4.
