@@ -87,7 +87,7 @@ runs of the top-level testbench (``tb/icu_tb.sv``).
      - high
      - Lanes issue S + 4 words an antenna, and the interface states the count.
        The model convolves fully.
-     - ``test=saturation``
+     - ``test=odd_offset``, in the sign-off extra bench and ``make sim``
    * - DR-10
      - The cell estimate left out 3,714 tied SRAM pins, about 200 flops a bank
        and the hold cells, so four lanes place 35,000 to 38,000 cells and the

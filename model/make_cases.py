@@ -1107,8 +1107,7 @@ def west_gaps(revision="base"):
 
 
 def saturation(revision="base"):
-    """Users meeting on words where partial results saturate, in slots 0 and 1, then odd half-chip offsets with a
-    strong last tap in slot 2."""
+    """Users meeting on words where partial results saturate."""
     S = 256
     case = Case("saturation", 909, S, revision)
     align = case.start()
@@ -1126,36 +1125,39 @@ def saturation(revision="base"):
         case.send(job, cycle)
     for job, cycle in zip(slot1, case.job_times(align, 2 * S + 40, 2 * S + 41, 2)):
         case.send(job, cycle)
-
-    # Odd half-chip offsets, drawn from their own generator
-    odd = random.Random(1010)
-    offset_jobs = []
-    for user, delay in ((0, 1), (1, 63), (2, 33), (3, 62), (4, 17)):
-        job = random_job(odd, user, 0, scale=0.9, delay=delay)
-        job.taps = [row[:7] + [(odd.choice([-1, 1]) * odd.randint(60, 120),
-                                odd.choice([-1, 1]) * odd.randint(60, 120))] for row in job.taps]
-        offset_jobs.append(job)
-    # one user with the last tap alone
-    only = random_job(odd, 5, 0, delay=7)
-    only.taps = [[(0, 0)] * 7 + [(110, -90)], [(0, 0)] * 7 + [(-127, 127)]]
-    only.beta_c, only.beta_d = 15, 15
-    offset_jobs.append(only)
-    for job in offset_jobs:
-        case.embed(job, 2, S)
-
-    # Full-range words up to slot 2, then the odd-offset users' signal with noise. The stream draws before the
-    # odd-offset job times, so that the words of slots 0 and 1 do not depend on them.
-    end = align + CYCLES_PER_CHIP * (5 * S + 38)
-    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2,
-                lambda c, a: uniform_word(case.rng) if c < 2 * S else case.sample(c, a, 4))
-
-    # User 3 of parity 0 comes again. Its job of slot 0 ends by the readout of its last chip, S + 13, about 60
-    # chips before the first word of its job of slot 2, so that job is no overrun.
-    for job, cycle in zip(offset_jobs, case.job_times(align, 3 * S + 40, 3 * S + 100, len(offset_jobs))):
-        case.send(job, cycle)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: uniform_word(case.rng))
     case.solve(end)
     if case.icu.job_errors:
         raise ValueError("saturation: a job counts as a job error")
+    return case
+
+
+def odd_offset(revision="base"):
+    """Odd half-chip offsets with a strong last tap."""
+    S = 256
+    case = Case("odd_offset", 1010, S, revision)
+    align = case.start()
+    jobs = []
+    for user, delay in ((0, 1), (1, 63), (2, 33), (3, 62), (4, 17)):
+        job = random_job(case.rng, user, 0, scale=0.9, delay=delay)
+        job.taps = [row[:7] + [(case.rng.choice([-1, 1]) * case.rng.randint(60, 120),
+                                case.rng.choice([-1, 1]) * case.rng.randint(60, 120))] for row in job.taps]
+        jobs.append(job)
+    # one user with the last tap alone
+    only = random_job(case.rng, 5, 0, delay=7)
+    only.taps = [[(0, 0)] * 7 + [(110, -90)], [(0, 0)] * 7 + [(-127, 127)]]
+    only.beta_c, only.beta_d = 15, 15
+    jobs.append(only)
+    for job in jobs:
+        case.embed(job, 0, S)
+    for job, cycle in zip(jobs, case.job_times(align, S + 40, S + 100, len(jobs))):
+        case.send(job, cycle)
+    end = align + CYCLES_PER_CHIP * (3 * S + 38)
+    case.stream(align, S, (end - align) // CYCLES_PER_CHIP + 2, lambda c, a: case.sample(c, a, 4))
+    case.solve(end)
+    if case.icu.job_errors:
+        raise ValueError("odd_offset: a job counts as a job error")
     return case
 
 
@@ -1939,8 +1941,8 @@ def eco_b_reset(revision="eco_ab"):
     return case
 
 
-RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, registers,
-        long_slot, prefetch]
+RUNS = [workload, reset_core, reset_axi, contention, late, slot_length, s768, west_gaps, saturation, odd_offset,
+        registers, long_slot, prefetch]
 EXTRA_RUNS = [second_copy, length_hold]
 ECO_A_RUNS = [eco_a_starve, eco_a_io, eco_a_clear]
 ECO_B_RUNS = [eco_b_status, eco_b_reset]

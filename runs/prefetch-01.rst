@@ -135,29 +135,150 @@ Place in the bench's list
 The sign-off design check allows twelve runs in ``design.json``. A copy with
 both separate runs added to the twelve failed it with ``bench/runs: 14 runs
 (at most 12)``, so at first ``make sim`` and the sign-off extra bench ran
-them. The extra bench does not count at a release, so ``saturation`` and
-``odd_offset``, both at S = 256 and started the same way, were merged into
-one run named ``saturation``. Its slots 0 and 1 hold the saturation users as
-before, with the same full-range west words. Slot 2 holds the six odd-offset
-users with the same jobs, embedded in slot 2 and sent in slot 3, over their
-signal and noise of sigma 4. The run checks 1,612 east words, where the two
-former runs checked 588 each. The 436 more are the chips from S + 38 to
-2S - 1, which neither checked before, so the saturation users of slot 1 are
-now checked in full.
+them. Merging the two into ``prefetch`` puts both cases in the twelve, so
+both count at a release and in the gate-level runs of sign-off. The merged
+run checks 10,398 east words, the 10,394 of the two separate runs and four
+optional ones while the disable takes effect.
 
-That freed one place, which ``prefetch_sweep`` took at first, while
-``prefetch_wait`` stayed in the extra bench. Merging the two into
-``prefetch`` puts both cases in the twelve, so both count at a release and
-in the gate-level runs of sign-off, and the extra bench holds
-``second_copy`` and ``length_hold`` alone again. ``make sim`` runs the
-twelve of ``design.json`` and no more. The merged run checks 10,398 east
-words, the 10,394 of the two separate runs and four optional ones while the
-disable takes effect.
+To find a place for it, ``saturation`` and ``odd_offset`` had been merged
+into one run for a while. We undid that merge, because the vectors of both
+runs are part of the project's fixed set and must stay as they are. The
+generator writes them again byte for byte as at 97fe555, and still checks
+that no job of either run counts as a job error. That left thirteen runs for
+twelve places, so one of the twelve older runs had to leave ``design.json``
+for the sign-off extra bench and ``make sim``, with its vectors unchanged.
 
-The function sign-off (design, bench, coverage and mutants) passed with the
-same figures as on 6069870, before the prefetch runs. The design check found
-12 runs, and all 12 passed in the bench check. Coverage reached 831 of 831
-lines and 309 of 327 branches, and the mutant check caught 29 of 30 mutants
-drawn over all modules, with 2 more proved equivalent, and 20 of 20 in
-control logic. The design's own bench alone caught 28 of 30 and 19 of 20, as
-on 6069870, and ``e2_write`` stayed the only survivor.
+The extra bench counts for coverage and mutants but not at a release. So for
+each of the twelve we ran the function sign-off (design, bench, coverage and
+mutants, 8 threads) with the other eleven and ``prefetch`` in
+``design.json`` and that run beside ``second_copy`` and ``length_hold`` in
+the extra bench. One more run had the twelve of 6069870 and no ``prefetch``.
+Every configuration passed the design and bench checks. With all benches
+together each one reached 831 of 831 lines and 309 of 327 branches, and
+caught 29 of 30 mutants drawn over all modules, with 2 more proved
+equivalent, and 20 of 20 in control logic. The table gives what the design's
+own bench caught alone, which is what binds at a release. Mutant 25 (bit 13
+of bank 3's second copy) falls to ``second_copy`` and mutant 107 (the
+``SLOT_LENGTH`` load) to ``length_hold`` in every row, and ``e2_write``
+survives in every row. The last column names the other mutants that only the
+run in the extra bench caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Out of ``design.json``
+     - Lines alone
+     - Branches alone
+     - Mutants alone
+     - Control alone
+     - Caught only by the moved run
+   * - none (6069870's twelve)
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``odd_offset``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``saturation``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``s768``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``contention``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``slot_length``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``long_slot``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``reset_core``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``reset_axi``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``workload``
+     - 100%
+     - 94.5%
+     - 28 of 30
+     - 19 of 20
+     -
+   * - ``west_gaps``
+     - 99.8%
+     - 93.9%
+     - 28 of 30
+     - 18 of 20
+     - 98, the count of slot mark errors
+   * - ``late``
+     - 99.8%
+     - 93.3%
+     - 27 of 30
+     - 17 of 20
+     - 1, bit 1 of the input's drop limit; 90, the count of discarded
+       user-slots; 96, the job receiver's queued flag
+   * - ``registers``
+     - 99.6%
+     - 93.6%
+     - 27 of 30
+     - 17 of 20
+     - 9, the read error flag; 100, the held write data; 103, the job
+       receiver's overrun flag
+
+Nine runs cost nothing at a release. Since the twelve of ``design.json`` also
+run on the netlists in sign-off's gate-level check, we took the one whose
+function has least to do with a netlist. ``workload`` gives the activity for
+power. ``reset_core`` and ``reset_axi`` check the resets, which the gate-level
+runs apply from random starts. ``slot_length`` disables the unit and enables
+it again with another S, ``long_slot`` runs the longest slot, and ``s768`` and
+``contention`` load the SRAM ports and the bank arbitration. That leaves
+``saturation`` and ``odd_offset``, which check the arithmetic of the banks and
+lanes, and the ``rtl`` check proves that arithmetic on the final netlist.
+``odd_offset`` has the same S, register accesses and start as ``saturation``,
+byte for byte, and differs in its jobs, west words and east words alone. On a
+netlist it would repeat ``saturation``'s reset and alignment, so we moved
+``odd_offset``. It runs in the extra bench of all three sign-off
+configurations, in ``make sim`` after the twelve and in ``make eco-bench``.
+In the extra bench its top is ``icu_tb``, so the east port's idle check does
+not watch it there, while ``make sim`` runs it under ``icu_bench``.
+
+The function sign-off of the committed configuration gave the ``odd_offset``
+row again, with all 12 runs of the bench check passing. On the ECO revisions
+it gave the same figures with ``odd_offset`` in the extra bench as with the
+twelve of 6069870 in their copies of ``design.json``. ``eco_a`` reached 862 of
+862 lines and 321 of 339 branches, ``eco_ab`` 881 of 881 and 329 of 347, and
+each caught 29 of 30 mutants with 2 proved equivalent and 19 of 20 in control
+logic, where ``refused_count`` survives with either list. The design's own
+bench alone gave 99.8% of lines, 94.1% and 94.2% of branches, 28 of 30 and 18
+of 20 with either list. ``make sim THREADS=8`` passed all 13 runs in 11.5 s, with
+``odd_offset`` in 0.26 s. ``make eco-bench THREADS=8`` passed every run on
+``eco_a`` and ``eco_ab`` at 3 and 5 lanes, ``odd_offset`` among them.
+``python3 -m pytest -q tests/test_model.py`` passed 18 tests.

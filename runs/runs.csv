@@ -97,3 +97,18 @@ prefetch-01-merged-faulty-lanes5,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=5 wit
 prefetch-01-merged-mended-lanes3,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=3 with the lane of f7684a9; prefetch BENCH PASS
 prefetch-01-merged-mended-lanes4,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=4 with the lane of f7684a9; prefetch BENCH PASS
 prefetch-01-merged-mended-lanes5,2026-12-22,15152b5-dirty,sim,,,,,,,,LANES=5 with the lane of f7684a9; prefetch BENCH PASS
+prefetch-01-out-none,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with the twelve of 6069870 and no prefetch; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-odd-offset,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with odd_offset out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-saturation,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with saturation out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-s768,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with s768 out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-west-gaps,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with west_gaps out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 99.8% branches 93.9% mutants 28 of 30 control 18 of 20
+prefetch-01-out-contention,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with contention out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-late,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with late out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 99.8% branches 93.3% mutants 27 of 30 control 17 of 20
+prefetch-01-out-slot-length,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with slot_length out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-registers,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with registers out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 99.6% branches 93.6% mutants 27 of 30 control 17 of 20
+prefetch-01-out-long-slot,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with long_slot out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-reset-core,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with reset_core out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-reset-axi,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with reset_axi out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-out-workload,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with workload out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
+prefetch-01-eco-a-odd-offset-extra,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off of eco_a with odd_offset in the extra bench; lines 862 of 862 branches 321 of 339; mutants 29 of 30 (2 equivalent) control 19 of 20; own bench alone lines 99.8% branches 94.1% mutants 28 of 30 control 18 of 20; the same with the twelve of 6069870 in its design.json
+prefetch-01-eco-ab-odd-offset-extra,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off of eco_ab with odd_offset in the extra bench; lines 881 of 881 branches 329 of 347; mutants 29 of 30 (2 equivalent) control 19 of 20; own bench alone lines 99.8% branches 94.2% mutants 28 of 30 control 18 of 20; the same with the twelve of 6069870 in its design.json

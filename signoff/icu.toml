@@ -12,10 +12,14 @@ gds = "build/icu/final/icu.gds"
 
 # Updates that take their operand from a bank's second delayed result, on every
 # bank, and SLOT_LENGTH kept through reads that follow writes of other registers.
+# Then the odd half-chip offsets, for which design.json's list has no room
+# beside prefetch. Without them the design's own bench keeps its coverage and
+# the mutants it catches, and their start and register accesses are those of
+# saturation, which stays in the list and so runs on the netlist too.
 [[extra_bench]]
 top = "icu_tb"
 files = ["tb/icu_tb.sv"]
-plusargs = ["+test=second_copy", "+test=length_hold"]
+plusargs = ["+test=second_copy", "+test=length_hold", "+test=odd_offset"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -47,13 +47,13 @@ plusargs = [
   "+test=eco_a_clear +cases=build/icu/eco_a/src/tests/cases",
 ]
 
-# The base's two extra runs on this revision's bench. Their vectors hold here
+# The base's three extra runs on this revision's bench. Their vectors hold here
 # too: at three lanes no lane is aged, and they touch no register that the
-# ECOs add.
+# ECOs add. The generator writes odd_offset's for this revision as for the base.
 [[extra_bench]]
 top = "icu_tb"
 files = ["build/icu/eco_a/src/tb/icu_tb.sv"]
-plusargs = ["+test=second_copy", "+test=length_hold"]
+plusargs = ["+test=second_copy", "+test=length_hold", "+test=odd_offset"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

@@ -36,19 +36,22 @@ grep -E '^(mismatch|FIGURE|lane use)' $(2) | sed 's/^/    /'; \
 [[ $$status -eq 0 && $$verdict == "BENCH PASS" ]]
 endef
 
-# Committed runs
+# Committed runs. The bench's list in design.json holds twelve runs at most,
+# so the one that runs in the sign-off extra bench instead is named here.
 SIM := $(BUILD)/sim
+SIM_MORE_PLUSARGS := +test=odd_offset
+SIM_PLUSARGS := $(BENCH_PLUSARGS) $(SIM_MORE_PLUSARGS)
 $(eval $(call digest_rule,sim,$(BENCH_MODELS) $(RTL) $(BENCH_FILES)))
 $(eval $(call bench_build,$(SIM),sim,$(RTL)))
 
 .PHONY: sim
 sim: $(SIM)/obj/$(BENCH_TOP)
 	@failed=0; start=$$(date +%s.%N); \
-	for plusargs in $(BENCH_PLUSARGS); do \
+	for plusargs in $(SIM_PLUSARGS); do \
 	  log=$(SIM)/$$(echo $${plusargs#+test=} | tr -c 'A-Za-z0-9_\n' _).log; \
 	  $(call bench_run,$(SIM)/obj/$(BENCH_TOP),$$log,$$plusargs) || failed=$$((failed + 1)); \
 	done; \
-	echo "$(words $(BENCH_PLUSARGS)) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
+	echo "$(words $(SIM_PLUSARGS)) runs in $$(echo "$$(date +%s.%N) - $$start" | bc) s, $$failed failed"; \
 	[[ $$failed -eq 0 ]]
 
 # Sustained load at 3, 4 and 5 lanes. Each lane count builds against a copy

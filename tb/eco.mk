@@ -3,8 +3,9 @@
 # winner only at 5), and the sustained load runs at 3, 4 and 5 lanes. The
 # sign-off command counts the ECO runs only for coverage and mutants, and
 # leaves them out of a release, so these targets judge them.
-ECO_BENCH_RUNS_eco_a := workload prefetch eco_a_starve eco_a_io eco_a_clear
-ECO_BENCH_RUNS_eco_ab := workload registers prefetch eco_a_starve eco_a_io eco_a_clear eco_b_status eco_b_reset
+ECO_BENCH_RUNS_eco_a := workload prefetch odd_offset eco_a_starve eco_a_io eco_a_clear
+ECO_BENCH_RUNS_eco_ab := workload registers prefetch odd_offset eco_a_starve eco_a_io eco_a_clear eco_b_status \
+  eco_b_reset
 ECO_BENCH_LANES := 3 5
 ECO_SUSTAINED_LANES := 3 4 5
 

@@ -111,9 +111,12 @@ runs of the bench let survive (`tb/README.rst`). The run `prefetch` fails on
 a lane that ends its user-slot before its last DPDCH fetch is answered (run
 record, Lane prefetch held back by job writes). It holds that fetch back at
 S = 2560, then disables the unit, changes the slot length to 513 and sweeps
-the same fault over 24 pairs of jobs. It is one of the twelve, which has room
-for it because `saturation` also covers the odd half-chip offsets, and
-`make eco-bench` runs it on the two ECO revisions.
+the same fault over 24 pairs of jobs. It is one of the twelve, and
+`make eco-bench` runs it on the two ECO revisions. To make room for it,
+`odd_offset` left the twelve and runs as a third extra run of the base in
+the three sign-off configurations, in `make sim` and in `make eco-bench`. Its
+vectors are unchanged. Without it the bench of `design.json` reaches the same
+coverage and catches the same mutants alone, which is what a release judges.
 
 Not checked by any run: the density rules, since the block carries no metal
 fill; the kit's extra DRC rules on `eco_a`'s layout, whose base layers are
