@@ -1618,6 +1618,14 @@ spare in these steps (``flow/eco_spares.tcl``):
    1 mm of wire, and a net's routed length runs up to about twice its span.
    A net with no such buffer near its driver is noted in the log and left
    to the slew check.
+#. Every endpoint that a path through the added gates reaches from the
+   other clock with less than ``ICU_SPARE_HOLD_MARGIN`` (0.3 ns) of hold
+   slack on estimated wires takes the nearest free spare
+   ``dlygate4sd3_1`` in front of its pin. Such a path shares no clock cell
+   between launch and capture, and sign-off's fast corner put one of them
+   (an ``aclk`` request register into ``core_error``) 0.19 ns under the
+   slack of the flow's extraction. Three endpoints take one: ``core_error``,
+   ``core_rdata[2]`` and one of ECO B's flip-flops.
 #. Only the changed nets are routed again, on Metal1 to Metal5, and the
    rest of the routing stays. The antenna check then runs. No diode may be
    added, so a violation would be fixed by routing again, and sign-off's

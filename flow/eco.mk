@@ -32,8 +32,13 @@ ICU_SPARE_REACH := 1400
 # spare meets the slew limit with the flow's margin up to about 1 mm of wire,
 # and a net's routed length runs up to about twice its span
 ICU_SPARE_BUFFER := 500
+# An endpoint that the added logic reaches from the other clock with less
+# hold slack than this, on estimated wires, gets a spare delay cell: sign-off
+# saw such a path 0.19 ns under the flow's extraction, and the flow's margin
+# is 0.1 ns
+ICU_SPARE_HOLD_MARGIN := 0.3
 
-$(eval $(call value_rule,eco-spares,$(ICU_SPARE_REACH) $(ICU_SPARE_BUFFER)))
+$(eval $(call value_rule,eco-spares,$(ICU_SPARE_REACH) $(ICU_SPARE_BUFFER) $(ICU_SPARE_HOLD_MARGIN)))
 
 # Sources, netlists and layouts of the previous revision
 eco_source = $(if $(filter base,$(1)),.,$(BUILD)/$(1)/src)
@@ -89,7 +94,7 @@ $(call eco_results,$(1))/6_final.gds: $(call content,$(1)-layout) $(call content
 	cp $(call eco_results,$(eco_previous_$(1)))/6_final.spef $(call eco_results,$(1))/5_eco_start.spef
 	ICU_ECO_CELLS=$(abspath $(BUILD)/$(1)/logic/cells.tcl) ICU_ECO_JOIN=$(abspath $(eco_join_$(1))) \
 	  ICU_ECO_ROUTE=$(abspath tools/eco_route.tcl) ICU_ECO_NAME=$(1) ICU_SPARE_REACH=$(ICU_SPARE_REACH) \
-	  ICU_SPARE_BUFFER=$(ICU_SPARE_BUFFER) \
+	  ICU_SPARE_BUFFER=$(ICU_SPARE_BUFFER) ICU_SPARE_HOLD_MARGIN=$(ICU_SPARE_HOLD_MARGIN) \
 	  ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \
 	  $(ECO_FINISH) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(abspath $(eco_script_$(1))) RUN_LOG_NAME_STEM=5_eco
 	$(ECO_FINISH) FLOW_VARIANT=$(1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -133,7 +138,7 @@ $(1)-spares-cut: $(call eco_results,$(1))/6_final.gds
 	  $(call eco_results,$(1)_cut)/5_eco_start.$(kind) &&) true
 	! ICU_ECO_CELLS=$(abspath $(BUILD)/$(1)/logic/cells.tcl) ICU_ECO_JOIN=$(abspath $(eco_join_$(1))) \
 	  ICU_ECO_NAME=$(1) ICU_SPARE_REACH=$(ICU_SPARE_REACH) ICU_SPARE_BUFFER=$(ICU_SPARE_BUFFER) \
-	  ICU_SPARE_POOL_CUT=1 ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \
+	  ICU_SPARE_HOLD_MARGIN=$(ICU_SPARE_HOLD_MARGIN) ICU_SPARE_POOL_CUT=1 ICU_ECO_FOUND=$(if $(eco_functions_$(1)),$(abspath $(BUILD)/$(1)/logic/found.tcl)) \
 	  $(ECO_FINISH) FLOW_VARIANT=$(1)_cut run RUN_SCRIPT=$(abspath $(eco_script_$(1))) RUN_LOG_NAME_STEM=5_eco \
 	  > $(LAYOUT_DIR)/$(1)_spares_cut.log 2>&1
 	grep -m 1 "eco: no free .* spare within" $(LAYOUT_DIR)/$(1)_spares_cut.log

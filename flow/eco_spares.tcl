@@ -698,6 +698,65 @@ foreach name [lsort [dict keys $::eco_touched]] {
     $name [expr {$span / double($dbu)}] [llength $readers] [$buffer getName] [expr {$distance / double($dbu)}]]
 }
 
+# Hold between the clocks
+#
+# No repair may add a cell here. A path from one clock into the other shares
+# no clock cell between launch and capture, and sign-off's fast corner, with
+# its wires at the low and the high end of their spread, put such a path
+# 0.19 ns under the hold slack that the flow's extraction shows (an aclk
+# request register into core_error through ECO B's spares). So every
+# endpoint that a path through the added gates reaches from the other clock
+# with less than ICU_SPARE_HOLD_MARGIN ns of hold slack on estimated wires
+# takes the nearest free spare delay cell in front of its pin. Paths through
+# the existing logic alone had their cells from the base's repairs.
+estimate_parasitics -placement
+set added_nets {}
+foreach spare $used {
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "Q"} {
+      lappend added_nets [get_nets [string map {\\ ""} [[$iterm getNet] getName]]]
+    }
+  }
+}
+set delayed 0
+foreach path [find_timing_paths -path_delay min -through $added_nets -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::env(ICU_SPARE_HOLD_MARGIN)] {
+  set launch [get_property $path startpoint_clock]
+  set capture [get_property $path endpoint_clock]
+  if {$launch eq "" || $capture eq "" || [get_name $launch] eq [get_name $capture]} {
+    continue
+  }
+  set pin [get_property $path endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    continue
+  }
+  set net [$iterm getNet]
+  lassign [eco_centre [$iterm getInst]] x y
+  lassign [eco_nearest dly $x $y $taken] delay distance
+  if {$delay eq "" || $distance > $reach} {
+    error [format "eco: no free dly spare within %.0f um of %s, whose hold slack is %.3f ns" \
+      $::env(ICU_SPARE_REACH) [get_full_name $pin] [get_property $path slack]]
+  }
+  set name [string map {\\ "" [ _ ] "" / _ $ ""} [get_full_name $pin]]
+  set behind [odb::dbNet_create $block "${name}_hold_delayed"]
+  set input [$delay findITerm A]
+  eco_touch [$input getNet]
+  eco_reconnect $input $net
+  eco_reconnect [$delay findITerm X] $behind
+  eco_reconnect $iterm $behind
+  eco_touch $net
+  eco_touch $behind
+  dict set taken [$delay getName] "delay of [get_full_name $pin]"
+  dict set assigned "delay_of_$name" $delay
+  lappend used $delay
+  incr delayed
+  eco_note [format "%s: hold slack %.3f ns from %s, behind the spare delay cell %s, %.0f um away" \
+    [get_full_name $pin] [get_property $path slack] [get_name $launch] [$delay getName] \
+    [expr {$distance / double($dbu)}]]
+}
+eco_note "$delayed endpoints behind spare delay cells"
+
 # Every logic pin of a used spare is on a net, and its tie cells drive what
 # is left of their loads
 foreach spare $used {
@@ -707,7 +766,7 @@ foreach spare $used {
     }
   }
 }
-eco_note "[llength $cells] mapped cells on spares, $splits spare buffers for full trees, $buffered for long nets; $moved existing pins re-driven"
+eco_note "[llength $cells] mapped cells on spares, $splits spare buffers for full trees, $buffered for long nets, $delayed delay cells for hold; $moved existing pins re-driven"
 
 set file [open $::env(REPORTS_DIR)/eco_spares_used.txt w]
 puts $file [join [lsort [lmap spare $used {$spare getName}]] \n]
@@ -754,7 +813,7 @@ foreach cell $order {
     [$spare getName] $cluster $clock [expr {(abs($x - $u) + abs($y - $v)) / double($dbu)}] [eco_output_length $spare]]
 }
 dict for {name spare} $assigned {
-  if {[string match split* $name] || [string match buffer_of_* $name]} {
+  if {[string match split* $name] || [string match buffer_of_* $name] || [string match delay_of_* $name]} {
     regexp {^spare_(c\d+)_} [$spare getName] -> cluster
     puts $table [format "%s %s %s %s - - %s" [string map {" " _} $name] [[$spare getMaster] getName] \
       [$spare getName] $cluster [eco_output_length $spare]]
