@@ -124,6 +124,20 @@ while the worst ``aclk`` to ``clk`` crossing lacked about 0.2 ns without its
 cells in B. The alignment was not changed,
 and the cause stays in ``tb/pending``. No layout was built to try it.
 
+Power
+-----
+
+Sign-off put the base of D at 33.76 mW on the workload, and its power check
+alone, run on the base of C, at 33.74 mW. Release 1.3.1 had 33.10 mW. By
+group (``scripts/power_groups.py``) the clock tree rose from 6.90 to
+7.35 mW, the flip-flops from 7.97 to 8.11 mW and the other logic from 3.72
+to 3.79 mW. The tree is the same in all four layouts, since they differ
+only after it: on the placement of the mended netlist the tree builder put
+1,943 buffers where it had put 1,829 for release 1.3.1, and the routed
+balance of D put 115 where 1.3.1's had put 86. The project's own target of
+33.5 mW is therefore missed on every revision and stands in ``tb/pending``;
+the locked goal of 42.0 mW is met.
+
 What was not run
 ----------------
 

@@ -11,11 +11,11 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of release 1.3.1 (run `release-1.3.1`): the
+The picture is the routed base block of release 1.4 (run `release-1.4`): the
 antenna-0 banks along the north edge, the antenna-1 banks along the south
 edge, the logic and its wiring in the spine between them, the west and east
 stream pins at the ends and the other pins at the top. `doc/spares.png` marks
-the 69 spare clusters of the same layout (dark red) and the 109 spares that
+the 69 spare clusters of the same layout (dark red) and the 112 spares that
 `eco_ab` uses (blue), and `doc/clock_tree.png` draws the top nine levels of
 its `clk` tree over the outline (`make clock-map`).
 
@@ -30,59 +30,60 @@ database (`flow/eco.tcl`). `eco_ab` adds the late-cancel register at 0x028
 in metal alone: ECO B's logic is made of spares that the base already
 carries (`flow/eco_spares.tcl`), so `eco_ab` shares every base layer with
 `eco_a`. Each ECO is a patch of the previous revision's RTL (`eco/`).
-Release 1.3 rebuilds the `clk` tree (specification, Clock distribution).
-Release 1.3.1 keeps that tree and changes the steps behind it: the hold
-repairs before routing pad only the ends that miss the margin, the `clk`
-scan chains run from the latest clock to the earliest, and the routed
-balance foretells its buffers' delays from their routed shifts.
+Release 1.3 rebuilt the `clk` tree (specification, Clock distribution), and
+release 1.3.1 the steps behind it. Release 1.4 mends a lane fault (a lane
+could end a user-slot before its last DPDCH fetch was answered, and spoil
+its later user-slots) and lays the block out again from the mended RTL; see
+Release 1.4 below.
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, power goal met | `release-1.3.1` |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.3.1` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.3.1` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, locked power goal met | `release-1.4` |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.4` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.4` |
 
-All three come from one `make signoff SIGNOFF_ARGS=--record` of a clean
-checkout of `0acabc9`, the design of release 1.3.1, whose figures the
-release commit `b0f680e` carries in `runs/signoff.csv`, and from `signoff
-run --release` on each configuration of that build at `b0f680e`
-(`runs/release-1.3.1.rst`). Open items stand in `tb/pending`, a row each
-with its figure and cause: the `clk` wire, the clock tree power, and two
-causes of hold cells on the ECO revisions (bank SRAM inputs, port register
-paths). The figures below come from that build unless another is named;
-later commits change documents and records, not the layouts.
+All three come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of a
+clean checkout of `f5a0a57`, the design of release 1.4, whose figures the
+release commit carries in `runs/signoff.csv`, and from `signoff run
+--release` on each configuration of that build at the release commit
+(`runs/release-1.4.rst`). Open items stand in `tb/pending`, a row each with
+its figure and cause: the `clk` wire, the clock tree power, the project's
+own power target, and the hold cells on the `aclk` crossings. The figures
+below come from that build unless another is named; later commits change
+documents and records, not the layouts.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.401 ns | +1.102 ns | +1.101 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.087 ns | +0.084 ns | +0.084 ns |
-| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 100 ps | no miss; 100 ps | no miss; 100 ps |
-| Power at the workload (locked goal; own target 33.5 mW) | at most 42.0 mW | 33.10 mW | 33.16 mW | 33.17 mW |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.344 ns | +1.101 ns | +1.097 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.029 ns | +0.029 ns | +0.041 ns |
+| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 89 ps | no miss; 93 ps | no miss; 94 ps |
+| Power at the workload (locked goal) | at most 42.0 mW | 33.76 mW | 33.82 mW | 33.83 mW |
+| Power at the workload (own target) | at most 33.5 mW | 33.76 mW (pending) | 33.82 mW (pending) | 33.83 mW (pending) |
 | Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 15.9 ps slow, 59.9 ps fast | 16.0 ps slow, 59.9 ps fast | 22.0 ps slow, 62.7 ps fast |
-| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,566 | 43,769 | 43,769 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 29.4 ps slow, 67.2 ps fast | 28.9 ps slow, 67.4 ps fast | 39.2 ps slow, 63.6 ps fast |
+| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,922 (222 over the plan) | 44,092 | 44,092 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 23 | 0 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 59 | 0 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
-| Static IR drop | 2% per rail | 0.113% (1.36 mV) | the same | the same |
+| Static IR drop | the block's share, 1% of the 2% per rail | 0.129% (1.54 mV) | the same | 0.129% (1.55 mV) |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-08`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-09`) |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-10`) | not run (its base layers are `eco_ab`'s) | running on a copy equal by `strmcmp` |
 
 The clock targets of release 1.3 (specification, Clock distribution;
 `make clock-targets` and `make hold-causes` on each revision, slow corner
 unless said):
 
-| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.3 base | Release 1.2 base |
+| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.3.1 base | Release 1.2 base |
 |---|---|---|---|---|---|---|
 | Cells from `clk` to a register clock pin | at most 16 | 16 | 16 | 16 | 16 | 35 |
-| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.921 ns | 1.922 ns | 1.927 ns | 1.902 ns | 3.092 ns |
-| Spread of the nominal `clk` registers, routed | at most 150 ps | 145.2 ps | 145.8 ps | 145.3 ps | 126.4 ps | 283.0 ps |
-| Clock slew at register pins, typical corner | at most 130 ps | 100.4 ps | 100.4 ps | 100.4 ps | 97.7 ps | 139.4 ps |
-| `clk` wire, routed | at most 200 mm | 285.5 mm (pending) | 285.6 mm (pending) | 285.6 mm (pending) | 284.9 mm | 300.4 mm |
-| Clock tree group of the workload's power | at most 6.2 mW | 6.90 mW (pending) | 6.91 mW | 6.91 mW | 6.83 mW | 7.98 mW |
-| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 1,310; 13 of 13 causes in bound | 1,458; 11 of 13 in bound (pending) | 1,458; 11 of 13 in bound (pending) | 1,880; 10 of 13 | 2,852 |
-| Worst setup slack | no worse than 1.2 | +1.401 ns | +1.102 ns | +1.101 ns | +1.455 ns | +1.137 ns, `eco_a` +0.552 ns |
+| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.835 ns | 1.835 ns | 1.837 ns | 1.921 ns | 3.092 ns |
+| Spread of the nominal `clk` registers, routed | at most 150 ps | 130.5 ps | 130.3 ps | 130.4 ps | 145.2 ps | 283.0 ps |
+| Clock slew at register pins, typical corner | at most 130 ps | 90.8 ps | 93.9 ps | 95.3 ps | 100.4 ps | 139.4 ps |
+| `clk` wire, routed | at most 200 mm | 288.0 mm (pending) | 288.0 mm (pending) | 288.0 mm (pending) | 285.5 mm | 300.4 mm |
+| Clock tree group of the workload's power | at most 6.2 mW | 7.35 mW (pending) | 7.35 mW | 7.36 mW | 6.90 mW | 7.98 mW |
+| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 1,216; 12 of 13 causes in bound (pending) | 1,332; 12 of 13 (pending) | 1,332; 12 of 13 (pending) | 1,310; 13 of 13 | 2,852 |
+| Worst setup slack | no worse than 1.2 | +1.344 ns | +1.101 ns | +1.097 ns | +1.401 ns | +1.137 ns, `eco_a` +0.552 ns |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -97,10 +98,12 @@ to about 5,900 cells against the 4,500 planned and the layout added about
 release 1.3 places 1,280 fewer cells than 1.2, 972 of them hold cells and 285 clock cells, so the
 base placed 44,156, 456 over the plan of 43,700 that the designed top
 levels were to give (specification, Planned size of release 1.3). Release
-1.3.1 places 43,566, 134 under that plan, with 570 fewer hold cells than
-1.3. The
-sustained runs show 16 users per slot at three lanes with 11% of lane time
-to spare.
+1.3.1 placed 43,566, 134 under that plan, with 570 fewer hold cells than
+1.3. Release 1.4 places 43,922, 222 over the plan: on the placement of the
+mended netlist the tree builder put 1,943 buffers where it had put 1,829,
+and the clock tree group counts 2,286 cells against 2,146, while the hold
+cells fell from 1,310 to 1,216. The sustained runs show 16 users per slot
+at three lanes with 11% of lane time to spare.
 
 ECO A changes a winner only at five lanes, so its runs also go at five lanes
 (`make eco-bench`); the sign-off command counts them for coverage and mutants
@@ -125,6 +128,71 @@ supply grid, since the block is fed over every TopMetal1 strap. The SRAMs
 are the kit's black boxes in LVS. The spare cells are not tested beyond
 their place, ties, clocks and chains: no run toggles a spare gate, and a
 spare flop is exercised only by the scan shift check.
+
+## Release 1.4
+
+Release 1.4 is the release commit: the design of `f5a0a57` with its
+`runs/signoff.csv`, layout picture, clock tree map and spare map. It mends a
+lane fault. A lane asks the decision SRAM for its next DPDCH word at every
+change of word, also at the last one of a user-slot, and a job write wins
+that SRAM's port. The lane could finish before the answer came, and the late
+answer either left its prefetch busy for good, so that its later user-slots
+kept job word 3 for every DPDCH symbol, or was taken as the next user-slot's
+header. A lane now ends a user-slot only once no read of its own is
+outstanding (`rtl/icu_lane.sv`; specification, Job memories). The run
+`prefetch` fails on the lane of `97fe555` at 3, 4 and 5 lanes, 7,102 east
+words wrong, and passes on the mended one (`runs/prefetch-01.rst`). The mend
+was made as a new layout of the base, and both ECOs were built on it again,
+since the flow rebuilds every revision from one checkout; no ECO script or
+patch of 1.3.1 is left unused.
+
+The mended netlist placed differently, and three causes of hold cells went
+over their bounds with release 1.3.1's flow (`runs/relayout-01.rst`). The
+flow now keeps the routed balance's buffers off the branches to SRAM clock
+pins, keeps ECO A's flip-flops off the lifted spare leaves, and sorts the
+nominal flip-flops of each `clk` scan chain by clock arrival in windows of
+eight; that met every cause but the `aclk` crossings. The first clean build
+then failed `eco_ab`'s hold by 7 ps on an `aclk` request register into
+`core_error` through ECO B's spares, which the flow's extraction had at
++0.179 ns: the metal-only change now puts a spare delay cell in front of each
+endpoint that its added gates reach from the other clock with less than
+0.3 ns of hold slack on estimated wires (specification, Metal-only change of
+`eco_ab`). The static IR-drop bound is now the block's 1% share of the 2% per
+rail. The documents also state that every `aresetn` pulse must be sampled by
+two `aclk` edges, and close the interface's gaps on register timing.
+
+| Revision | Configuration | Release run | Setup, hold | Power | Disturbance |
+|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 29 checks, in the clean build | +1.344 ns, +0.029 ns | 33.76 mW | |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 30 checks, in the clean build | +1.101 ns, +0.029 ns | 33.82 mW | 59 of 200 |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 30 checks, in the clean build; frozen layers and placement kept | +1.097 ns, +0.041 ns | 33.83 mW | 0 of 200, metal only |
+
+Against release 1.3.1, on the base: hold cells 1,216 (1,310), placed cells
+43,922 (43,566), nominal spread 130.5 ps (145.2 ps), worst setup
++1.344 ns (+1.401), worst hold +0.029 ns (+0.087), 33.76 mW (33.10), of
+which 7.35 mW in the clock tree group (6.90). Power now misses the
+project's own target of 33.5 mW on every revision, by 0.26 to 0.33 mW: the
+clock tree group rose by 0.45 mW and the flip-flops by 0.14 mW on the new
+tree. The locked goal of 42.0 mW is met. The port registers' clock now lies up to 0.470 ns from its
+mean at the slow corner (0.417), against sign-off's limit of 0.5 ns.
+
+Open, in `tb/pending`: the `clk` wire, the clock tree power, the own power
+target, and the hold cells on the `aclk` crossings (33 on the base against
+17), whose launch and capture share no clock cell; a later `aclk` would take
+the same margin from 36 crossings the other way, which keep less than
+0.25 ns of hold slack.
+
+What the chip top sees is in `doc/integration.rst`: a user-slot can end up
+to 17 cycles later, the clocks arrive about 0.08 ns earlier, the chains are
+stitched again on the new placement, so test patterns must be made again,
+and the views of 1.4 replace those of 1.3.1 for every revision.
+
+Not run in the release, and why: the kit's extra DRC rules, which ran once
+on the GDS of the base and of `eco_ab` on their own (`drc-extra-10`: 0 markers on the base in 1 h 20 min; the run on `eco_ab` had not ended); the ECO
+runs, the base's three extra runs and the sustained load (judged by `make
+eco-bench`, `make eco-sustained` and `make sustained`); the density rules (no
+metal fill); the drop with the chip top's supply grid. Release 1.3.1 stays
+buildable from its commit: `git checkout b0f680e` and `make signoff`.
 
 ## Release 1.3.1
 
