@@ -1167,7 +1167,10 @@ and the ``aclk`` cells) against the 1,220 planned for the designed top
 levels, and the hold cells came out at 1,880, 438 under the plan. The count
 by kind is in the release record. The routed base of release 1.3.1 places
 43,566 cells, 134 under the plan, with 2,146 clock cells and 1,310 hold
-cells (``runs/release-1.3.1.rst``).
+cells (``runs/release-1.3.1.rst``). That of release 1.4 places 43,922, 222
+over the plan, with 2,286 clock cells and 1,216 hold cells: on the placement
+of the mended netlist the tree builder put 1,943 buffers where it had put
+1,829 (``runs/relayout-01.rst``).
 
 Scan
 ----

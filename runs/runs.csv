@@ -112,3 +112,12 @@ prefetch-01-out-reset-axi,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-
 prefetch-01-out-workload,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off with workload out of design.json for prefetch and in the extra bench; lines 831 of 831 branches 309 of 327; mutants 29 of 30 (2 equivalent) control 20 of 20; own bench alone lines 100% branches 94.5% mutants 28 of 30 control 19 of 20
 prefetch-01-eco-a-odd-offset-extra,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off of eco_a with odd_offset in the extra bench; lines 862 of 862 branches 321 of 339; mutants 29 of 30 (2 equivalent) control 19 of 20; own bench alone lines 99.8% branches 94.1% mutants 28 of 30 control 18 of 20; the same with the twelve of 6069870 in its design.json
 prefetch-01-eco-ab-odd-offset-extra,2026-12-22,e29efb0-dirty,signoff,,,,,,,,function sign-off of eco_ab with odd_offset in the extra bench; lines 881 of 881 branches 329 of 347; mutants 29 of 30 (2 equivalent) control 19 of 20; own bench alone lines 99.8% branches 94.2% mutants 28 of 30 control 18 of 20; the same with the twelve of 6069870 in its design.json
+drc-extra-10,2026-12-22,1870feb,drc,,,,,0,,43922,kit's extra rules on the release 1.4 base GDS (trial D's copy; equal by strmcmp to f5a0a57's clean build): 862 rules 0 markers in 1 h 19 min 47 s at 3 jobs
+relayout-01-A,2026-12-22,6069870,route,,,,,,,,release 1.3.1's flow on the mended netlist: 1394 hold cells; over bound: bank SRAM inputs 176 scan nominal to nominal 184 aclk 31; spread 142.6 ps
+relayout-01-B,2026-12-22,6069870-dirty,route,,,,,,,,no balance buffer on SRAM clock branches: 1282 hold cells; bank SRAM inputs 58; spread 110.5 ps; eco_a spread 200.7 ps (ECO flops on a lifted spare leaf)
+relayout-01-C,2026-12-22,112f7cc,route,,,,,,,,B with ECO flops off lifted spare leaves: eco_a spread 111.6 ps; over bound: scan nominal to nominal 199 aclk 31; power check 33.74 mW
+relayout-01-D,2026-12-22,1870feb,route,,,,,,,43922,C with nominal scan flops sorted by clock arrival in windows of 8: 1216 hold cells; scan nominal to nominal 119; aclk 33 over its bound; spread 130.5 ps
+release-1.4-clean-6c34b05,2026-12-22,6c34b05,signoff,1.344,,0.029,,0,,43922,clean make signoff --record: base and eco_a SIGNOFF PASS; eco_ab SIGNOFF FAIL slack: hold -0.007 ns u_regs.request to core_error through ECO B spares
+release-1.4-clean,2026-12-22,f5a0a57,signoff,1.344,,0.029,,0,782279,43922,clean make signoff --record in 51 min 6 s: SIGNOFF PASS icu (29) icu_eco_a (30; setup 1.101 hold 0.029) icu_eco_ab (30; setup 1.097 hold 0.041); power 33.76 33.82 33.83 mW; eco bench 0 failed; eco sustained 0 failures
+sustained-release-1.4,2026-12-22,f5a0a57,sim,,,,,,,,make sustained at LANES 3 4 5: users_per_slot 16 latency_error_cycles 0; lane use 88.9% at 3 lanes
+ci-f3cdc21,2026-12-22,f3cdc21,ci,,,,,,,,.ci/run with env -i and an empty HOME: 12 passed 0 failed in 7 min 48 s
