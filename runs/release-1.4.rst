@@ -128,8 +128,42 @@ The IR-drop check judged these against the new bound of 1%. Power by group
 Release runs
 ------------
 
-``signoff run --release`` on each configuration in the clean build's
-folder, at the release commit, follows in the next record commit.
+The release commit is ``f3cdc21``. ``signoff run --release -j 8`` then ran
+on each configuration in the clean build's folder, after it had been brought
+to ``f3cdc21`` (which changes records, the pending list and the spare map
+only), one after another:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Time
+   * - ``signoff/icu.toml``
+     - SIGNOFF PASS, 30 checks (``record`` among them, 17 of 17)
+     - 13 min 53 s
+   * - ``signoff/icu_eco_a.toml``
+     - SIGNOFF PASS, 31 checks
+     - 15 min 8 s
+   * - ``signoff/icu_eco_ab.toml``
+     - SIGNOFF PASS, 31 checks; frozen ``pins``, ``pin_order``,
+       ``outline``, ``clock_tree``, ``placement`` and ``base_layers``: 0
+       changes
+     - 14 min 21 s
+
+Each run's figures equal those of the clean build's sign-off, but for
+coverage and mutants, which a release counts on the design's own bench
+alone: 100% of lines, 94.5% of branches, 93.3% of the mutants and 95% of
+those in control logic on the base, and 99.8%, 94.1% and 94.2%, 93.3% and
+90% on the ECO revisions. CI (``.ci/run`` with an empty HOME) passed on
+``f3cdc21`` in 7 min 48 s, 12 steps, beside the release runs.
+
+``make handoff`` then wrote the views of all three revisions in the same
+folder. The corner order check passed on each (376 clock-to-output and
+clock tree tables, fast < typical < slow), the worst slow-corner setup slack
+of each model is 1.39 ns, the handed-off constraints time every port as the
+project's do (worst difference 0.004 ps), and each DEF keeps the pin order
+(282 pins).
 
 Targets
 -------

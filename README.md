@@ -44,8 +44,8 @@ Release 1.4 below.
 
 All three come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of a
 clean checkout of `f5a0a57`, the design of release 1.4, whose figures the
-release commit carries in `runs/signoff.csv`, and from `signoff run
---release` on each configuration of that build at the release commit
+release commit `f3cdc21` carries in `runs/signoff.csv`, and from `signoff run
+--release` on each configuration of that build at `f3cdc21`
 (`runs/release-1.4.rst`). Open items stand in `tb/pending`, a row each with
 its figure and cause: the `clk` wire, the clock tree power, the project's
 own power target, and the hold cells on the `aclk` crossings. The figures
@@ -131,7 +131,7 @@ spare flop is exercised only by the scan shift check.
 
 ## Release 1.4
 
-Release 1.4 is the release commit: the design of `f5a0a57` with its
+Release 1.4 is commit `f3cdc21`: the design of `f5a0a57` with its
 `runs/signoff.csv`, layout picture, clock tree map and spare map. It mends a
 lane fault. A lane asks the decision SRAM for its next DPDCH word at every
 change of word, also at the last one of a user-slot, and a job write wins
@@ -163,9 +163,9 @@ two `aclk` edges, and close the interface's gaps on register timing.
 
 | Revision | Configuration | Release run | Setup, hold | Power | Disturbance |
 |---|---|---|---|---|---|
-| base | `signoff/icu.toml` | SIGNOFF PASS, 29 checks, in the clean build | +1.344 ns, +0.029 ns | 33.76 mW | |
-| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 30 checks, in the clean build | +1.101 ns, +0.029 ns | 33.82 mW | 59 of 200 |
-| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 30 checks, in the clean build; frozen layers and placement kept | +1.097 ns, +0.041 ns | 33.83 mW | 0 of 200, metal only |
+| base | `signoff/icu.toml` | SIGNOFF PASS, 30 checks | +1.344 ns, +0.029 ns | 33.76 mW | |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 31 checks | +1.101 ns, +0.029 ns | 33.82 mW | 59 of 200 |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 31 checks, frozen `placement` and `base_layers` kept | +1.097 ns, +0.041 ns | 33.83 mW | 0 of 200, metal only |
 
 Against release 1.3.1, on the base: hold cells 1,216 (1,310), placed cells
 43,922 (43,566), nominal spread 130.5 ps (145.2 ps), worst setup
@@ -191,8 +191,15 @@ Not run in the release, and why: the kit's extra DRC rules, which ran once
 on the GDS of the base and of `eco_ab` on their own (`drc-extra-10`: 0 markers on the base in 1 h 20 min; the run on `eco_ab` had not ended); the ECO
 runs, the base's three extra runs and the sustained load (judged by `make
 eco-bench`, `make eco-sustained` and `make sustained`); the density rules (no
-metal fill); the drop with the chip top's supply grid. Release 1.3.1 stays
-buildable from its commit: `git checkout b0f680e` and `make signoff`.
+metal fill); the drop with the chip top's supply grid. CI (`.ci/run` with
+an empty HOME) passed on `f3cdc21` in 7 min 48 s.
+
+`git checkout f3cdc21` and `make signoff` rebuild release 1.4, and `make
+handoff` writes its views, which passed their corner order check on every
+revision. A plain `make signoff` of a clean `f3cdc21` was not run; its
+`record` check passed in the release runs, on the build of `f5a0a57`, whose
+layout files `f3cdc21` does not change. Release 1.3.1 stays buildable from
+its commit: `git checkout b0f680e` and `make signoff`.
 
 ## Release 1.3.1
 
