@@ -312,8 +312,9 @@ Release 1.4
 
 Release 1.4 mends the lane. A lane now ends its user-slot only once the
 DPDCH fetch that it raised at its last change of word has been answered, so
-a user-slot can end up to 17 cycles later when a job's decision writes hold
-that fetch back (specification, Job memories). Before, the late answer could
+a user-slot can end a few cycles later when a job's decision writes hold
+that fetch back. The fetch waits at most 15 cycles behind them, and its
+answer comes 2 cycles after the grant (specification, Job memories). Before, the late answer could
 spoil every later user-slot of that lane. The layout is made again from the
 mended netlist, with three changes in the steps behind the tree: the routed
 balance puts no buffer in front of an SRAM clock pin, the nominal

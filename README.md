@@ -182,8 +182,8 @@ target, and the hold cells on the `aclk` crossings (33 on the base against
 the same margin from 36 crossings the other way, which keep less than
 0.25 ns of hold slack.
 
-What the chip top sees is in `doc/integration.rst`: a user-slot can end up
-to 17 cycles later, the clocks arrive about 0.08 ns earlier, the chains are
+What the chip top sees is in `doc/integration.rst`: a user-slot can end a
+few cycles later, the clocks arrive about 0.08 ns earlier, the chains are
 stitched again on the new placement, so test patterns must be made again,
 and the views of 1.4 replace those of 1.3.1 for every revision.
 
