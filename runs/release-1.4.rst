@@ -158,8 +158,20 @@ those in control logic on the base, and 99.8%, 94.1% and 94.2%, 93.3% and
 90% on the ECO revisions. CI (``.ci/run`` with an empty HOME) passed on
 ``f3cdc21`` in 7 min 48 s, 12 steps, beside the release runs.
 
-``make handoff`` then wrote the views of all three revisions in the same
-folder. The corner order check passed on each (376 clock-to-output and
+A plain ``make signoff THREADS=8`` of a second clean checkout, of
+``f3cdc21``, then passed in 49 min 59 s::
+
+   SIGNOFF PASS icu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS icu_eco_a: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS icu_eco_ab: 31 passed; not applicable: rebuilt, levels, faults
+   eco bench: 0 failed
+   eco sustained: 0 failures
+
+Its base and ``eco_ab`` DEFs equal those of the build of ``f5a0a57`` byte
+for byte.
+
+``make handoff`` then wrote the views of all three revisions in the folder
+of the first build. The corner order check passed on each (376 clock-to-output and
 clock tree tables, fast < typical < slow), the worst slow-corner setup slack
 of each model is 1.39 ns, the handed-off constraints time every port as the
 project's do (worst difference 0.004 ps), and each DEF keeps the pin order

@@ -121,3 +121,4 @@ release-1.4-clean-6c34b05,2026-12-22,6c34b05,signoff,1.344,,0.029,,0,,43922,clea
 release-1.4-clean,2026-12-22,f5a0a57,signoff,1.344,,0.029,,0,782279,43922,clean make signoff --record in 51 min 6 s: SIGNOFF PASS icu (29) icu_eco_a (30; setup 1.101 hold 0.029) icu_eco_ab (30; setup 1.097 hold 0.041); power 33.76 33.82 33.83 mW; eco bench 0 failed; eco sustained 0 failures
 sustained-release-1.4,2026-12-22,f5a0a57,sim,,,,,,,,make sustained at LANES 3 4 5: users_per_slot 16 latency_error_cycles 0; lane use 88.9% at 3 lanes
 ci-f3cdc21,2026-12-22,f3cdc21,ci,,,,,,,,.ci/run with env -i and an empty HOME: 12 passed 0 failed in 7 min 48 s
+release-1.4-plain,2026-12-22,f3cdc21,signoff,1.344,,0.029,,0,782279,43922,plain make signoff of a clean checkout in 49 min 59 s: SIGNOFF PASS icu (30) icu_eco_a (31) icu_eco_ab (31); record passed; eco bench 0 failed; eco sustained 0 failures; DEFs equal to f5a0a57's build

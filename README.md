@@ -196,9 +196,10 @@ an empty HOME) passed on `f3cdc21` in 7 min 48 s.
 
 `git checkout f3cdc21` and `make signoff` rebuild release 1.4, and `make
 handoff` writes its views, which passed their corner order check on every
-revision. A plain `make signoff` of a clean `f3cdc21` was not run; its
-`record` check passed in the release runs, on the build of `f5a0a57`, whose
-layout files `f3cdc21` does not change. Release 1.3.1 stays buildable from
+revision. A plain `make signoff THREADS=8` of a clean checkout of `f3cdc21`
+passed on all three revisions (30, 31 and 31 checks, `record` among them),
+with the eco bench and the sustained ECO runs, in 49 min 59 s, and its base
+and `eco_ab` DEFs equal those of the build of `f5a0a57`. Release 1.3.1 stays buildable from
 its commit: `git checkout b0f680e` and `make signoff`.
 
 ## Release 1.3.1
