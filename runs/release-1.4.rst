@@ -170,6 +170,10 @@ A plain ``make signoff THREADS=8`` of a second clean checkout, of
 Its base and ``eco_ab`` DEFs equal those of the build of ``f5a0a57`` byte
 for byte.
 
+The kit's extra DRC rules ran once on their own on copies of the base's
+and ``eco_ab``'s GDS, equal to the clean builds' by ``strmcmp``, and found
+no marker on either (``drc-extra-10``, ``drc-extra-11``).
+
 ``make handoff`` then wrote the views of all three revisions in the folder
 of the first build. The corner order check passed on each (376 clock-to-output and
 clock tree tables, fast < typical < slow), the worst slow-corner setup slack

@@ -122,3 +122,4 @@ release-1.4-clean,2026-12-22,f5a0a57,signoff,1.344,,0.029,,0,782279,43922,clean 
 sustained-release-1.4,2026-12-22,f5a0a57,sim,,,,,,,,make sustained at LANES 3 4 5: users_per_slot 16 latency_error_cycles 0; lane use 88.9% at 3 lanes
 ci-f3cdc21,2026-12-22,f3cdc21,ci,,,,,,,,.ci/run with env -i and an empty HOME: 12 passed 0 failed in 7 min 48 s
 release-1.4-plain,2026-12-22,f3cdc21,signoff,1.344,,0.029,,0,782279,43922,plain make signoff of a clean checkout in 49 min 59 s: SIGNOFF PASS icu (30) icu_eco_a (31) icu_eco_ab (31); record passed; eco bench 0 failed; eco sustained 0 failures; DEFs equal to f5a0a57's build
+drc-extra-11,2026-12-22,f5a0a57,drc,,,,,0,,44092,kit's extra rules on the release 1.4 eco_ab GDS (trial copy; DEF equal and GDS equal by strmcmp to the clean builds): 862 rules 0 markers in 1 h 17 min 4 s at 3 jobs

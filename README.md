@@ -68,7 +68,7 @@ documents and records, not the layouts.
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
 | Static IR drop | the block's share, 1% of the 2% per rail | 0.129% (1.54 mV) | the same | 0.129% (1.55 mV) |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-10`) | not run (its base layers are `eco_ab`'s) | running on a copy equal by `strmcmp` |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-10`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-11`) |
 
 The clock targets of release 1.3 (specification, Clock distribution;
 `make clock-targets` and `make hold-causes` on each revision, slow corner
@@ -188,7 +188,7 @@ stitched again on the new placement, so test patterns must be made again,
 and the views of 1.4 replace those of 1.3.1 for every revision.
 
 Not run in the release, and why: the kit's extra DRC rules, which ran once
-on the GDS of the base and of `eco_ab` on their own (`drc-extra-10`: 0 markers on the base in 1 h 20 min; the run on `eco_ab` had not ended); the ECO
+on the GDS of the base and of `eco_ab` on their own (`drc-extra-10`, `drc-extra-11`: 0 markers on either, in 1 h 20 min and 1 h 17 min); the ECO
 runs, the base's three extra runs and the sustained load (judged by `make
 eco-bench`, `make eco-sustained` and `make sustained`); the density rules (no
 metal fill); the drop with the chip top's supply grid. CI (`.ci/run` with
