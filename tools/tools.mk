@@ -81,14 +81,25 @@ equiv-place: place
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/place/icu.v
 
 # The tree builder spends skew on setup unless it is bounded, which would
-# move the SRAM clock pins off the nominal tree
-export CTS_TOOL_ARGS = -max_skew 0.1
+# move the SRAM clock pins off the nominal tree. Left to itself it aims the
+# leaves at 84 ps of slew at the slow corner, which split 265 of its 1,115
+# leaves to four sinks or fewer; a leaf aim of 140 ps at the slow corner is
+# about 95 ps at the typical one, against the bound of 130 ps there and
+# sign-off's 150 ps.
+export CTS_TOOL_ARGS = -max_skew 0.1 -max_slew 0.14
 
 # Hold on extracted wires once the router has finished, with its own repair.
 # The margin covers the gap between the flow's extraction and sign-off's.
 ROUTE_TOOL_TCL := tools/routed_repair.tcl
 export POST_DETAIL_ROUTE_TCL = $(abspath $(ROUTE_TOOL_TCL))
 export ROUTED_HOLD_MARGIN = 0.05
+# Setup slack that the routed repair aims at on its own extraction. Sign-off
+# times the slow corner with 1.12 times the capacitance and 5% OCV, which
+# on the lane paths of weak gates driving 80 to 180 fF at 1.1 to 1.7 ns of
+# slew read 0.57 ns below this extraction (1.418 against 0.844 ns), under
+# the own target of 1.137 ns. Aimed at 1.8 ns, the repair resized those
+# gates and sign-off read 1.380 ns.
+export ROUTED_SETUP_MARGIN = 1.8
 
 # Simulator runs of the own checks
 -include tools/sim.mk
