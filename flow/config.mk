@@ -118,6 +118,10 @@ export ICU_ALIGN_CELLS = sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd1_1 0.22 sg13
 # buffer at the aclk root moves it about 95 ps there, so the band is half
 # that: at 40 ps the routed gap swung between -55 and +48 ps.
 export ICU_ALIGN_LEAD = 0.01
+# Delay in front of the aclk registers that launch into clk, which moves
+# hold margin from the paths that load them to the crossings that they
+# launch (flow/post_cts.tcl)
+export ICU_REQUEST_CLOCK_DELAY = sg13g2_dlygate4sd1_1
 # The nominal flops of each clk chain are reordered by clock arrival within
 # windows of this many flops along their order by place
 export ICU_RESTITCH_WINDOW = 8

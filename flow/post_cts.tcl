@@ -91,6 +91,97 @@ foreach {cell above} $::env(ICU_ALIGN_CELLS) {
 puts [format "aclk alignment: aclk %.3f ns before clk at the port registers" \
   [expr {[icu_mean_latency $core_pins slow] - [icu_mean_latency $axi_pins slow]}]]
 
+# aclk registers that launch into clk later
+#
+# Every path between the two clocks carries 0.35 ns of hold uncertainty.
+# The aclk registers of u_regs that launch into clk registers (the request
+# registers behind u_regs' request gate, the request toggle and axi_up)
+# reach them through one or two gates, and they load from aclk registers
+# straight, with 0.23 ns or more of hold slack at the fast corner, where
+# only 0.05 ns of uncertainty applies. So a delay cell in front of their
+# clock moves that margin from the aclk side, which has it, to the
+# crossings, which lack it, in place of a hold cell on each crossing path.
+# The port registers keep their alignment. A clock gate whose registers all
+# launch into clk takes the cell in front of it; other such registers take
+# one behind their leaf.
+set clk_registers [dict create]
+foreach pin [icu_register_clock_pins clk] {
+  dict set clk_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set aclk_ports [dict create]
+foreach pin [icu_port_register_clock_pins aclk] {
+  dict set aclk_ports [get_full_name [get_cells -of_objects $pin]] 1
+}
+set launching [dict create]
+foreach pin [icu_register_clock_pins aclk] {
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $aclk_ports [get_full_name $cell]]} {
+    continue
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach end [get_fanout -from $outputs -flat -endpoints_only] {
+    if {![get_property $end is_port] &&
+        [dict exists $clk_registers [get_full_name [get_cells -of_objects $end]]]} {
+      dict set launching [get_full_name $pin] $pin
+      break
+    }
+  }
+}
+if {[dict size $launching] == 0} {
+  error "post cts: no aclk register launches into clk"
+}
+# The clock gate or leaf above a register clock pin, through the tree's
+# buffers and inverters
+proc icu_clock_root {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return [list leaf [get_full_name [get_nets -of_objects $pin]]]
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *lgcp* [get_property $cell ref_name]]} {
+      return [list gate [get_full_name $cell]]
+    }
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      return [list leaf [get_full_name [get_nets -of_objects $pin]]]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return [list leaf [get_full_name [get_nets -of_objects $pin]]]
+}
+set behind [dict create]
+foreach pin [icu_register_clock_pins aclk] {
+  dict lappend behind [icu_clock_root $pin] [get_full_name $pin]
+}
+set groups [dict create]
+dict for {name pin} $launching {
+  set root [icu_clock_root $pin]
+  set all_launch 1
+  foreach other [dict get $behind $root] {
+    if {![dict exists $launching $other]} {
+      set all_launch 0
+    }
+  }
+  if {[lindex $root 0] eq "gate" && $all_launch} {
+    dict set groups $root [get_pins -of_objects [get_cells [lindex $root 1]] -filter "name == CLK"]
+  } else {
+    dict lappend groups [list leaf [get_full_name [get_nets -of_objects $pin]]] $pin
+  }
+}
+set request_cells 0
+dict for {root input} $groups {
+  foreach cell $::env(ICU_REQUEST_CLOCK_DELAY) {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $input \
+      -buffer_name request_clock_delay -net_name request_clock_delayed]
+    set input [get_pins -of_objects $delay -filter "direction == input"]
+    lappend delay_cells $delay
+    incr request_cells
+  }
+  puts "request clock: delay in front of [lindex $root 0] [lindex $root 1]"
+}
+puts "request clock: [dict size $launching] aclk registers launch into clk, behind $request_cells delay cells"
+
 # The repairs must keep these cells, and the spare flops too, which the
 # tree builder had to see without dont_touch
 foreach cell $delay_cells {

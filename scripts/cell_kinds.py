@@ -19,7 +19,7 @@ KINDS = [
     ("spare", lambda name, master: re.match(r"spare_c\d+_", name)),
     ("tie", lambda name, master: master in ("sg13g2_tiehi", "sg13g2_tielo")),
     ("clock tree", lambda name, master: re.match(
-        r"(clkbuf|clkload|bank\d+_(clock|capture)_|aclk_align|port_clock_lift|clock_lift_spare|clock_pad)", name)),
+        r"(clkbuf|clkload|bank\d+_(clock|capture)_|aclk_align|request_clock_delay|port_clock_lift|clock_lift_spare|clock_pad)", name)),
     ("hold", lambda name, master: re.match(r"(hold|scan_delay)", name)),
     ("buffers and repair", lambda name, master: re.match(
         r"(rebuffer|load_slew|fanout|split|wire|input\d|output\d|max_length|ANTENNA)", name)),

@@ -15,7 +15,7 @@ from pathlib import Path
 GROUPS = [
     ("spare cells", lambda name, cell: re.match(r"spare_c\d+_", name)),
     ("flip-flops", lambda name, cell: re.match(r"sg13g2_(s?df|dll|dlh)", cell)),
-    ("clock tree", lambda name, cell: re.match(r"(clkbuf|bank\d+_(clock|capture)_|aclk_align|clock_lift_spare|"
+    ("clock tree", lambda name, cell: re.match(r"(clkbuf|bank\d+_(clock|capture)_|aclk_align|request_clock_delay|clock_lift_spare|"
                                                 r"clock_pad|port_clock_lift)", name)),
     ("clock gates", lambda name, cell: "lgcp" in cell),
     ("2P SRAMs", lambda name, cell: cell.startswith("RM_IHPSG13_2P")),
