@@ -115,7 +115,7 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(call content,layout
 
 $(eval $(call digest_rule,layout-route,$(ROUTE_TOOL_TCL) flow/routed_limits.tcl flow/align_routed.tcl flow/clock_latency.tcl \
   flow/clock_balance.tcl flow/spare_clock.tcl))
-$(eval $(call value_rule,layout-route-margin,$(ROUTED_HOLD_MARGIN)))
+$(eval $(call value_rule,layout-route-margin,$(ROUTED_HOLD_MARGIN) $(ROUTED_SETUP_MARGIN)))
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb $(call content,layout-route) \
     $(call content,layout-route-margin)
@@ -286,10 +286,13 @@ SIGNOFF_ARGS ?=
 signoff: route
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS)
 	signoff run signoff/icu.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory power-targets POWER_RUN=build/signoff/icu
 	$(MAKE) --no-print-directory eco_a-checks THREADS=$(THREADS)
 	signoff run signoff/icu_eco_a.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory power-targets POWER_RUN=build/signoff/icu_eco_a
 	$(MAKE) --no-print-directory eco_ab-checks THREADS=$(THREADS)
 	signoff run signoff/icu_eco_ab.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory power-targets POWER_RUN=build/signoff/icu_eco_ab
 	$(MAKE) --no-print-directory eco-bench eco-sustained THREADS=$(THREADS)
 
 # Views of each revision, each in a folder of its own. eco_a goes into a

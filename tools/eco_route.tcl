@@ -25,11 +25,14 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 # release 1.3, below release 1.2's 0.552 ns, untouched by a repair that
 # aimed at 0.9. So the repair aims at 0.552 + 0.79 = 1.34, rounded to
 # 1.4 ns, and leaves the clock tree alone (no last gasp).
+# Hold pads only the ends under the margin, as the base's routed repair
+# does (tools/routed_repair.tcl); padding the ends that met it narrowly put
+# about 290 cells on eco_a, most at the input port registers.
 set setup_margin 1.4
 source $::env(ICU_FLOW)/routed_limits.tcl
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -repair_args {-skip_pin_swap -skip_last_gasp} -hold_args -skip_pin_swap
+  -repair_args {-skip_pin_swap -skip_last_gasp} -hold_args {-skip_pin_swap -hold_missed_only}
 icu_repair_routed_limits
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
