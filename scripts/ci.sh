@@ -23,6 +23,8 @@ step() {
 }
 
 step "model self-test" python3 -m pytest -q tests/test_model.py
+step "own power check: pass, and fail on a miss, a figure over its pending row and bad runs" \
+  python3 -m pytest -q tests/test_power_targets.py
 step "function sign-off (lock, design, bench, coverage, mutants)" \
   signoff run signoff/icu.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci-function
 step "flow through global placement" make place THREADS="$THREADS"

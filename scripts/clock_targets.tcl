@@ -64,10 +64,15 @@ foreach name [array names bound] {
     fail "bound $name is not a number: $bound($name)"
   }
 }
-set pending {}
+# A pending row gives the figure at which its target was listed as missed,
+# as "listed at X UNIT" at the start of its reason, and a miss stays pending
+# only up to that figure
+set pending [dict create]
 set file [open [need_file [setting CLOCK_TARGETS_PENDING]]]
 foreach line [split [read $file] \n] {
-  lappend pending [lindex [regexp -inline {\S+} $line] 0]
+  if {[regexp {^(\S+)\s*(.*)$} $line -> key reason]} {
+    dict set pending $key $reason
+  }
 }
 close $file
 
@@ -323,8 +328,16 @@ foreach {name value unit style} $judged {
   set shown [format $style $value]
   if {$shown <= $bound($name)} {
     set verdict met
-  } elseif {"clock_$name" in $pending} {
-    set verdict "MISS, pending"
+  } elseif {[dict exists $pending clock_$name]} {
+    if {![regexp {^listed at ([0-9.]+) } [dict get $pending clock_$name] -> listed]} {
+      fail "pending row clock_$name gives no figure as 'listed at X $unit'"
+    }
+    if {$shown <= $listed} {
+      set verdict "MISS, pending (listed at $listed $unit)"
+    } else {
+      set verdict "MISS, over its pending figure of $listed $unit"
+      lappend misses $name
+    }
   } else {
     set verdict MISS
     lappend misses $name

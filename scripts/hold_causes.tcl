@@ -49,7 +49,8 @@ source $::env(HOLD_GROUPS)
 # routed layout and in the ECO routing, names its cells hold<N>. The shift step (flow/shift_hold.tcl)
 # runs the same repair and adds scan_delay<N> cells of its own in front of the
 # bank flops that head a chain. Clock delay cells (bank*_clock_delay*,
-# port_clock_lift*, aclk_align*) move clock edges and are not counted.
+# port_clock_lift*, aclk_align*, request_clock_delay*) move clock edges and
+# are not counted.
 set hold_pattern {^(hold|scan_delay)[0-9]+$}
 set hold_masters {^sg13g2_(buf_[0-9]+|dlygate4sd[1-3]_1)$}
 set failures {}
@@ -325,16 +326,17 @@ puts "hold cells: run time [expr {[clock seconds] - $started}] s"
 
 # Bounds by cause, from the specification's table of release 1.2's counts.
 # A cause over its bound fails unless tb/pending holds a row
-# hold_<cause, spaces as underscores>.
-set pending {}
+# hold_<cause, spaces as underscores>, and then only up to the count that
+# the row gives as "listed at N cells" at the start of its reason.
+set pending [dict create]
 if {[info exists ::env(HOLD_PENDING)]} {
   if {![file readable $::env(HOLD_PENDING)]} {
     lappend failures "missing pending list $::env(HOLD_PENDING)"
   } else {
     set file [open $::env(HOLD_PENDING)]
     foreach line [split [read $file] "\n"] {
-      if {[regexp {^(\S+)} $line -> name]} {
-        lappend pending $name
+      if {[regexp {^(\S+)\s*(.*)$} $line -> name reason]} {
+        dict set pending $name $reason
       }
     }
     close $file
@@ -351,8 +353,16 @@ if {[info exists ::env(HOLD_BOUNDS)]} {
     set name "hold_[string map {{ } _} $cause]"
     if {$count <= $bound} {
       set verdict met
-    } elseif {$name in $pending} {
-      set verdict "MISS, pending"
+    } elseif {[dict exists $pending $name]} {
+      if {![regexp {^listed at ([0-9]+) cells} [dict get $pending $name] -> listed]} {
+        set verdict "MISS, pending row without 'listed at N cells'"
+        lappend failures "$cause: pending row $name gives no count as 'listed at N cells'"
+      } elseif {$count <= $listed} {
+        set verdict "MISS, pending (listed at $listed cells)"
+      } else {
+        set verdict "MISS, over its pending count of $listed cells"
+        lappend failures "$cause: $count hold cells over the pending count of $listed"
+      }
     } else {
       set verdict MISS
       lappend failures "$cause: $count hold cells over the bound of $bound"

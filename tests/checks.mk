@@ -160,5 +160,6 @@ spares:
 # Clock tree targets, the hold cells by cause, and the tree level by level
 include tests/clock_targets.mk
 include tests/hold_causes.mk
+include tests/power_targets.mk
 include tests/clock_tree_map.mk
 include tests/lib_corners.mk
