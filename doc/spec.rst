@@ -890,6 +890,17 @@ estimated wires, with 98 ps of skew. Barring the weak cells from every level
 of the tree instead cost about 430 more hold cells on the routed layout
 (``cts-02``).
 
+From release 1.4.1 the leaves aim at 140 ps of slew at the slow corner
+(``-max_slew`` in ``tools/tools.mk``), where the tree builder's own aim had
+been 84 ps. That aim split the leaves: 265 of the 1,115 leaves of release
+1.4 held four sinks or fewer. At the slow corner 140 ps is about 95 ps at
+the typical one, within the bound of 130 ps there, and the flip-flops'
+clock-pin energy changes by less than 1% between 20 and 170 ps of clock
+slew in the kit's tables. On the placement of release 1.4 the tree builder
+then puts 1,650 ``clk`` buffers where it had put 1,899, and the clock tree
+group of the workload's power falls from 7.35 to about 6.5 mW
+(``runs/relayout-02.rst``).
+
 Routed balance
 ~~~~~~~~~~~~~~
 
@@ -948,7 +959,17 @@ aclk, spare flip-flops and ECO flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``aclk`` keeps its own small tree, and its alignment to ``clk`` at the port
-registers is made as before, now against the earlier ``clk`` arrival. Spare
+registers is made as before, now against the earlier ``clk`` arrival. From
+release 1.4.1 the ``aclk`` registers of ``u_regs`` that launch into ``clk``
+registers (the 41 request registers behind the request gate, the request
+toggle and ``axi_up``, none of them a port register) take a delay cell in
+front of their clock (``request_clock_delay``, ``sg13g2_dlygate4sd1_1``):
+in front of the request gate, and behind the leaf of each of the other
+two. Their crossings into ``clk`` reach the capture flip-flops through one
+or two gates and carry 0.35 ns of hold uncertainty, while the paths that
+load them come straight from ``aclk`` registers on the same small tree,
+with 0.23 ns or more of hold slack at the fast corner under 0.05 ns of
+uncertainty. The cell moves about 0.1 ns of that margin to the crossings. Spare
 flip-flops and ECO flip-flops stay on ungated nominal leaves, at most six
 sinks on a leaf that an ECO fills. The routed spare-leaf step puts its buffer
 among each cluster's flip-flops on an early leaf, one buffer a cluster, since
@@ -1116,7 +1137,13 @@ release 1.3.1 the ``clk`` chains run from the latest clock to the earliest
 (see Scan), and the repairs after the tree, in shift and on the global
 routes pad only the ends that miss the margin (``ICU_HOLD_REPAIR_ARGS``);
 the routed repair still mends what routing takes under its own margin
-(``runs/hold-repair-01.rst``). Each release record gives its counts by
+(``runs/hold-repair-01.rst``). From release 1.4.1 the routed repair, too,
+pads only the ends under its margin of 0.05 ns: by default it had also
+padded ends that met it narrowly, 187 cells on the routed base of the
+mended netlist. It aims setup at 1.8 ns on its own extraction
+(``ROUTED_SETUP_MARGIN``), since sign-off's slow corner read the slowest
+lane paths, weak gates driving 80 to 180 fF at 1.1 to 1.7 ns of slew,
+0.57 ns below that extraction. Each release record gives its counts by
 cause.
 
 Planned size of release 1.3
