@@ -30,6 +30,42 @@ proc rs_driver {net} {
   return NULL
 }
 proc rs_is_flop {inst} { return [expr {[$inst findITerm SCD] ne "NULL"}] }
+# The reset port that a net comes from through buffers alone, or ""
+proc rs_port_behind {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [rs_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+# A synchronizer's first stage stays just ahead of its second one, as the
+# stitch put it (flow/scan_stitch.tcl), so no chain ends on a first stage
+proc rs_keep_synchronizers {order} {
+  foreach inst $order {
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL" || [rs_port_behind [[$inst findITerm D] getNet]] ni {rst_n aresetn}} {
+      continue
+    }
+    set second ""
+    foreach iterm [$q getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [rs_is_flop [$iterm getInst]]} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq "" || [lsearch -exact $order $second] < 0} {
+      continue
+    }
+    set order [lsearch -all -inline -not -exact $order $inst]
+    set order [linsert $order [lsearch -exact $order $second] $inst]
+  }
+  return $order
+}
 proc rs_is_repeater {inst} {
   set m [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $m] || [string match sg13g2_inv_* $m] || [string match sg13g2_dlygate* $m]}]
@@ -198,7 +234,7 @@ dict for {index domain} $domains {
   foreach item $keyed {
     lappend tail [lindex $item 2]
   }
-  set order [concat $tail $ports $head]
+  set order [rs_keep_synchronizers [concat $tail $ports $head]]
   set last [expr {[llength $order] - 1}]
   while {$last > 0 && [llength [[[[lindex $order $last] findITerm Q] getNet] getBTerms]] > 0} {
     set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
