@@ -44,25 +44,17 @@ proc rs_port_behind {net} {
   }
   return ""
 }
-# A synchronizer's first stage stays just ahead of its second one, as the
-# stitch put it (flow/scan_stitch.tcl), so no chain ends on a first stage
+# A chain never ends on a synchronizer's first stage (the stitch keeps it
+# ahead of its second one, flow/scan_stitch.tcl): one that the sort put
+# last swaps places with the flop before it
+proc rs_is_first_stage {inst} {
+  set q [[$inst findITerm Q] getNet]
+  return [expr {$q ne "NULL" && [rs_port_behind [[$inst findITerm D] getNet]] in {rst_n aresetn}}]
+}
 proc rs_keep_synchronizers {order} {
-  foreach inst $order {
-    set q [[$inst findITerm Q] getNet]
-    if {$q eq "NULL" || [rs_port_behind [[$inst findITerm D] getNet]] ni {rst_n aresetn}} {
-      continue
-    }
-    set second ""
-    foreach iterm [$q getITerms] {
-      if {[[$iterm getMTerm] getName] eq "D" && [rs_is_flop [$iterm getInst]]} {
-        set second [$iterm getInst]
-      }
-    }
-    if {$second eq "" || [lsearch -exact $order $second] < 0} {
-      continue
-    }
-    set order [lsearch -all -inline -not -exact $order $inst]
-    set order [linsert $order [lsearch -exact $order $second] $inst]
+  set last [expr {[llength $order] - 1}]
+  if {$last > 0 && [rs_is_first_stage [lindex $order $last]]} {
+    set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
   }
   return $order
 }
