@@ -800,6 +800,42 @@ section before the first layout follows them.
      - The interface and the integration notes require every ``aresetn``
        pulse to be sampled by two ``aclk`` edges.
      - None: only the documents change
+   * - R141-1
+     - The tree builder aimed the ``clk`` leaves at 84 ps of slew at the slow
+       corner, its libraries' own pace, against the typical bound of 130
+       ps. It split 265 of 1,115 leaves to four sinks or fewer and built
+       1,943 buffers; the clock tree group took 7.35 mW.
+     - medium
+     - The leaves aim at 140 ps at the slow corner, about 95 ps at the
+       typical one: 1,650 ``clk`` buffers.
+     - The clock tree group of the own power check and the slew line of
+       the clock targets on each revision
+   * - R141-2
+     - The routed repair also padded ends that met the hold margin, 187
+       cells on the base of the mended netlist and about 290 on ``eco_a``,
+       where the port register cause went over its bound.
+     - medium
+     - The routed repairs pad only the ends under their margin, as the
+       repairs before routing do.
+     - The hold count by cause on each revision, and sign-off's hold
+       slack
+   * - R141-3
+     - Sign-off reads the slowest lane paths, weak gates driving 80 to 180
+       fF at 1.1 to 1.7 ns of slew, 0.57 ns below the flow's extraction, so
+       a new tree took the base's setup slack to +0.844 ns, under the own
+       target of +1.137 ns.
+     - medium
+     - The routed repair aims setup at 1.8 ns on its own extraction.
+     - Sign-off's setup slack on each revision
+   * - R141-4
+     - The ``aclk`` crossings into ``u_regs`` have one or two gates of logic
+       under 0.35 ns of hold uncertainty, and sign-off reads them about
+       0.17 ns shorter than the flow's extraction; their hold cells stay
+       over the bound.
+     - low
+     - A delay cell in front of the ``aclk`` registers that launch into
+       ``clk`` (33 to 19 cells); the cause stays open.
+     - The ``aclk`` domain row of the hold count
 
 The rows R131-1 and R131-2 come from the runs of ``hold-repair-01`` and the
 first clean build of release 1.3.1, not from a fresh reading.
@@ -807,3 +843,6 @@ first clean build of release 1.3.1, not from a fresh reading.
 The rows R14-1 to R14-4 come from the fault found in the lane after release
 1.3.1, the first layouts of release 1.4 and a reading of the reset rules,
 not from a fresh reading of the whole plan.
+
+The rows R141-1 to R141-4 come from the layouts of ``relayout-02``, not from
+a fresh reading of the whole plan.

@@ -351,3 +351,43 @@ release 1.4. The chains still shift in at most 435 cycles. The Liberty
 views, the SPEF and the abstract of release 1.4 replace those of release
 1.3.1 for every revision. The figures are from the project's clock check on
 the routed base of the clean build of release 1.4.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps release 1.4's RTL, netlist, placement, pins, pin order,
+outline, macros, supply straps, spare clusters and ECO patches, and builds
+the ``clk`` tree and the steps behind it again: the tree's leaves aim at a
+slower clock edge (140 ps at the slow corner), the ``aclk`` registers of
+``u_regs`` that launch into ``clk`` take a delay cell in front of their
+clock, and the routed repairs pad only the ends under their hold margin
+(specification, Clock distribution). The ports' timing is unchanged in
+kind: the port registers keep their alignment, and the port budgets still
+count from the mean clock arrival. For the chip top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.4.1
+   * - ``clk`` insertion delay at the nominal registers, slow corner
+     - 1.78 to 1.91 ns
+     - 1.92 to 2.06 ns
+   * - ``clk`` insertion delay at the nominal registers, fast corner
+     - 0.82 to 0.92 ns
+     - 0.85 to 0.95 ns
+   * - ``aclk`` insertion delay at its registers, slow corner
+     - 1.89 to 1.92 ns
+     - 2.03 to 2.28 ns, the 43 registers behind the new delay cells latest
+   * - Scan chains of the base
+     - 15 ``clk`` chains of 433 or 434 flip-flops and one ``aclk`` chain of
+       155
+     - the same chains on the same ports, with the ``clk`` chains ordered
+       again on the new tree, so their order changes
+
+Test patterns of the chip top must be made again from the netlist of
+release 1.4.1. The chains still shift in at most 435 cycles. The Liberty
+views, the SPEF and the abstract of release 1.4.1 replace those of release
+1.4 for every revision. The figures are from the project's clock check on
+the routed base of the clean build of release 1.4.1.

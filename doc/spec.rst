@@ -898,7 +898,8 @@ the typical one, within the bound of 130 ps there, and the flip-flops'
 clock-pin energy changes by less than 1% between 20 and 170 ps of clock
 slew in the kit's tables. On the placement of release 1.4 the tree builder
 then puts 1,650 ``clk`` buffers where it had put 1,899, and the clock tree
-group of the workload's power falls from 7.35 to about 6.5 mW
+group of the workload's power falls from 7.35 mW to 6.18 to 6.71 mW over
+the layouts tried on that tree, 6.71 mW in release 1.4.1
 (``runs/relayout-02.rst``).
 
 Routed balance
@@ -1007,7 +1008,12 @@ Targets
 
 The project's own clock check (``scripts/clock_targets.tcl``) measures these
 on each routed revision, at the slow corner unless the table says otherwise.
-A target that is missed fails the check unless it stands in ``tb/pending``.
+A target that is missed fails the check unless it stands in ``tb/pending``,
+and then only up to the figure that its row gives as "listed at" at the
+start of its reason. The workload's power and the clock tree group are
+judged by ``scripts/power_targets.py`` on each sign-off run's power check
+(``make power-targets``, part of ``make signoff``), the hold cells by
+cause by ``scripts/hold_causes.tcl``, with the same rule for their rows.
 
 .. list-table::
    :header-rows: 1
@@ -1197,7 +1203,9 @@ by kind is in the release record. The routed base of release 1.3.1 places
 cells (``runs/release-1.3.1.rst``). That of release 1.4 places 43,922, 222
 over the plan, with 2,286 clock cells and 1,216 hold cells: on the placement
 of the mended netlist the tree builder put 1,943 buffers where it had put
-1,829 (``runs/relayout-01.rst``).
+1,829 (``runs/relayout-01.rst``). That of release 1.4.1 places 43,477, 223 under the
+plan, with 2,191 clock cells and 856 hold cells, and ``eco_a`` and
+``eco_ab`` place 43,542 (``runs/release-1.4.1.rst``).
 
 Scan
 ----

@@ -146,7 +146,17 @@ Layouts
      - 272.6 mm
      - 860 (19)
      - 32.80 mW
-     - the release's layout
+     - sign-off setup +1.345 ns, hold +0.061 ns; but chain 7 ended on
+       ``u_core_reset``'s first stage, which the floorplan check refuses
+   * - F3
+     - F2, a first stage that the scan sort put last swapped with the flop
+       before it
+     - 1,650
+     - 273.1 mm
+     - 856 (18)
+     - 33.06, 6.71 mW
+     - the release's layout (``runs/release-1.4.1.rst``); the cause "other"
+       at 17 against 16
 
 T1 and T2 differ in the leaf aim alone, yet their hold cells differ by 350:
 the tree's new arrivals move every hold repair after it, and neither count
@@ -189,8 +199,15 @@ uncertainty. Without their cells the ``slot_length`` paths lacked up to
   routing. Not kept; F2 keeps the routed repair's change for every other
   path, where sign-off read hold at +0.061 ns.
 
-The cause stays over its bound (19 against 17 on the base and ``eco_a``, 18
-against 12 on ``eco_ab``) and stands in ``tb/pending``.
+The cause stays over its bound (18 against 17 on the base and ``eco_a`` and
+against 12 on ``eco_ab`` in the release's layout) and stands in
+``tb/pending``.
+
+The cause "other" (bound 16) moved between 11 and 17 over these layouts, on
+the direct paths from the job port registers ``job_data_q`` into
+``u_job_rx.write_data``: one ``sg13g2_buf_1`` each from the repair on the
+global routes, where the routed wires leave 0.14 ns or more without it. It
+is 17 in the release's layout, and no change was aimed at it.
 
 Setup
 -----
@@ -203,7 +220,7 @@ switch at 1.1 to 1.7 ns of slew, where sign-off's 1.12 times the
 capacitance and 5% OCV cost most, and the new tree launches it 0.18 ns after
 its capture. The routed repair now aims setup at 1.8 ns on its own
 extraction (``ROUTED_SETUP_MARGIN``); it resized 4 to 61 cells, and sign-off
-read +1.340 ns (F1) and +1.345 ns (F2).
+read +1.340 ns (F1), +1.345 ns (F2) and +1.379 ns (F3).
 
 What was not run
 ----------------
@@ -211,5 +228,5 @@ What was not run
 No seed or other settings were drawn. T3 and T4 were not carried on to a
 routed layout; the leaf aim was tried at 120 and 140 ps only. Sign-off's
 ``slack`` check ran on A4, A6, A7, F1 and F2, and its ``power`` check on T1, T2,
-A1, A2, A4, F1 and F2; the other layouts were judged by the project's checks
+A1, A2, A4, F1 and F2, and the whole sign-off on F3 in the release build; the other layouts were judged by the project's checks
 alone. The ECO revisions were built on A4, F1 and F2.

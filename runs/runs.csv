@@ -123,3 +123,15 @@ sustained-release-1.4,2026-12-22,f5a0a57,sim,,,,,,,,make sustained at LANES 3 4 
 ci-f3cdc21,2026-12-22,f3cdc21,ci,,,,,,,,.ci/run with env -i and an empty HOME: 12 passed 0 failed in 7 min 48 s
 release-1.4-plain,2026-12-22,f3cdc21,signoff,1.344,,0.029,,0,782279,43922,plain make signoff of a clean checkout in 49 min 59 s: SIGNOFF PASS icu (30) icu_eco_a (31) icu_eco_ab (31); record passed; eco bench 0 failed; eco sustained 0 failures; DEFs equal to f5a0a57's build
 drc-extra-11,2026-12-22,f5a0a57,drc,,,,,0,,44092,kit's extra rules on the release 1.4 eco_ab GDS (trial copy; DEF equal and GDS equal by strmcmp to the clean builds): 862 rules 0 markers in 1 h 17 min 4 s at 3 jobs
+relayout-02-T1,2026-12-22,b998776-dirty,route,,,,,,,43101,leaf slew aim 120 ps: 1694 clk buffers; clk wire 289.2 mm; hold cells 1348 (aclk 64; scan nominal to nominal 238 over 141); power 32.87 mW tree 6.51 mW
+relayout-02-T2,2026-12-22,b998776-dirty,route,,,,,,,42799,leaf slew aim 140 ps: 1650 clk buffers; clk wire 273.0 mm; hold cells 998 (aclk 27); power 32.82 mW tree 6.50 mW; spread 125.3 ps
+relayout-02-T3,2026-12-22,b998776-dirty,route,,,,,,,,leaf slew aim 120 ps and placement density 0.60: 246 mm clk wire on estimated wires; stopped at the routed aclk alignment (aclk 84.5 ps late)
+relayout-02-A1,2026-12-22,b998776-dirty,route,,,,,,,,T2 and a delay cell in front of the request gate: hold cells 1051 (aclk 19); clk wire 272.2 mm; power 32.66 mW tree 6.35 mW
+relayout-02-A2,2026-12-22,b998776-dirty,route,,,,,,,,A1 and the repairs at the tree without aclk to clk hold uncertainty: hold cells 1024 (aclk 20); spread 152.6 ps over 150; power 32.52 mW tree 6.18 mW
+relayout-02-A4,2026-12-22,b998776-dirty,route,0.844,,0.074,,,,43670,A2 and delay cells in front of the request gate and the leaves of the request toggle and axi_up: hold cells 1060 (aclk 19); power 32.90 mW tree 6.55 mW; eco_a port registers 392 over 348; sign-off setup and hold of the same layout
+relayout-02-A6,2026-12-22,b998776-dirty,route,1.380,,-0.132,,,,,A4 with the shift and global-route repairs also without aclk to clk uncertainty and the routed repair to its margin alone: hold cells 810 (aclk 6); sign-off hold fails on 17 crossings (-0.094) and scan_out[0] in shift (-0.132)
+relayout-02-F1,2026-12-22,b998776-dirty,route,1.340,,0.092,,,,43590,A4 without A2's change and the routed repair aiming setup at 1.8 ns: hold cells 1031 (aclk 19); power 32.81 mW tree 6.47 mW; eco_a 43750 placed cells
+relayout-02-F2,2026-12-22,b998776-dirty,route,1.345,,0.061,,,,43418,F1 with the routed repairs of the base and the ECOs to their margin alone: hold cells 860 (aclk 19); power 32.80 mW; eco_a 43475 placed cells setup 1.162 hold 0.061 32.86 mW; eco_ab setup 1.155 hold 0.065 32.87 mW
+relayout-02-F3,2026-12-22,7687fae,route,1.379,,0.079,,0,772116,43477,F2 with a first stage that the scan sort put last swapped with the flop before it: hold cells 856 (aclk 18; other 17 over 16); clk wire 273.1 mm; power 33.06 mW tree 6.71 mW
+release-1.4.1-clean,2026-12-22,7687fae,signoff,1.379,,0.079,,0,772116,43477,clean make signoff --record in 97 min 48 s: SIGNOFF PASS icu (29) icu_eco_a (30; setup 1.131 hold 0.057; disturbance 7) icu_eco_ab (30; setup 1.133 hold 0.057; metal only); power 33.06 33.12 33.12 mW; eco bench 0 failed; eco sustained 0 failures
+ci-7687fae,2026-12-22,7687fae,ci,,,,,,,,.ci/run with env -i and an empty HOME: 13 passed 0 failed in 11 min 9 s

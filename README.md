@@ -11,12 +11,12 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of release 1.4 (run `release-1.4`): the
+The picture is the routed base block of release 1.4.1 (run `release-1.4.1`): the
 antenna-0 banks along the north edge, the antenna-1 banks along the south
 edge, the logic and its wiring in the spine between them, the west and east
 stream pins at the ends and the other pins at the top. `doc/spares.png` marks
-the 69 spare clusters of the same layout (dark red) and the 112 spares that
-`eco_ab` uses (blue), and `doc/clock_tree.png` draws the top nine levels of
+the 69 spare clusters of the same layout (dark red) and the 111 spares that
+`eco_ab` uses (blue), and `doc/clock_tree.png` draws the top eight levels of
 its `clk` tree over the outline (`make clock-map`).
 
 ## Status
@@ -33,57 +33,62 @@ carries (`flow/eco_spares.tcl`), so `eco_ab` shares every base layer with
 Release 1.3 rebuilt the `clk` tree (specification, Clock distribution), and
 release 1.3.1 the steps behind it. Release 1.4 mends a lane fault (a lane
 could end a user-slot before its last DPDCH fetch was answered, and spoil
-its later user-slots) and lays the block out again from the mended RTL; see
-Release 1.4 below.
+its later user-slots) and lays the block out again from the mended RTL.
+Release 1.4.1 builds that layout's `clk` tree and the steps behind it again,
+which brings its power, clock tree, `clk` wire and placed cells back within
+release 1.3.1's figures; see Release 1.4.1 below.
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, locked power goal met | `release-1.4` |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.4` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.4` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, locked power goal and own power target met | `release-1.4.1` |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.4.1` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.4.1` |
 
 All three come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of a
-clean checkout of `f5a0a57`, the design of release 1.4, whose figures the
-release commit `f3cdc21` carries in `runs/signoff.csv`, and from `signoff run
---release` on each configuration of that build at `f3cdc21`
-(`runs/release-1.4.rst`). Open items stand in `tb/pending`, a row each with
-its figure and cause: the `clk` wire, the clock tree power, the project's
-own power target, and the hold cells on the `aclk` crossings. The figures
-below come from that build unless another is named; later commits change
+clean checkout of `7687fae`, the design of release 1.4.1, whose figures the
+release commit `1825112` carries in `runs/signoff.csv`
+(`runs/release-1.4.1.rst`). Open items stand in `tb/pending`, a row each with
+the figure at which it is listed and its cause: the `clk` wire (273 mm
+against 200), the clock tree power (6.71 to 6.73 mW against 6.2 mW), the hold
+cells on the `aclk` crossings (18 against 17, and 12 on `eco_ab`) and the
+hold cells of the cause "other" (17 against 16). The own checks fail a
+listed item whose figure goes over the one its row gives. The figures below
+come from that build unless another is named; later commits change
 documents and records, not the layouts.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.344 ns | +1.101 ns | +1.097 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.029 ns | +0.029 ns | +0.041 ns |
-| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 89 ps | no miss; 93 ps | no miss; 94 ps |
-| Power at the workload (locked goal) | at most 42.0 mW | 33.76 mW | 33.82 mW | 33.83 mW |
-| Power at the workload (own target) | at most 33.5 mW | 33.76 mW (pending) | 33.82 mW (pending) | 33.83 mW (pending) |
-| Users cancelled per slot | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.379 ns | +1.131 ns | +1.133 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.079 ns | +0.057 ns | +0.057 ns |
+| Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 110 ps | no miss; 110 ps | no miss; 110 ps |
+| Power at the workload (locked goal) | at most 42.0 mW | 33.06 mW | 33.12 mW | 33.12 mW |
+| Power at the workload (own target) | at most 33.5 mW | 33.06 mW | 33.12 mW | 33.12 mW |
+| Users per slot cancelled | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 29.4 ps slow, 67.2 ps fast | 28.9 ps slow, 67.4 ps fast | 39.2 ps slow, 63.6 ps fast |
-| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,922 (222 over the plan) | 44,092 | 44,092 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 33.2 ps slow, 43.7 ps fast | 33.2 ps slow, 43.7 ps fast | 45.8 ps slow, 39.0 ps fast |
+| `clk` port registers from their mean, slow corner (sign-off) | at most 0.5 ns | 0.332 ns | 0.332 ns | 0.333 ns |
+| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,477 | 43,542 | 43,542 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 59 | 0 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 7 | 0 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
-| Static IR drop | the block's share, 1% of the 2% per rail | 0.129% (1.54 mV) | the same | 0.129% (1.55 mV) |
+| Static IR drop | the block's share, 1% of the 2% per rail | 0.091% (1.10 mV) | 0.092% (1.10 mV) | 0.092% (1.10 mV) |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-10`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-11`) |
+| DRC, the kit's extra rules (862 rules) | clean | not run on release 1.4.1 (0 markers on release 1.4, `drc-extra-10`) | not run | not run on release 1.4.1 (0 markers on release 1.4, `drc-extra-11`) |
 
 The clock targets of release 1.3 (specification, Clock distribution;
-`make clock-targets` and `make hold-causes` on each revision, slow corner
-unless said):
+`make clock-targets`, `make hold-causes` and `make power-targets` on each
+revision, slow corner unless said):
 
-| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.3.1 base | Release 1.2 base |
+| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.4 base | Release 1.3.1 base |
 |---|---|---|---|---|---|---|
-| Cells from `clk` to a register clock pin | at most 16 | 16 | 16 | 16 | 16 | 35 |
-| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.835 ns | 1.835 ns | 1.837 ns | 1.921 ns | 3.092 ns |
-| Spread of the nominal `clk` registers, routed | at most 150 ps | 130.5 ps | 130.3 ps | 130.4 ps | 145.2 ps | 283.0 ps |
-| Clock slew at register pins, typical corner | at most 130 ps | 90.8 ps | 93.9 ps | 95.3 ps | 100.4 ps | 139.4 ps |
-| `clk` wire, routed | at most 200 mm | 288.0 mm (pending) | 288.0 mm (pending) | 288.0 mm (pending) | 285.5 mm | 300.4 mm |
-| Clock tree group of the workload's power | at most 6.2 mW | 7.35 mW (pending) | 7.35 mW | 7.36 mW | 6.90 mW | 7.98 mW |
-| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 1,216; 12 of 13 causes in bound (pending) | 1,332; 12 of 13 (pending) | 1,332; 12 of 13 (pending) | 1,310; 13 of 13 | 2,852 |
-| Worst setup slack | no worse than 1.2 | +1.344 ns | +1.101 ns | +1.097 ns | +1.401 ns | +1.137 ns, `eco_a` +0.552 ns |
+| Cells from `clk` to a register clock pin | at most 16 | 13 | 13 | 13 | 16 | 16 |
+| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.979 ns | 1.980 ns | 1.981 ns | 1.835 ns | 1.921 ns |
+| Spread of the nominal `clk` registers, routed | at most 150 ps | 132.3 ps | 132.2 ps | 131.9 ps | 130.5 ps | 145.2 ps |
+| Clock slew at register pins, typical corner | at most 130 ps | 112.7 ps | 112.7 ps | 112.7 ps | 90.8 ps | 100.4 ps |
+| `clk` wire, routed | at most 200 mm | 273.1 mm (pending) | 273.2 mm (pending) | 273.2 mm (pending) | 288.0 mm | 285.5 mm |
+| Clock tree group of the workload's power | at most 6.2 mW | 6.71 mW (pending) | 6.72 mW (pending) | 6.73 mW (pending) | 7.35 mW | 6.90 mW |
+| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 856; 11 of 13 causes in bound (pending: `aclk` domain 18, other 17) | 869; 11 of 13 (the same two) | 869; 11 of 13 (the same two) | 1,216; 12 of 13 | 1,310; 13 of 13 |
+| Worst setup slack | no worse than 1.2 (+1.137 ns base, +0.552 ns `eco_a`) | +1.379 ns | +1.131 ns | +1.133 ns | +1.344 ns | +1.401 ns |
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -99,10 +104,13 @@ release 1.3 places 1,280 fewer cells than 1.2, 972 of them hold cells and 285 cl
 base placed 44,156, 456 over the plan of 43,700 that the designed top
 levels were to give (specification, Planned size of release 1.3). Release
 1.3.1 placed 43,566, 134 under that plan, with 570 fewer hold cells than
-1.3. Release 1.4 places 43,922, 222 over the plan: on the placement of the
-mended netlist the tree builder put 1,943 buffers where it had put 1,829,
-and the clock tree group counts 2,286 cells against 2,146, while the hold
-cells fell from 1,310 to 1,216. The sustained runs show 16 users per slot
+1.3. Release 1.4 placed 43,922, 222 over the plan: on the placement of the
+mended netlist the tree builder put 1,943 buffers where it had put 1,829.
+Release 1.4.1 places 43,477 on the same placement, 223 under the plan (and
+43,542 on the ECO revisions): the leaves' slower aim takes the tree builder
+to 1,650 `clk` buffers, the clock tree group counts 2,191 cells, and the
+routed repairs that pad only the ends under their margin leave 856 hold
+cells. The sustained runs show 16 users per slot
 at three lanes with 11% of lane time to spare.
 
 ECO A changes a winner only at five lanes, so its runs also go at five lanes
@@ -128,6 +136,67 @@ supply grid, since the block is fed over every TopMetal1 strap. The SRAMs
 are the kit's black boxes in LVS. The spare cells are not tested beyond
 their place, ties, clocks and chains: no run toggles a spare gate, and a
 spare flop is exercised only by the scan shift check.
+
+## Release 1.4.1
+
+Release 1.4.1 is commit `1825112`: the design of `7687fae` with its
+`runs/signoff.csv`, layout picture, clock tree map and spare map. It keeps
+release 1.4's RTL, netlist, placement, pins, outline, macros, spare clusters
+and ECO patches, builds the `clk` tree and the steps behind it again, and
+meets again figures that release 1.4 had missed (`runs/relayout-02.rst`):
+
+- The tree builder had aimed the `clk` leaves at 84 ps of slew at the slow
+  corner, which split 265 of 1,115 leaves to four sinks or fewer. The
+  leaves now aim at 140 ps (about 95 ps at the typical corner, against the
+  bound of 130 ps): 1,650 `clk` buffers where there were 1,899.
+- The `aclk` registers of `u_regs` that launch into `clk` registers (the
+  request registers, the request toggle and `axi_up`) take a delay cell in
+  front of their clock. The paths that load them have the hold margin that
+  their crossings into `clk` lack, under 0.35 ns of uncertainty between the
+  clocks: the crossings' hold cells fall from 27 to 19 on the new tree.
+- The routed repairs of the base and the ECOs pad only the ends under their
+  hold margin, as the repairs before routing do, and the base's aims setup
+  at 1.8 ns on its own extraction, since sign-off reads the slowest lane
+  paths 0.57 ns below it.
+- The scan restitch keeps a synchronizer's first stage off the end of a
+  chain; the new tree's arrivals had sorted one there.
+
+| Revision | Configuration | Clean build's sign-off | Setup, hold | Power | Disturbance |
+|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 29 checks | +1.379 ns, +0.079 ns | 33.06 mW | |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 30 checks | +1.131 ns, +0.057 ns | 33.12 mW | 7 of 200 |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 30 checks, frozen `placement` and `base_layers` kept | +1.133 ns, +0.057 ns | 33.12 mW | 0 of 200, metal only |
+
+Against release 1.4, on the base: workload power 33.06 mW (33.76), of which
+6.71 mW in the clock tree group (7.35), `clk` wire 273.1 mm (288.0),
+hold cells 856 (1,216), placed cells 43,477 (43,922), worst setup
++1.379 ns (+1.344), worst hold +0.079 ns (+0.029), nominal spread
+132.3 ps (130.5). The own power target of 33.5 mW is met on every revision,
+and the placed cells are within the plan on every revision (43,542 on the
+ECOs). The clock tree group is under release 1.3.1's 6.90 mW but over the
+target of 6.2 mW, and the `clk` wire under 1.3.1's 285.5 mm but over the
+target of 200 mm. Two hold causes miss their bounds: the `aclk` crossings
+(18 against 17, and against 12 on `eco_ab`; 5 in release 1.3.1) after three
+attempts, and the cause "other", new at 17 against 16, at which no change
+was aimed; both stand in `tb/pending`.
+
+What the chip top sees is in `doc/integration.rst`: the clocks arrive about
+0.1 ns later, the `aclk` request registers later still, the `clk` chains are
+ordered again on the new tree, so test patterns must be made again, and
+the views of 1.4.1 replace those of 1.4 for every revision.
+
+Not run in the release, and why: the kit's extra DRC rules (1 h 20 min a
+revision), which this release did not run on its GDS; the last runs were
+on release 1.4 (`drc-extra-10`, `drc-extra-11`); `signoff run --release`
+on each configuration; `make handoff`; the ECO runs and the base's three
+extra runs, which `make eco-bench` and `make eco-sustained` judged in the
+clean build (0 failed); `make sustained`, not run again since the RTL is
+release 1.4's; the density rules (no metal fill); the drop with the chip
+top's supply grid. CI (`.ci/run` with an empty HOME) passed on `7687fae`, the design commit, in 11 min 9 s (13 steps).
+
+`git checkout 1825112` and `make signoff` rebuild release 1.4.1, and
+`make handoff` writes its views (not run for this release). Release 1.4 stays buildable from its
+commit: `git checkout f3cdc21` and `make signoff`.
 
 ## Release 1.4
 
@@ -513,10 +582,13 @@ with the own checks and the whole sign-off of each (`signoff/icu_eco_a.toml`,
 both revisions. The own checks also hold the spare clusters on every final
 layout (`make spares`), the clock targets at three corners (`make
 clock-targets`) and the hold cells by cause against their bounds (`make
-hold-causes`), and those of `eco_ab` run the metal-only script once on a
-cut-down spare pool, which must stop it; the ECO checks also repeat each
+hold-causes`); after each revision's sign-off, the workload's power and
+the clock tree group are judged on its power check (`make power-targets`).
+A miss listed in `tb/pending` passes only up to the figure that its row
+gives as "listed at". The own checks of `eco_ab` run the metal-only script
+once on a cut-down spare pool, which must stop it; the ECO checks also repeat each
 compare-point list on one thread and see its step fail on two bad inputs. It
-took 64 min 36 s on 8 threads (`release-1.3`), without the
+took 97 min 48 s on 8 threads (`release-1.4.1`), without the
 kit's extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone, on a
 copy of a revision's final folder given as `-D layout=`).
 
