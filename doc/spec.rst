@@ -970,8 +970,26 @@ two. Their crossings into ``clk`` reach the capture flip-flops through one
 or two gates and carry 0.35 ns of hold uncertainty, while the paths that
 load them come straight from ``aclk`` registers on the same small tree,
 with 0.23 ns or more of hold slack at the fast corner under 0.05 ns of
-uncertainty. The cell moves about 0.1 ns of that margin to the crossings. Spare
-flip-flops and ECO flip-flops stay on ungated nominal leaves, at most six
+uncertainty. The cell moves about 0.1 ns of that margin to the crossings.
+
+From release 1.4.2 the capture side of the slot_length crossings moves too.
+A ``clk`` clock gate whose registers all capture from ``aclk`` registers and
+launch into no ``aclk`` register is a capture gate; in this netlist that is
+u_regs' length gate alone, in front of the 12 ``slot_length`` registers.
+After the tree, its clock input leaves its leaf for the first tree net of
+the same sense that arrives at least ``ICU_CAPTURE_CLOCK_LEAD`` (0.12 ns)
+earlier at the fast corner on estimated wires, and that net must have a pin
+within ``ICU_CAPTURE_CLOCK_REACH`` (150 um) of the gate, so that the move adds
+no long wire above the branches that share the net. The gate's registers
+launch into ``clk`` registers only, under 0.05 ns of hold uncertainty, so
+the hold margin that they give up there costs no cell. They form a group of
+their own: the routed balance pads none of their branches, and the clock
+targets count them apart from the nominal registers. u_regs' answer gate,
+in front of ``core_error`` and ``core_rdata``, is not a capture gate: those
+registers launch into ``aclk`` again, where an earlier clock
+takes the same margin from the crossings back into ``aclk``.
+
+Spare flip-flops and ECO flip-flops stay on ungated nominal leaves, at most six
 sinks on a leaf that an ECO fills. The routed spare-leaf step puts its buffer
 among each cluster's flip-flops on an early leaf, one buffer a cluster, since
 one buffer for a leaf's spares of three clusters drove 400 um of wire at
@@ -1026,8 +1044,9 @@ cause by ``scripts/hold_causes.tcl``, with the same rule for their rows.
    * - Mean arrival at the nominal ``clk`` registers
      - at most 2.4 ns
    * - Spread of the nominal ``clk`` registers, routed (the bank registers,
-       the port registers and the spare flip-flops are each a group of their
-       own, since each has an intended offset)
+       the port registers, the registers behind the capture gate and the
+       spare flip-flops are each a group of their own, since each has an
+       intended offset)
      - at most 150 ps
    * - Clock slew at register clock pins, typical corner
      - at most 130 ps
@@ -1149,8 +1168,13 @@ padded ends that met it narrowly, 187 cells on the routed base of the
 mended netlist. It aims setup at 1.8 ns on its own extraction
 (``ROUTED_SETUP_MARGIN``), since sign-off's slow corner read the slowest
 lane paths, weak gates driving 80 to 180 fF at 1.1 to 1.7 ns of slew,
-0.57 ns below that extraction. Each release record gives its counts by
-cause.
+0.57 ns below that extraction. From release 1.4.2 the repair on the global
+routes pads to the routed repair's margin of 0.05 ns
+(``ICU_GRT_HOLD_MARGIN``) in place of 0.1 ns: it times the tree before the
+routed balance moves its early branches later, and at 0.1 ns it had padded
+11 to 17 direct paths from the job port registers into
+``u_job_rx.write_data`` that kept 0.14 ns or more of routed hold slack
+without the cell. Each release record gives its counts by cause.
 
 Planned size of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,8 +6,9 @@
 # nominal register still arrives early against the aim by more than the
 # tolerance gets buffers in front of it, and its branches are judged again
 # with that delay. The aim is a quantile of the nominal arrivals, taken once
-# before the first round. Bank registers, port registers and spare flops
-# keep offsets of their own and do not count here, and a branch that also
+# before the first round. Bank registers, port registers, the registers
+# behind the capture gates (flow/post_cts.tcl) and spare flops keep offsets
+# of their own and do not count here, and a branch that also
 # carries bank registers or an SRAM clock pin takes no buffer. The changed
 # nets are routed again at once, and each round starts from the new
 # extraction.
@@ -55,7 +56,7 @@ proc icu_tree_parent {pin} {
 
 proc icu_nominal_pins {} {
   set offset [dict create]
-  foreach pin [icu_port_register_clock_pins clk] {
+  foreach pin [concat [icu_port_register_clock_pins clk] [icu_capture_clock_pins]] {
     dict set offset [get_full_name $pin] 1
   }
   set pins {}

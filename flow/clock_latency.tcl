@@ -114,3 +114,94 @@ proc icu_report_banks {scene} {
       [expr {1000.0 * ([lindex $values end] - [lindex $values 0])}] $macro [lindex $values 0] [lindex $values end]]
   }
 }
+
+# Register clock pins below a net, through the tree's buffers and inverters.
+# Any other load (a clock gate or an SRAM) comes back as it is.
+proc icu_tree_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+# Capture gates: clk clock gates whose registers all capture from aclk
+# registers and launch into none. Their crossings carry 0.35 ns of hold
+# uncertainty, and their clock goes in higher up the tree
+# (flow/post_cts.tcl). A gate whose registers launch into aclk is left
+# alone, since an earlier clock there takes the same margin from the
+# crossings back into aclk.
+proc icu_capture_gates {} {
+  set clk_registers [dict create]
+  foreach pin [icu_register_clock_pins clk] {
+    dict set clk_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set aclk_registers [dict create]
+  foreach pin [icu_register_clock_pins aclk] {
+    dict set aclk_registers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set gates {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*" *] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set loads [icu_tree_loads [get_nets -of_objects $output]]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set qualifies 1
+    foreach load $loads {
+      set cell [get_cells -of_objects $load]
+      if {![dict exists $clk_registers [get_full_name $cell]]} {
+        set qualifies 0
+        break
+      }
+      set data [get_pins -quiet -of_objects $cell -filter "name == D"]
+      set from_aclk 0
+      if {[llength $data] == 1} {
+        foreach start [get_fanin -to $data -flat -startpoints_only] {
+          if {![get_property $start is_port] &&
+              [dict exists $aclk_registers [get_full_name [get_cells -of_objects $start]]]} {
+            set from_aclk 1
+            break
+          }
+        }
+      }
+      if {!$from_aclk} {
+        set qualifies 0
+        break
+      }
+      foreach end [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -flat -endpoints_only] {
+        if {![get_property $end is_port] && [get_property $end name] ni {SCD SCE} &&
+            [dict exists $aclk_registers [get_full_name [get_cells -of_objects $end]]]} {
+          set qualifies 0
+          break
+        }
+      }
+      if {!$qualifies} {
+        break
+      }
+    }
+    if {$qualifies} {
+      lappend gates $gate
+    }
+  }
+  return $gates
+}
+
+# Clock pins of the registers behind the capture gates
+proc icu_capture_clock_pins {} {
+  set pins {}
+  foreach gate [icu_capture_gates] {
+    lappend pins {*}[icu_tree_loads [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]]
+  }
+  return $pins
+}

@@ -122,6 +122,19 @@ export ICU_ALIGN_LEAD = 0.01
 # hold margin from the paths that load them to the crossings that they
 # launch (flow/post_cts.tcl)
 export ICU_REQUEST_CLOCK_DELAY = sg13g2_dlygate4sd1_1
+# A clk clock gate whose registers all capture from aclk registers and launch
+# into none takes its clock from higher up the tree: from the first net of
+# the same sense at least ICU_CAPTURE_CLOCK_LEAD ns ahead of its leaf at the
+# fast corner, on estimated wires, which must have a pin within
+# ICU_CAPTURE_CLOCK_REACH um of the gate (flow/post_cts.tcl). The only such
+# gate is u_regs' length gate. At 0.15 ns the walk passed a net 0.149 ns
+# ahead and took the one above it, 0.256 ns ahead but 0.56 mm off: its new
+# wire slowed the lane branches below it by 0.1 ns, and the routed balance
+# put 293 buffers where it had put 213. Two stages up, 70 um off, the
+# slot_length crossings kept 0.24 to 0.37 ns of routed hold slack without
+# a cell at the fast corner, where they had kept 0.05 to 0.19 ns.
+export ICU_CAPTURE_CLOCK_LEAD = 0.12
+export ICU_CAPTURE_CLOCK_REACH = 150
 # The nominal flops of each clk chain are reordered by clock arrival within
 # windows of this many flops along their order by place
 export ICU_RESTITCH_WINDOW = 8
@@ -133,6 +146,12 @@ export HOLD_SLACK_MARGIN = 0.1
 # on hold cells of the aclk crossings (flow/grt_repair.tcl)
 export ICU_HOLD_REPAIR_ARGS = -hold_missed_only
 export PRE_GLOBAL_ROUTE_TCL = $(ICU_FLOW)/grt_repair.tcl
+# The repair on the global routes times the tree before the routed balance,
+# which moves early branches up to 0.1 ns later: at the margin of 0.1 ns it
+# padded 11 to 17 direct paths from the job port registers into
+# u_job_rx.write_data that kept 0.14 ns or more routed without the cell. It
+# pads to the routed repair's margin instead (flow/grt_repair.tcl).
+export ICU_GRT_HOLD_MARGIN = 0.05
 
 # Hold aimed at on the scan chain inputs in shift, on top of the margin
 # (flow/shift_hold.tcl)

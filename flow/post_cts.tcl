@@ -182,6 +182,85 @@ dict for {root input} $groups {
 }
 puts "request clock: [dict size $launching] aclk registers launch into clk, behind $request_cells delay cells"
 
+# clk capture gates of aclk crossings earlier
+#
+# Of the crossings from the request registers, those into slot_length lack
+# the most hold: one or two gates of logic, under the 0.35 ns of inter-clock
+# uncertainty, and sign-off reads them about 0.17 ns shorter than the flow's
+# extraction, so each took a hold cell. Their registers sit behind
+# u_regs' length gate, which loads from the request registers alone and
+# launches into clk registers only, where hold has the 0.05 ns of uncertainty
+# within one clock. The clock input of such a capture gate
+# (flow/clock_latency.tcl) goes in higher up the tree, on the first net of
+# the same sense whose arrival at the fast corner is at least
+# ICU_CAPTURE_CLOCK_LEAD ahead of its leaf, and which has a pin within
+# ICU_CAPTURE_CLOCK_REACH of the gate. The gate's registers leave the
+# nominal group: the routed balance pads none of them, and the clock
+# targets give them a group of their own (specification, Clock
+# distribution).
+set capture_lead $::env(ICU_CAPTURE_CLOCK_LEAD)
+set capture_gates [icu_capture_gates]
+if {[llength $capture_gates] == 0} {
+  error "post cts: no clk clock gate captures aclk crossings alone"
+}
+set block [ord::get_db_block]
+foreach gate $capture_gates {
+  set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+  set before [icu_mean_latency [list $clock_pin] fast]
+  set leaf [get_nets -of_objects $clock_pin]
+  set net $leaf
+  set inverted 0
+  set target ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      break
+    }
+    if {[get_property $cell is_inverter]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set net [get_nets -of_objects $input]
+    if {!$inverted && $before - [icu_mean_latency [list $input] fast] >= $capture_lead} {
+      set target $net
+      break
+    }
+  }
+  if {$target eq ""} {
+    error "post cts: no tree net above [get_full_name $gate] arrives $capture_lead ns ahead of its leaf"
+  }
+  # The gate joins the net near one of its pins: a net whose pins all lie
+  # far off would take a long wire, which slows every branch below it
+  set gate_box [[$block findInst [get_full_name $gate]] getBBox]
+  set reach ""
+  foreach iterm [[$block findNet [get_full_name $target]] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {(abs([$box xCenter] - [$gate_box xCenter]) + abs([$box yCenter] - [$gate_box yCenter])) \
+      / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    if {$reach eq "" || $distance < $reach} {
+      set reach $distance
+    }
+  }
+  if {$reach > $::env(ICU_CAPTURE_CLOCK_REACH)} {
+    error [format "post cts: net %s lies %.0f um from %s, over %s um" [get_full_name $target] $reach \
+      [get_full_name $gate] $::env(ICU_CAPTURE_CLOCK_REACH)]
+  }
+  set iterm [[$block findInst [get_full_name $gate]] findITerm CLK]
+  $iterm disconnect
+  $iterm connect [$block findNet [get_full_name $target]]
+  if {[llength [get_pins -quiet -of_objects $leaf -filter "direction == input"]] == 0} {
+    error "post cts: leaf [get_full_name $leaf] drives nothing once [get_full_name $gate] left it"
+  }
+  estimate_parasitics -placement
+  puts [format "capture clock: %s from %s to %s, whose nearest pin lies %.0f um off, %.3f ns earlier at the fast corner" \
+    [get_full_name $gate] [get_full_name $leaf] [get_full_name $target] $reach \
+    [expr {$before - [icu_mean_latency [list $clock_pin] fast]}]]
+}
+
 # The repairs must keep these cells, and the spare flops too, which the
 # tree builder had to see without dont_touch
 foreach cell $delay_cells {

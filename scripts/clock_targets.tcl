@@ -79,10 +79,11 @@ close $file
 source [file dirname [info script]]/../flow/clock_latency.tcl
 
 # Groups of clock pins
-set groups {nominal bank port spare sram aclk}
-array set title {nominal "nominal clk registers" bank "bank registers" port "port registers"
+set groups {nominal capture bank port spare sram aclk}
+array set title {nominal "nominal clk registers" capture "capture gate registers" bank "bank registers"
+  port "port registers"
   spare "spare flops" sram "SRAM clock pins" aclk "aclk registers"}
-array set clock_of {nominal clk bank clk port clk spare clk sram clk aclk aclk}
+array set clock_of {nominal clk capture clk bank clk port clk spare clk sram clk aclk aclk}
 foreach group $groups {
   set pins($group) {}
 }
@@ -90,10 +91,18 @@ set ports [dict create]
 foreach pin [icu_port_register_clock_pins clk] {
   dict set ports [get_full_name $pin] 1
 }
+# The registers behind the capture gates of aclk crossings take an earlier
+# clock (flow/post_cts.tcl)
+set captures [dict create]
+foreach pin [icu_capture_clock_pins] {
+  dict set captures [get_full_name $pin] 1
+}
 set bank_pattern {^g_bank\[(\d+)\]\.u_bank\.}
 foreach pin [icu_register_clock_pins clk] {
   set inst [get_full_name [get_cells -of_objects $pin]]
-  if {[string match spare_* $inst]} {
+  if {[dict exists $captures [get_full_name $pin]]} {
+    lappend pins(capture) $pin
+  } elseif {[string match spare_* $inst]} {
     lappend pins(spare) $pin
   } elseif {[regexp $bank_pattern $inst -> bank]} {
     lappend pins(bank) $pin
@@ -193,7 +202,7 @@ proc clock_path {pin} {
 # A register that no clock reaches is missing from the groups above, so it
 # is walked to show where its clock stops
 set clocked [dict create]
-foreach group {nominal bank port spare aclk} {
+foreach group {nominal capture bank port spare aclk} {
   foreach pin $pins($group) {
     dict set clocked [get_full_name $pin] 1
   }
@@ -306,7 +315,7 @@ set wire_mm [expr {$wire / double([[ord::get_db_tech] getDbUnitsPerMicron]) / 10
 puts [format "figure: clk wire %.1f mm over %d nets from the port to the clock pins" $wire_mm $nets]
 
 # Targets at their own corner: the slew at the typical one, the rest at slow
-set clk_stages [concat $stages(nominal) $stages(bank) $stages(port) $stages(spare) $stages(sram)]
+set clk_stages [concat $stages(nominal) $stages(capture) $stages(bank) $stages(port) $stages(spare) $stages(sram)]
 set all_slews {}
 foreach group $groups {
   lappend all_slews {*}$slews($group)
