@@ -836,6 +836,38 @@ section before the first layout follows them.
      - A delay cell in front of the ``aclk`` registers that launch into
        ``clk`` (33 to 19 cells); the cause stays open.
      - The ``aclk`` domain row of the hold count
+   * - R142-1
+     - The repair on the global routes times the tree before the routed
+       balance moves its early branches later. At its margin of 0.1 ns it
+       padded 17 direct paths from the job port registers into
+       ``u_job_rx.write_data`` that kept 0.14 ns or more of routed hold
+       slack without the cell, over the bound of 16 for the cause "other".
+     - low
+     - The repair on the global routes pads to the routed repair's margin of
+       0.05 ns (``ICU_GRT_HOLD_MARGIN``): no cell of that cause is left.
+     - The "other" row of the hold count, and sign-off's hold slack, now
+       +0.046 ns at the SRAM inputs where it was +0.079 ns
+   * - R142-2
+     - Of R141-4's crossings, the 12 into ``slot_length`` kept a hold cell
+       each. Their registers sit behind u_regs' length gate, which loads
+       from the request registers and launches into ``clk`` registers
+       alone, where hold has 0.05 ns of uncertainty, not 0.35 ns.
+     - low
+     - A ``clk`` gate whose registers all capture from ``aclk`` and launch
+       into no ``aclk`` register takes its clock two stages higher, from a
+       net with a pin within 150 um; the routed balance pads none of its
+       branches. The ``aclk`` domain takes 8 cells (bound 17, and 12 on
+       ``eco_ab``), and R141-4 is closed.
+     - The ``aclk`` domain row of the hold count, and the capture gate
+       group of the clock targets
+   * - R142-3
+     - A clock input moved onto a net far from it adds wire above every
+       branch on that net: at 0.56 mm it slowed the lane branches by 0.1 ns
+       and the routed balance put 80 more buffers on the tree.
+     - low
+     - The capture gate's net must have a pin within 150 um
+       (``ICU_CAPTURE_CLOCK_REACH``), or the tree step stops.
+     - The tree step's log line for the capture gate
 
 The rows R131-1 and R131-2 come from the runs of ``hold-repair-01`` and the
 first clean build of release 1.3.1, not from a fresh reading.
@@ -845,4 +877,7 @@ The rows R14-1 to R14-4 come from the fault found in the lane after release
 not from a fresh reading of the whole plan.
 
 The rows R141-1 to R141-4 come from the layouts of ``relayout-02``, not from
+a fresh reading of the whole plan.
+
+The rows R142-1 to R142-3 come from the layouts of ``relayout-03``, not from
 a fresh reading of the whole plan.

@@ -391,3 +391,45 @@ release 1.4.1. The chains still shift in at most 435 cycles. The Liberty
 views, the SPEF and the abstract of release 1.4.1 replace those of release
 1.4 for every revision. The figures are from the project's clock check on
 the routed base of the clean build of release 1.4.1.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 keeps release 1.4.1's RTL, netlist, placement, pins, pin
+order, outline, macros, supply straps, spare clusters, ECO patches and
+``clk`` tree. u_regs' length gate takes its clock two tree stages higher, so
+the 12 ``slot_length`` registers behind it clock earlier than the nominal
+registers, and the repair on the global routes pads hold to 0.05 ns
+(specification, Clock distribution and Hold cells by cause). No port
+register moves: the port registers keep their alignment, and the port
+budgets still count from the mean clock arrival. For the chip top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4.1
+     - Release 1.4.2
+   * - ``clk`` insertion delay at the nominal registers, slow corner
+     - 1.92 to 2.06 ns
+     - 1.90 to 2.04 ns
+   * - ``clk`` insertion delay at the nominal registers, fast corner
+     - 0.85 to 0.95 ns
+     - 0.85 to 0.95 ns
+   * - ``clk`` insertion delay at the ``slot_length`` registers
+     - among the nominal registers
+     - 1.54 ns at the slow corner, 0.73 ns at the fast corner
+   * - ``aclk`` insertion delay at its registers, slow corner
+     - 2.03 to 2.28 ns, the 43 registers behind the delay cells latest
+     - the same
+   * - Scan chains of the base
+     - 15 ``clk`` chains of 433 or 434 flip-flops and one ``aclk`` chain of
+       155
+     - the same chains on the same ports; 6 of the ``clk`` chains (4 to 9)
+       change their order in 3 to 20 places
+
+Test patterns of the chip top must be made again from the netlist of
+release 1.4.2. The chains still shift in at most 435 cycles. The Liberty
+views, the SPEF and the abstract of release 1.4.2 replace those of release
+1.4.1 for every revision. The figures are from the project's clock check on
+the routed base of the clean build of release 1.4.2.

@@ -900,7 +900,9 @@ slew in the kit's tables. On the placement of release 1.4 the tree builder
 then puts 1,650 ``clk`` buffers where it had put 1,899, and the clock tree
 group of the workload's power falls from 7.35 mW to 6.18 to 6.71 mW over
 the layouts tried on that tree, 6.71 mW in release 1.4.1
-(``runs/relayout-02.rst``).
+(``runs/relayout-02.rst``) and 6.27 mW in release 1.4.2, whose routed
+balance puts 163 buffers where release 1.4.1's put 213
+(``runs/relayout-03.rst``).
 
 Routed balance
 ~~~~~~~~~~~~~~
@@ -917,7 +919,9 @@ already. Nor does a branch to an SRAM clock pin, because a later SRAM clock
 takes the hold margin at the SRAM's inputs (hold times of 0.34 to 0.38 ns at
 the fast corner). The changed nets are routed again at once and extracted,
 in up to four rounds, and a buffer that made its whole branch late comes out
-again.
+again. From release 1.4.2 the registers behind the capture gate (see
+``aclk``, spare flip-flops and ECO flip-flops) do not count as nominal here,
+so no buffer goes in front of their branch.
 Routed, one ``sg13g2_buf_2`` in front of a branch added 0.11 to 0.17 ns, more
 than it showed on estimated wires as it went in, so the buffers are chosen by
 their measured delay from ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
@@ -1229,7 +1233,10 @@ over the plan, with 2,286 clock cells and 1,216 hold cells: on the placement
 of the mended netlist the tree builder put 1,943 buffers where it had put
 1,829 (``runs/relayout-01.rst``). That of release 1.4.1 places 43,477, 223 under the
 plan, with 2,191 clock cells and 856 hold cells, and ``eco_a`` and
-``eco_ab`` place 43,542 (``runs/release-1.4.1.rst``).
+``eco_ab`` place 43,542 (``runs/release-1.4.1.rst``). That of release 1.4.2
+places 43,266, 434 under the plan, with 2,124 clock cells and 714 hold
+cells, and ``eco_a`` and ``eco_ab`` place 43,336
+(``runs/release-1.4.2.rst``).
 
 Scan
 ----

@@ -135,3 +135,12 @@ relayout-02-F2,2026-12-22,b998776-dirty,route,1.345,,0.061,,,,43418,F1 with the 
 relayout-02-F3,2026-12-22,7687fae,route,1.379,,0.079,,0,772116,43477,F2 with a first stage that the scan sort put last swapped with the flop before it: hold cells 856 (aclk 18; other 17 over 16); clk wire 273.1 mm; power 33.06 mW tree 6.71 mW
 release-1.4.1-clean,2026-12-22,7687fae,signoff,1.379,,0.079,,0,772116,43477,clean make signoff --record in 97 min 48 s: SIGNOFF PASS icu (29) icu_eco_a (30; setup 1.131 hold 0.057; disturbance 7) icu_eco_ab (30; setup 1.133 hold 0.057; metal only); power 33.06 33.12 33.12 mW; eco bench 0 failed; eco sustained 0 failures
 ci-7687fae,2026-12-22,7687fae,ci,,,,,,,,.ci/run with env -i and an empty HOME: 13 passed 0 failed in 11 min 9 s
+relayout-03-H1,2026-12-23,bbb0eea-dirty,route,1.365,,0.037,,,,,F3 with the global-route hold repair at 0.05 ns (0.1): 18 cells there at 19 ends (160 at 210); hold cells 725 (aclk 18; other 0); power 32.77 mW tree 6.45 mW; sign-off worst hold io_read_row[9] into bank 1's SRAM
+relayout-03-H2,2026-12-23,bbb0eea-dirty,route,,,,,,,,H1 and the length gate's clock moved up to a net 0.15 ns ahead: took clknet_leaf_1_clk 0.56 mm away (0.256 ns); lane branches 0.11 ns later; 293 balance buffers (213); hold cells 746 (aclk 11; other 19); not kept
+relayout-03-H3,2026-12-23,bbb0eea-dirty,route,1.392,,0.046,,,768663,43266,H2 with a lead of 0.12 ns and a pin within 150 um: clknet_leaf_6_clk 70 um away (0.141 ns); 163 balance buffers; hold cells 714 (aclk 8; other 0); power 32.60 mW tree 6.27 mW; eco_a setup 1.069 hold 0.046 32.66 mW; eco_ab setup 0.694 hold 0.046 32.67 mW
+release-1.4.2-clean,2026-12-23,571296d,signoff,1.392,,0.046,,0,768663,43266,clean make signoff --record in 92 min 1 s: SIGNOFF PASS icu (29) icu_eco_a (30; setup 1.069 hold 0.046; disturbance 16) icu_eco_ab (30; setup 0.694 hold 0.046; metal only); power 32.60 32.66 32.67 mW; hold cells 714 731 731 (aclk 8; other 0); eco bench 0 failed; eco sustained 0 failures; base and eco_ab DEFs equal to H3's
+ci-571296d,2026-12-23,571296d,ci,,,,,,,,.ci/run under env -i with PATH PDK_ROOT FLOW_HOME and PYTHON_EXE kept and an empty HOME: 13 passed 0 failed in 11 min 20 s
+handoff-1.4.2,2026-12-23,9444c5d,handoff,,,,,,,,make handoff in the clean build's folder: views of base eco_a and eco_ab; corner order passed on each (376 tables); the model sessions without driving cells printed worst hold -0.01 ns at the fast corner on the base and 0.00 on the ECOs
+drc-extra-12-base,2026-12-23,571296d,drc,,,,,0,,43266,kit's extra rules on the release 1.4.2 base GDS (trial copy of H3; DEF equal and GDS equal by strmcmp to the clean build): 862 rules 0 markers in 2 h 20 min 49 s at 3 jobs beside other runs
+drc-extra-12-eco_ab,2026-12-23,571296d,drc,,,,,0,,43336,kit's extra rules on the release 1.4.2 eco_ab GDS (trial copy of H3's eco_ab; DEF equal and GDS equal by strmcmp to the clean build): 862 rules 0 markers in 2 h 26 min 23 s at 3 jobs beside other runs
+release-1.4.2-release,2026-12-23,9444c5d,signoff,1.392,,0.046,,0,768663,43266,signoff run --release in the clean build's folder: SIGNOFF PASS icu (30) icu_eco_a (31; setup 1.069 hold 0.046) icu_eco_ab (31; setup 0.694 hold 0.046; frozen kept); record passed on each

@@ -11,11 +11,11 @@ users cancelled. The block is one flat level, `icu`, in IHP SG13G2 at
 
 ![Routed ICU: two rows of six sample banks, the job SRAM stack in the middle of the spine](doc/layout.png)
 
-The picture is the routed base block of release 1.4.1 (run `release-1.4.1`): the
+The picture is the routed base block of release 1.4.2 (run `release-1.4.2`): the
 antenna-0 banks along the north edge, the antenna-1 banks along the south
 edge, the logic and its wiring in the spine between them, the west and east
 stream pins at the ends and the other pins at the top. `doc/spares.png` marks
-the 69 spare clusters of the same layout (dark red) and the 111 spares that
+the 69 spare clusters of the same layout (dark red) and the 116 spares that
 `eco_ab` uses (blue), and `doc/clock_tree.png` draws the top eight levels of
 its `clk` tree over the outline (`make clock-map`).
 
@@ -36,59 +36,64 @@ could end a user-slot before its last DPDCH fetch was answered, and spoil
 its later user-slots) and lays the block out again from the mended RTL.
 Release 1.4.1 builds that layout's `clk` tree and the steps behind it again,
 which brings its power, clock tree, `clk` wire and placed cells back within
-release 1.3.1's figures; see Release 1.4.1 below.
+release 1.3.1's figures. Release 1.4.2 gives u_regs' length gate an earlier
+clock and pads hold on the global routes to the routed repair's margin,
+which brings the hold cells of the `aclk` crossings and of the cause
+"other" within their bounds; see Release 1.4.2 below.
 
 | Revision | State | Run |
 |---|---|---|
-| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, locked power goal and own power target met | `release-1.4.1` |
-| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.4.1` |
-| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.4.1` |
+| base | **signed off**: SIGNOFF PASS from a clean checkout, every own check passing, locked power goal and own power target met | `release-1.4.2` |
+| `eco_a` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, no spare used | `release-1.4.2` |
+| `eco_ab` | **signed off**: SIGNOFF PASS, every own check passing, proved equal to its patched RTL, metal only (frozen `placement` and `base_layers`), 0 cells disturbed | `release-1.4.2` |
 
 All three come from one `make signoff THREADS=8 SIGNOFF_ARGS=--record` of a
-clean checkout of `7687fae`, the design of release 1.4.1, whose figures the
-release commit `1825112` carries in `runs/signoff.csv`
-(`runs/release-1.4.1.rst`). Open items stand in `tb/pending`, a row each with
-the figure at which it is listed and its cause: the `clk` wire (273 mm
-against 200), the clock tree power (6.71 to 6.73 mW against 6.2 mW), the hold
-cells on the `aclk` crossings (18 against 17, and 12 on `eco_ab`) and the
-hold cells of the cause "other" (17 against 16). The own checks fail a
+clean checkout of `571296d`, the design of release 1.4.2, whose figures the
+release commit carries in `runs/signoff.csv` (`runs/release-1.4.2.rst`).
+Open items stand in `tb/pending`, a row each with the figure at which it is
+listed and its cause: the `clk` wire (272.4 to 272.5 mm against 200) and
+the clock tree power (6.27 to 6.29 mW against 6.2 mW). The own checks fail a
 listed item whose figure goes over the one its row gives. The figures below
 come from that build unless another is named; later commits change
 documents and records, not the layouts.
 
 | Target | Specification | Base | `eco_a` | `eco_ab` |
 |---|---|---|---|---|
-| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.379 ns | +1.131 ns | +1.133 ns |
-| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.079 ns | +0.057 ns | +0.057 ns |
+| Setup, slow corner, 5% OCV, 280 ps uncertainty (580 ps between the clocks) | slack >= 0 at 9.300 ns | +1.392 ns | +1.069 ns | +0.694 ns |
+| Hold, slow and fast corners, both modes (350 ps between the clocks) | slack >= 0 | +0.046 ns | +0.046 ns | +0.046 ns |
 | Slew, load, fanout; clock slew | Liberty and 8; clock 150 ps | no miss; 110 ps | no miss; 110 ps | no miss; 110 ps |
-| Power at the workload (locked goal) | at most 42.0 mW | 33.06 mW | 33.12 mW | 33.12 mW |
-| Power at the workload (own target) | at most 33.5 mW | 33.06 mW | 33.12 mW | 33.12 mW |
+| Power at the workload (locked goal) | at most 42.0 mW | 32.60 mW | 32.66 mW | 32.67 mW |
+| Power at the workload (own target) | at most 33.5 mW | 32.60 mW | 32.66 mW | 32.67 mW |
 | Users per slot cancelled | 16 at 3, 4 and 5 lanes | 16 at each | 16 at each | 16 at each |
 | East latency error | 0 cycles | 0 | 0 | 0 |
-| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 33.2 ps slow, 43.7 ps fast | 33.2 ps slow, 43.7 ps fast | 45.8 ps slow, 39.0 ps fast |
-| `clk` port registers from their mean, slow corner (sign-off) | at most 0.5 ns | 0.332 ns | 0.332 ns | 0.333 ns |
-| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,477 | 43,542 | 43,542 |
+| `aclk` beside `clk` at the port registers (own bound) | within 100 ps | 23.9 ps slow, -48.8 ps fast | 24.1 ps slow, -48.7 ps fast | 20.4 ps slow, -50.3 ps fast |
+| `clk` port registers from their mean, slow corner (sign-off) | at most 0.5 ns | 0.312 ns | 0.312 ns | 0.313 ns |
+| Placed cells, fill and SRAMs aside | plan of release 1.3: 43,700 | 43,266 | 43,336 | 43,336 |
 | Outline (locked goal) | die 9,100,000 to 9,130,000 um2 | 9,115,362 um2, 4,392.5 x 2,075.2 um | the same | the same |
-| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 7 | 0 |
+| ECO disturbance: cells resized, moved or removed | at most 200 a revision | | 16 | 0 |
 | Routing, antennas | Metal1 to Metal5, no violation | none | none | none |
-| Static IR drop | the block's share, 1% of the 2% per rail | 0.091% (1.10 mV) | 0.092% (1.10 mV) | 0.092% (1.10 mV) |
+| Static IR drop | the block's share, 1% of the 2% per rail | 0.097% (1.17 mV) | 0.098% (1.17 mV) | 0.098% (1.17 mV) |
 | DRC (590 main rules), LVS | clean | 0 markers; 11 of 11 | 0 markers; 11 of 11 | 0 markers; 11 of 11 |
-| DRC, the kit's extra rules (862 rules) | clean | not run on release 1.4.1 (0 markers on release 1.4, `drc-extra-10`) | not run | not run on release 1.4.1 (0 markers on release 1.4, `drc-extra-11`) |
+| DRC, the kit's extra rules (862 rules) | clean | 0 markers (`drc-extra-12`) | not run (its base layers are `eco_ab`'s) | 0 markers (`drc-extra-12`) |
 
 The clock targets of release 1.3 (specification, Clock distribution;
 `make clock-targets`, `make hold-causes` and `make power-targets` on each
 revision, slow corner unless said):
 
-| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.4 base | Release 1.3.1 base |
+| Figure | Bound | Base | `eco_a` | `eco_ab` | Release 1.4.1 base | Release 1.3.1 base |
 |---|---|---|---|---|---|---|
-| Cells from `clk` to a register clock pin | at most 16 | 13 | 13 | 13 | 16 | 16 |
-| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.979 ns | 1.980 ns | 1.981 ns | 1.835 ns | 1.921 ns |
-| Spread of the nominal `clk` registers, routed | at most 150 ps | 132.3 ps | 132.2 ps | 131.9 ps | 130.5 ps | 145.2 ps |
-| Clock slew at register pins, typical corner | at most 130 ps | 112.7 ps | 112.7 ps | 112.7 ps | 90.8 ps | 100.4 ps |
-| `clk` wire, routed | at most 200 mm | 273.1 mm (pending) | 273.2 mm (pending) | 273.2 mm (pending) | 288.0 mm | 285.5 mm |
-| Clock tree group of the workload's power | at most 6.2 mW | 6.71 mW (pending) | 6.72 mW (pending) | 6.73 mW (pending) | 7.35 mW | 6.90 mW |
-| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 856; 11 of 13 causes in bound (pending: `aclk` domain 18, other 17) | 869; 11 of 13 (the same two) | 869; 11 of 13 (the same two) | 1,216; 12 of 13 | 1,310; 13 of 13 |
-| Worst setup slack | no worse than 1.2 (+1.137 ns base, +0.552 ns `eco_a`) | +1.379 ns | +1.131 ns | +1.133 ns | +1.344 ns | +1.401 ns |
+| Cells from `clk` to a register clock pin | at most 16 | 13 | 13 | 13 | 13 | 16 |
+| Mean arrival at the nominal `clk` registers | at most 2.4 ns | 1.962 ns | 1.962 ns | 1.965 ns | 1.979 ns | 1.921 ns |
+| Spread of the nominal `clk` registers, routed | at most 150 ps | 137.1 ps | 136.5 ps | 139.1 ps | 132.3 ps | 145.2 ps |
+| Clock slew at register pins, typical corner | at most 130 ps | 112.2 ps | 112.2 ps | 112.2 ps | 112.7 ps | 100.4 ps |
+| `clk` wire, routed | at most 200 mm | 272.4 mm (pending) | 272.5 mm (pending) | 272.5 mm (pending) | 273.1 mm | 285.5 mm |
+| Clock tree group of the workload's power | at most 6.2 mW | 6.27 mW (pending) | 6.28 mW (pending) | 6.29 mW (pending) | 6.71 mW | 6.90 mW |
+| Hold cells by cause | half of 1.2's for nominal to nominal and scan hops, no cause over 1.2's | 714; 13 of 13 causes in bound (`aclk` domain 8, other 0) | 731; 13 of 13 (8, 0) | 731; 13 of 13 (8 against 12, 0) | 856; 11 of 13 | 1,310; 13 of 13 |
+| Worst setup slack | no worse than 1.2 (+1.137 ns base, +0.552 ns `eco_a`) | +1.392 ns | +1.069 ns | +0.694 ns | +1.379 ns | +1.401 ns |
+
+The 12 registers behind u_regs' length gate, the capture gate of the
+`slot_length` crossings, are a group of their own and arrive at 1.541 to
+1.545 ns on the base, 0.42 ns before the nominal mean.
 
 Users per slot are from the bench's `workload` run and the sustained runs at
 3, 4 and 5 lanes (`make sustained` for the base, `make eco-sustained` for the
@@ -110,7 +115,9 @@ Release 1.4.1 places 43,477 on the same placement, 223 under the plan (and
 43,542 on the ECO revisions): the leaves' slower aim takes the tree builder
 to 1,650 `clk` buffers, the clock tree group counts 2,191 cells, and the
 routed repairs that pad only the ends under their margin leave 856 hold
-cells. The sustained runs show 16 users per slot
+cells. Release 1.4.2 places 43,266, 434 under the plan (and 43,336 on the
+ECO revisions), with 714 hold cells and 2,124 in the clock tree group. The
+sustained runs show 16 users per slot
 at three lanes with 11% of lane time to spare.
 
 ECO A changes a winner only at five lanes, so its runs also go at five lanes
@@ -136,6 +143,81 @@ supply grid, since the block is fed over every TopMetal1 strap. The SRAMs
 are the kit's black boxes in LVS. The spare cells are not tested beyond
 their place, ties, clocks and chains: no run toggles a spare gate, and a
 spare flop is exercised only by the scan shift check.
+
+## Release 1.4.2
+
+Release 1.4.2 is commit `9444c5d`: the design of `571296d` with its
+`runs/signoff.csv`, layout picture, clock tree map and spare map. It keeps release 1.4.1's RTL,
+netlist, placement, pins, outline, macros, spare clusters, ECO patches and
+`clk` tree, and changes two steps behind the tree (`runs/relayout-03.rst`;
+specification, Clock distribution and Hold cells by cause):
+
+- u_regs' length gate, whose 12 `slot_length` registers capture from the
+  `aclk` request registers and launch into `clk` registers alone, takes its
+  clock input two tree stages higher after the tree: from the first net of
+  the same sense 0.12 ns ahead of its leaf at the fast corner, with a pin
+  within 150 um of the gate (`ICU_CAPTURE_CLOCK_LEAD`,
+  `ICU_CAPTURE_CLOCK_REACH`). Those registers leave the nominal group, so
+  the routed balance pads none of their branches. Their crossings keep
+  0.24 to 0.37 ns of routed hold slack without a cell where they kept 0.05
+  to 0.19 ns, and 2 of the 12 take one.
+- The repair on the global routes pads hold to 0.05 ns, the routed repair's
+  margin, in place of 0.1 ns (`ICU_GRT_HOLD_MARGIN`). It times the tree
+  before the routed balance moves the early branches later, and at 0.1 ns it
+  had padded 17 direct paths from the job port registers into
+  `u_job_rx.write_data` that kept 0.14 ns or more routed without the cell.
+
+| Revision | Configuration | Clean build's sign-off | Setup, hold | Power | Disturbance |
+|---|---|---|---|---|---|
+| base | `signoff/icu.toml` | SIGNOFF PASS, 29 checks | +1.392 ns, +0.046 ns | 32.60 mW | |
+| `eco_a` | `signoff/icu_eco_a.toml` | SIGNOFF PASS, 30 checks | +1.069 ns, +0.046 ns | 32.66 mW | 16 of 200 |
+| `eco_ab` | `signoff/icu_eco_ab.toml` | SIGNOFF PASS, 30 checks, frozen `placement` and `base_layers` kept | +0.694 ns, +0.046 ns | 32.67 mW | 0 of 200, metal only |
+
+Against release 1.4.1, on the base: hold cells 714 (856), of which 8 on the
+`aclk` crossings (18) and none of the cause "other" (17), placed cells
+43,266 (43,477), workload power 32.60 mW (33.06), of which 6.27 mW in the
+clock tree group (6.71), `clk` wire 272.4 mm (273.1), nominal spread
+137.1 ps (132.3), worst setup +1.392 ns (+1.379). Every cause of hold cells
+is in its bound on every revision, and so are the own power target and the
+placed cells. Two figures came out worse and stay within their bounds:
+sign-off's worst hold is +0.046 ns on every revision (+0.079 on the base,
++0.057 on the ECOs), on an input path into bank 1's SRAM that the repair on
+the global routes now leaves to the routed repair's margin, and `eco_ab`'s
+worst setup is +0.694 ns (+1.133), since its metal-only change put a spare
+delay cell in front of `core_rdata[3]`, which its added gates reach from
+`aclk` with 0.235 ns of estimated hold slack, under that step's 0.3 ns. The
+bound for the ECO revisions is release 1.2's +0.552 ns.
+
+Open, in `tb/pending`: the `clk` wire (272.4 to 272.5 mm against 200,
+listed at 285.5 mm) and the clock tree group (6.27 to 6.29 mW against
+6.2 mW, listed at 6.90 mW).
+
+What the chip top sees is in `doc/integration.rst`: the `slot_length`
+registers arrive about 0.42 ns before the nominal mean at the slow corner,
+the other clock figures move by 0.02 ns or less, the `clk` chains are
+ordered again on the new arrivals, so test patterns must be made again, and
+the views of 1.4.2 replace those of 1.4.1 for every revision.
+
+Run for the release beyond the clean build, in its folder: `signoff run
+--release` on each configuration at `9444c5d`, one after the other (SIGNOFF
+PASS with 30, 31 and 31 checks, `record` among them, `eco_ab`'s frozen
+`placement` and `base_layers` kept); `make handoff`, whose views of all
+three revisions passed their corner order check (the model sessions, which
+leave out the ports' driving cells, printed a worst hold of -0.01 ns at the
+fast corner on the base, where a separate session found the worst path
+from an input port with an ideal edge; `runs/release-1.4.2.rst`); and
+the kit's extra DRC rules on copies of the base's and `eco_ab`'s final
+folders from the trial build H3, whose DEFs, synthesized netlists and GDS
+(by `strmcmp`) equal the clean build's: 0 markers on either
+(`drc-extra-12`). Every ECO script and patch of release 1.4.1 serves this
+layout; none is left unused. Not run: `make sustained`, since the RTL is
+release 1.4's; the density rules (no metal fill); the drop with the chip
+top's supply grid. CI (`.ci/run` with an empty HOME) passed on `571296d`,
+the design commit, in 11 min 20 s (13 steps).
+
+`git checkout 9444c5d` and `make signoff` rebuild release 1.4.2, and `make
+handoff` writes its views. Release 1.4.1 stays buildable from its commit:
+`git checkout 1825112` and `make signoff`.
 
 ## Release 1.4.1
 
@@ -588,7 +670,7 @@ A miss listed in `tb/pending` passes only up to the figure that its row
 gives as "listed at". The own checks of `eco_ab` run the metal-only script
 once on a cut-down spare pool, which must stop it; the ECO checks also repeat each
 compare-point list on one thread and see its step fail on two bad inputs. It
-took 97 min 48 s on 8 threads (`release-1.4.1`), without the
+took 92 min 1 s on 8 threads (`release-1.4.2`), without the
 kit's extra DRC rules (`signoff/icu_drc_extra.toml` runs them alone, on a
 copy of a revision's final folder given as `-D layout=`).
 
