@@ -144,3 +144,4 @@ handoff-1.4.2,2026-12-23,9444c5d,handoff,,,,,,,,make handoff in the clean build'
 drc-extra-12-base,2026-12-23,571296d,drc,,,,,0,,43266,kit's extra rules on the release 1.4.2 base GDS (trial copy of H3; DEF equal and GDS equal by strmcmp to the clean build): 862 rules 0 markers in 2 h 20 min 49 s at 3 jobs beside other runs
 drc-extra-12-eco_ab,2026-12-23,571296d,drc,,,,,0,,43336,kit's extra rules on the release 1.4.2 eco_ab GDS (trial copy of H3's eco_ab; DEF equal and GDS equal by strmcmp to the clean build): 862 rules 0 markers in 2 h 26 min 23 s at 3 jobs beside other runs
 release-1.4.2-release,2026-12-23,9444c5d,signoff,1.392,,0.046,,0,768663,43266,signoff run --release in the clean build's folder: SIGNOFF PASS icu (30) icu_eco_a (31; setup 1.069 hold 0.046) icu_eco_ab (31; setup 0.694 hold 0.046; frozen kept); record passed on each
+ci-be8f131,2026-12-23,be8f131,ci,,,,,,,,.ci/run under env -i with PATH PDK_ROOT FLOW_HOME and PYTHON_EXE kept and an empty HOME on the records commit of release 1.4.2: 13 passed 0 failed in 15 min 37 s

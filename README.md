@@ -213,7 +213,8 @@ folders from the trial build H3, whose DEFs, synthesized netlists and GDS
 layout; none is left unused. Not run: `make sustained`, since the RTL is
 release 1.4's; the density rules (no metal fill); the drop with the chip
 top's supply grid. CI (`.ci/run` with an empty HOME) passed on `571296d`,
-the design commit, in 11 min 20 s (13 steps).
+the design commit, in 11 min 20 s (13 steps), and on `be8f131`, the
+records commit, in 15 min 37 s.
 
 `git checkout 9444c5d` and `make signoff` rebuild release 1.4.2, and `make
 handoff` writes its views. Release 1.4.1 stays buildable from its commit:
